@@ -1,0 +1,1088 @@
+============================
+src_translator specification
+============================
+
+The block ``src_translator`` is one of the four channel translators of the
+payload processor, one for each uplink port. It takes the 14-bit real IF
+stream of one ADC, splits it into eight channels, moves each channel in
+frequency and in sample rate, and sums the eight channels into one 16-bit
+real stream for one DAC. Every channel has its own down-conversion
+frequency, decimation ratio, resampling step, interpolation ratio and
+up-conversion frequency, all set over AXI4-Lite. New filter coefficients
+are loaded into shadow banks and take effect on the payload frame strobe
+without a gap in the output.
+
+The block is one flat level in IHP SG13G2 with a 137.5 MHz core clock,
+about 32,000 placed cells and eight SRAM macros. Its ports, registers and
+memory map are given in the interface document.
+
+::
+
+   adc_data --> input FIFO --> down NCO, mixer --> decimator --> resampler
+   (rx_clk)                                                          |
+   dac_data <-- output FIFO <-- summer <-- up NCO, mixer <-- interpolator
+   (tx_clk)
+
+Every stage between the two FIFOs runs on the core clock and serves all
+eight channels in turn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 40 22
+
+   * - Unit
+     - Module
+     - Work per slot
+     - Memories
+   * - input FIFO
+     - ``src_input_fifo``
+     - one 14-bit sample from ``rx_clk`` to ``core_clk``
+     -
+   * - down NCO and mixer
+     - ``src_down_mixer``
+     - input slots, one table read and one complex product per channel,
+       delay-line writes
+     - down table
+   * - decimator
+     - ``src_decimator``
+     - 64-tap FIR, two complex MACs per cycle (``LANES`` = 2)
+     - delay line even and odd, coefficient banks A and B
+   * - resampler
+     - ``src_resampler``
+     - per-channel buffer, 24-bit timing accumulator, cubic Farrow
+     -
+   * - interpolator
+     - ``src_interpolator``
+     - output slots, 64-tap polyphase FIR, two taps per channel per slot
+     - coefficient banks A and B
+   * - up NCO, mixer and summer
+     - ``src_up_mixer``
+     - second NCO, real part of the complex product, sum of eight channels
+     - up table
+   * - output FIFO
+     - ``src_output_fifo``
+     - one 16-bit sample from ``core_clk`` to ``tx_clk``
+     -
+   * - coefficient swap
+     - ``src_swap``
+     - frame strobe stages and bank pointers
+     -
+   * - control
+     - ``src_control``
+     - AXI4-Lite slave, registers, memory access
+     -
+   * - clocks and resets
+     - ``src_clock_reset``
+     - root clock gate, reset synchronizers, soft resets
+     -
+
+
+Pipeline and sample slots
+=========================
+
+The core works in slots of 8 core cycles (58.18 ns). One slot carries one
+sample for each of the eight channels, and channel c owns cycle c of every
+per-channel stage. A slot rate of 17.19 Msps covers the specification's
+17.0 Msps at both converters with all channels active.
+
+The input side runs one slot for each sample that it pops from the input
+FIFO. A slot starts only when the FIFO is not empty at the slot boundary,
+and otherwise the input side waits. The index of a popped sample is n,
+the value of ``N_IN`` before it is incremented. ``N_IN`` counts pops since
+the core reset. The input side pops and processes samples whenever the
+gated core clock runs, whether or not any channel is enabled, and a
+sample with no enabled channel is discarded after it has been counted.
+
+The output side runs one slot for each output sample. A slot starts
+whenever the output FIFO has room for its sample, counting the samples
+still in the pipeline, and the core does not see tx in reset. The index of
+an output slot is t, the value of ``N_OUT`` before it is incremented.
+``N_OUT`` counts pushes since the core reset.
+
+The two sides meet only at the resampler's buffers, so each runs at its
+own converter's rate and neither stalls the other. The decimator's jobs
+run on the core clock at fixed offsets from the input slots.
+
+The filters have ``LANES`` = 2 MAC lanes, so the minimum ratio is
+64 / ``LANES`` = 32. The RTL fails elaboration if the minimum ratio (32)
+is below 64 / ``LANES``.
+
+
+Arithmetic
+==========
+
+All products are signed and kept at full precision. In the formulas,
+``>>>`` is an arithmetic shift right, which rounds toward minus infinity,
+and ``sat16(v)`` clamps v to the range -32768 to 32767. The mixers, the
+filters and the summer round by adding half of the last kept bit before
+the shift. The inner shifts of the Farrow interpolator truncate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Signal
+     - Bits
+     - Format
+   * - ADC sample x
+     - 14
+     - signed, full scale 8192
+   * - table words C, S
+     - 16
+     - signed, loaded as ``round(32767 cos(pi/2 a/256))`` and
+       ``round(32767 sin(pi/2 a/256))``
+   * - quadrant-mapped ci, si, co, so
+     - 17
+     - signed, so that the negation of -32768 is exact
+   * - NCO phase
+     - 32
+     - unsigned, one turn is 2^32
+   * - mixer outputs uI, uQ
+     - 16
+     - signed, saturated
+   * - filter taps h
+     - 16
+     - signed, unity is 32768
+   * - decimator accumulator
+     - 38
+     - signed, sum of 64 products
+   * - decimated samples v
+     - 16
+     - signed, saturated
+   * - STEP
+     - 24
+     - unsigned Q2.22, 0x400000 is a step of 1
+   * - mu
+     - 22
+     - unsigned Q0.22
+   * - Farrow k1, k2, k3
+     - 17, 20, 19
+     - signed
+   * - Farrow t2, t1
+     - 21, 21
+     - signed
+   * - interpolator sum
+     - 33
+     - signed, sum of two products
+   * - resampled samples r, interpolator outputs z
+     - 16
+     - signed, saturated
+   * - up-mixer product P
+     - 33
+     - signed
+   * - summer
+     - 36
+     - signed, sum of eight P
+   * - output sample y
+     - 16
+     - signed, saturated
+
+The widths hold every value that the formulas can produce. A wider
+register gives the same results.
+
+
+Input FIFO
+==========
+
+The input FIFO holds 16 samples of 14 bits. Its pointers are 5-bit Gray
+counts, and each side sees the other's pointer through a two-flop
+synchronizer.
+
+At each ``rx_clk`` edge with ``adc_valid`` high and rx out of reset, the
+rx side increments ``RX_OFFERED``. If the rx side is accepting and its
+view of the FIFO is not full, it writes the sample and increments
+``RX_ACCEPTED``. Otherwise it drops the sample and stops accepting. In
+this drop state it accepts again only once its view of the fill is 8 or
+less. The first sample accepted after a drop loads ``RX_RESUME`` with that
+sample's offered index, which is the value of ``RX_OFFERED`` before the
+increment. Each drop episode therefore leaves one contiguous gap. The
+three counters are 32 bits wide and are cleared by the rx reset.
+
+The core side pops a sample when the input side asks for one and the
+FIFO is not empty.
+
+
+Down NCO and mixer
+==================
+
+Channel start
+-------------
+
+A channel starts in the first input slot in which its enable bit is seen
+as 1. Call that slot's sample n0. At n0 the channel's phase accumulator,
+fill count, frame counter and decimated index are 0, and the low 16 bits
+of n0 are recorded in ``START_c``. While a channel is disabled, its
+input-side state is held at these start values.
+
+NCO
+---
+
+Each channel has a 32-bit phase accumulator. Sample n uses the
+accumulator's value before the update, and the accumulator then adds
+``DOWN_FCW_c`` modulo 2^32. The accumulator is 0 for sample n0.
+
+The top two phase bits select the quadrant, q = phase[31:30], and the
+next eight select the table word, a = phase[29:22]. Word a of the down
+table holds C in bits [15:0] and S in bits [31:16]. The hardware uses
+whatever software has loaded. The quadrant maps the word to the 17-bit
+factors of the mixer as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - q
+     - ci
+     - si
+   * - 0
+     - C
+     - -S
+   * - 1
+     - -S
+     - -C
+   * - 2
+     - -C
+     - S
+   * - 3
+     - S
+     - C
+
+With the table loaded as above, (ci, si) is the cosine and the negated
+sine of the phase, so the mixer multiplies by exp(-j phase).
+
+Mixer
+-----
+
+For the 14-bit sample x, each enabled channel computes
+
+::
+
+   uI = sat16((x * ci + 4096) >>> 13)
+   uQ = sat16((x * si + 4096) >>> 13)
+
+The word {uQ, uI} (uQ in bits [31:16]) is written to the delay line.
+Sample n of channel c goes to the even memory when n is even and to the
+odd memory when n is odd, at address 32c + ((n >> 1) mod 32). Writes use
+port A of the two-port macros.
+
+The channel's fill count becomes min(64, fill + 1) with each of its
+samples from n0 on, so it counts the samples held, the current one
+included.
+
+
+Decimator
+=========
+
+Ratio and trigger
+-----------------
+
+The decimation ratio of channel c is D = 32 (dcode + 1), with dcode from
+0 to 7 in ``RATIO_c``.
+
+Sample n of channel c (n at or after n0) is a trigger candidate when
+n mod 32 equals 4c + 3. At each candidate the channel's frame counter is
+read, and the sample triggers a job if the counter is 0. The counter then
+becomes (frame + 1) mod (dcode + 1). The counter is 0 at the channel
+start, so the first candidate after n0 triggers a job. Each job gives one
+decimated sample, and the decimated index j counts jobs from 0 at the
+channel start.
+
+Job
+---
+
+The job for trigger sample n computes, for I and Q separately,
+
+::
+
+   acc = sum over j = 0 .. 63 of  m(j) * h(j) * u(n - j)
+   v   = sat16((acc + 16384) >>> 15)
+
+where m(j) is 1 if j is less than the fill count at sample n, and 0
+otherwise. A channel that has just started therefore has its older taps
+masked to zero, and a delay-line word that the channel has not written
+since its start never reaches an output.
+
+The taps h(j) come from the decimator coefficient bank that the channel's
+pointer selects when the job starts. Word w (0 to 31) of channel c is at
+address 32c + w and holds h(2w) in bits [15:0] and h(2w+1) in bits
+[31:16]. Each job writes v and its index j into the channel's resampler
+buffer.
+
+Schedule
+--------
+
+A job reads two taps per cycle, oldest first, and so takes 32 cycles. In
+job cycle k (0 to 31) it reads u(n-63+2k) from the even memory and
+u(n-62+2k) from the odd memory, both at the same address on port B, and
+coefficient word 31-k. The trigger sample n is odd, so these pairs line
+up with the memories. The newest sample u(n) is read last, in cycle 31.
+Read data is registered in the cycle in which it appears, with no logic
+ahead of the register.
+
+Every job starts at one fixed offset K from the start of its trigger
+sample's slot, the same offset for every channel. Successive candidates
+of successive channels are four input samples apart, and a slot lasts at
+least 8 cycles, so jobs follow each other at least 32 cycles apart and
+never overlap. At D = 32 and the full input rate the decimator is busy in
+every cycle. Jobs run on the core clock even while the input side waits.
+
+Let L be the cycle of the slot in which channel 0 writes its sample to
+port A, so channel c writes in cycle L + c. The delay line holds exactly
+64 samples per channel (two memories of 256 words for eight channels),
+and two bounds on K - L follow:
+
+* The newest sample must be written before the job reads it. Channel 7
+  writes in cycle L + 7 and the job reads u(n) in cycle K + 31, so
+  K + 31 >= L + 8, which gives K - L >= -23.
+* The oldest sample must be read before it is replaced. Sample n+1 of
+  channel c overwrites u(n-63), at the same even-memory address, no
+  earlier than cycle 8 + L + c of the trigger slot, and channel 0 is the
+  earliest. The job reads u(n-63) in cycle K, so K <= L + 7.
+
+K - L must therefore lie in the window [-23, 7], whose width of 31 cycles
+is one job of 32 cycles less one. Within it the two ports of a
+delay-line macro never address one word in the same cycle, which an
+assertion in the delay-line wrapper checks.
+
+
+Resampler
+=========
+
+Buffer and states
+-----------------
+
+Each channel has a buffer of 8 complex decimated samples in registers,
+written by the decimator and read by the resampler, and a 24-bit step
+``STEP_c`` with a legal range from 0x200000 to 0x800000 (0.5 to 2.0). The
+channel's output side is OFF while the channel is disabled, and FILL or
+RUN while it is enabled.
+
+At enable the channel goes from OFF to FILL with an empty buffer. In FILL
+it contributes 0 to the summer. It goes to RUN once the buffer holds five
+samples. At the start of a RUN segment the read position i_s is the
+decimated index of the oldest sample held plus one, so the window
+v(i-1), v(i), v(i+1), v(i+2) is the four oldest samples, and mu is 0. The
+first resampled sample r_0 is computed into the channel's next-sample
+register. The segment's first output slot t_s is the first output slot in
+which the channel's branch 0 uses r_0. At that point ``SYNC_c`` records
+the low 16 bits of i_s and t_s, and ``RESYNC_COUNT_c`` (8 bits) is
+incremented.
+
+Five samples are held before the start because the output side can run
+ahead of ``tx_clk`` while the output FIFO fills. It can run ahead by at
+most the FIFO's 16 entries, which are 16/U resampled samples, at most
+0.5 at U = 32. At a step of at most 2 this moves the read position by
+at most one decimated sample, and the fifth sample covers it. For
+example, at D = U = 32 with both converters at 58.8 ns, the output FIFO
+fills in about 88.5 us, and in that time the reader gains 0.5 decimated
+samples on the decimator. A start at four samples leaves no margin and
+underflows for a large share of start phases (the design review, section
+Second review).
+
+Farrow interpolator
+-------------------
+
+Resampled sample k at read position i_k and fraction mu_k is computed, for
+I and Q separately, from vm1 = v(i-1), v0 = v(i), v1 = v(i+1) and
+v2 = v(i+2):
+
+::
+
+   m  = mu[21:6]                       (16-bit unsigned)
+   k1 = v1 - vm1
+   k2 = 2*vm1 - 5*v0 + 4*v1 - v2
+   k3 = v2 - vm1 + 3*(v0 - v1)
+   t2 = k2 + ((k3 * m) >>> 16)
+   t1 = k1 + ((t2 * m) >>> 16)
+   r  = sat16(v0 + ((t1 * m) >>> 17))
+
+This is the Catmull-Rom cubic in Horner form. Every product is a signed
+value times the non-negative m.
+
+Timing accumulator
+------------------
+
+After each resampled sample the accumulator adds the step:
+
+::
+
+   s     = mu + STEP          (24-bit sum, mu zero-extended)
+   carry = s[23:22]           (0, 1 or 2)
+   mu    = s[21:0]
+   i     = i + carry
+
+Samples below i - 1 are then released from the buffer. The add, the carry
+and the selection of the new window complete in one core cycle, with no
+multicycle path, as the specification requires.
+
+One sample ahead
+----------------
+
+All channels at U = 32 need a new resampled sample in the same output
+slot, and eight cubic interpolations take longer than one slot. The
+resampler therefore works one sample ahead. It computes r_(k+1) into the
+channel's next-sample register, channels in turn, during the U slots
+before the channel's branch counter wraps, once v(i_(k+1)+2) is in the
+buffer. An RTL assertion checks that every RUN channel's next sample is
+ready at its branch-0 cycle.
+
+Underflow, overflow and re-alignment
+------------------------------------
+
+The channel underflows when r_(k+1) must be started to be ready at the
+next branch-0 cycle and v(i_(k+1)+2) is not yet in the buffer. It then
+goes to FILL with the buffer emptied, and sticky ``UNDERFLOW_c`` is set.
+
+The channel overflows when a decimated sample arrives and the buffer
+already holds 8. It then goes to FILL with the buffer emptied except for
+the arriving sample, which becomes the first entry, and sticky
+``OVERFLOW_c`` is set.
+
+In both cases the channel starts a new RUN segment once it holds five
+samples again, with new i_s and t_s in ``SYNC_c``. These records align the
+reference model with the new segment exactly. Overflow and underflow are
+the block's only correction for a step that does not match the converter
+rates (see Open points).
+
+
+Interpolator, up NCO and summer
+===============================
+
+Interpolator
+------------
+
+The interpolation ratio of channel c is U = 32 (ucode + 1), with ucode
+from 0 to 7 in ``RATIO_c``. Each RUN channel has a branch counter b that
+runs from 0 to U-1 and is 0 in slot t_s. The interpolator holds the last
+two resampled samples r1 and r2. In each slot with b = 0, r2 takes r1 and
+r1 takes the next sample r_k, where k = (t - t_s) / U. In slot t_s, r1 is
+r_0 and r2 is 0. Both are 0 in FILL.
+
+The filter phase is p = b / (ucode + 1), integer division, so p runs from
+0 to 31 and each phase serves U/32 consecutive output slots. Every output
+phase has taps for every U. For I and Q,
+
+::
+
+   z = sat16((h(p)*r1 + h(p+32)*r2 + 16384) >>> 15)
+
+Word p of channel c (address 32c + p) holds h(p) in bits [15:0] and
+h(p+32) in bits [31:16]. It is read in cycle c of the output slot from the
+interpolator bank that the channel's pointer selects at the time of the
+read. After the slot, b becomes (b + 1) mod U.
+
+Up NCO and mixer
+----------------
+
+Each channel has a 32-bit accumulator acc2, which is 0 in slot t_s. Slot t
+uses the value before the update, and acc2 then adds ``UP_FCW_c``. The up
+table word holds C in bits [15:0] and S in bits [31:16], and q and a are
+taken from the phase as in the down NCO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - q
+     - co
+     - so
+   * - 0
+     - C
+     - S
+   * - 1
+     - -S
+     - C
+   * - 2
+     - -C
+     - -S
+   * - 3
+     - S
+     - -C
+
+The channel's product is the real part of z times exp(j phase):
+
+::
+
+   P = zI * co - zQ * so
+
+A channel that is OFF or in FILL gives P = 0.
+
+Summer
+------
+
+The summer forms one output sample per slot,
+
+::
+
+   y(t) = sat16((P_0 + P_1 + ... + P_7 + 16384) >>> 15)
+
+and pushes it into the output FIFO. While the core clock runs and no
+channel is enabled, zeros are pushed.
+
+
+Output FIFO
+===========
+
+The output FIFO holds 16 samples of 16 bits, with Gray pointers and
+two-flop synchronizers. At each ``tx_clk`` edge the tx side pops a sample
+if its view of the FIFO is not empty, registers it on ``dac_data`` and
+drives ``dac_valid`` high. Otherwise ``dac_valid`` is low and
+``dac_data`` holds its value.
+
+
+Coefficient swap
+================
+
+Each channel has a decimator bank pointer and an interpolator bank
+pointer (0 for bank A, 1 for bank B), both 0 after a core reset. Software
+writes a channel's new taps into its shadow bank, the one its pointer
+does not select, and sets the channel's bits in ``ARM``. The next frame
+strobe then toggles the armed pointers. The edges are counted from the
+``core_clk`` edge that captures the strobe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 70 20
+
+   * - Edge
+     - Action
+     - Branch
+   * - 0
+     - the port register captures ``frame_strobe``
+     - ungated
+   * - 1
+     - first fan-out stage
+     - ungated
+   * - 2
+     - second fan-out stage, one copy beside each filter's coefficient
+       macros
+     - ungated
+   * - 3
+     - the armed channels' pointers toggle and their ``ARM`` bits clear
+     - gated
+   * - 4
+     - the macros' enable, address and bank-select registers take the
+       new bank
+     - gated
+   * - 5
+     - the macros read the new bank
+     - gated
+
+A channel's coefficients are read only while its next output is
+computed, so the specification's limit of 5 core cycles from the frame
+strobe to the first read of the new bank is met as the latency from edge
+0 to edge 5. The swap uses the ``ARM`` bits as registered before edge 3.
+
+A decimator job latches its channel's pointer when it starts and reads
+all its 32 words from that bank. Every job that starts from edge 5 on
+uses the new bank, and a job that starts earlier uses one bank
+throughout, so no decimated sample mixes two sets. An RTL assertion
+checks the pointer latency. The interpolator reads one word per channel
+per slot, so its pointers take effect at once.
+
+``SWAP_c`` records, for the channel's latest swap, the decimated index
+j_first of its first decimator job on the new bank and the output slot
+t_first (low 16 bits of ``N_OUT``) of its first interpolator read on the
+new bank. Each half is updated only when its pointer changes.
+
+The edge-3 stage is on the gated branch. A strobe that reaches edge 3
+while the root gate is closed is ignored, and the channels stay armed. To
+swap while no channel is enabled, software sets ``CTRL.clock_force``
+first.
+
+Write wait during a swap
+------------------------
+
+A write to a channel's coefficient region waits while that filter's half
+of the channel's swap is in progress. The wait starts at edge 0 of a
+strobe that finds the channel armed and ends once the pointer has toggled
+at edge 3 and no read of the old bank is still due. For the decimator the
+last such read is at edge 35, from a job that started at edge 4 on the
+old bank, so the wait is at most 36 core cycles.
+For the interpolator it ends after edge 4. Whether the target is the
+active or the shadow bank is then decided in the cycle in which the write
+is done. The interface document, section Requests that meet, gives the
+outcome for every such case.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 30 40
+
+   * - Clock
+     - Period
+     - Source
+     - Sinks (estimate)
+   * - ``core_clk``
+     - 7.2727 ns
+     - chip clock unit
+     - 6,650 flops and 8 macros behind the root gate, 100 ungated
+   * - ``axi_clk``
+     - 14.5454 ns
+     - ``core_clk`` divided by 2 in the chip clock unit, rising edges
+       aligned with every other core edge
+     - 1,100 flops
+   * - ``rx_clk``
+     - 58.8 ns or longer
+     - ADC interface
+     - 250 flops
+   * - ``tx_clk``
+     - 58.8 ns or longer
+     - DAC interface
+     - 250 flops
+
+Core and AXI are synchronous, and paths between them are timed as
+single-cycle paths. The AXI registers are read directly by the core
+logic, and the core-domain status registers are read directly by the AXI
+slave. Both rx and tx are asynchronous to the core and to each other. In
+the shift mode all four clocks run at 40 ns.
+
+Root clock gate
+---------------
+
+The core tree has one root gate, an ``sg13g2_slgcp_1`` behind the wrapper
+``src_clock_gate``, which drives the gated branch ``core_gclk``. Its test
+enable is ``test_mode``. Its enable is ``gate_en``, a flop on the ungated
+``core_clk``, which is 1 when any of these holds:
+
+* a channel enable bit is 1,
+* an AXI memory access is pending,
+* ``CTRL.clock_force`` is 1,
+* fewer than 32 core cycles have passed since all three of the above last
+  became false,
+* the core is in reset.
+
+The 32-cycle hold-off lets the gated logic see a disable and clear the
+channel state, and lets a strobe already in the fan-out stages reach
+edge 3. The gated branch has an edge exactly when ``gate_en`` was 1
+before that edge.
+
+The ungated branch holds the core reset synchronizer, the ``gate_en``
+logic, the frame strobe stages 0 to 2, and the core side of both FIFOs
+(pointers, pointer synchronizers and flush logic). A reset of rx or tx
+while the gate is closed therefore still flushes the FIFO, and a strobe
+never waits in a stopped stage. ``N_IN`` and ``N_OUT`` are gated datapath
+counters.
+
+A push into the output FIFO or a pop from the input FIFO happens only at
+an edge before which ``gate_en`` was 1, which are exactly the edges at
+which the gated logic also steps. A push or pop request that is frozen
+high while the gate is closed therefore never repeats, the output FIFO
+drains and ``dac_valid`` goes low.
+
+With the gate closed only the ungated branch, the AXI domain and the
+converter domains toggle. Idle standard-cell power is estimated at about
+8% of full load against the specification's limit of 15%. This is
+an estimate until the power check has run on the final netlist.
+
+
+Resets
+======
+
+Synchronizers and release
+-------------------------
+
+Each reset port is active low and asserted asynchronously. Each domain
+has one complete two-flop reset synchronizer, ``src_reset_sync``, which
+asserts its output at once and releases it on a clock edge. Where a reset
+tree needs regional copies, each copy is a third flop fed from the
+synchronizer's second flop, never from the first, and timed like any
+other core path. Every flop of a domain that uses copies, the ungated
+ones included, takes its reset from a copy, so the whole domain leaves
+reset on one edge. A metastable first flop can only move that edge by one
+cycle for the whole domain.
+
+An AXI soft reset joins each port before its synchronizer. The reset
+input of the core, rx and tx synchronizers is the port AND NOT the
+domain's ``SOFT_RESET`` bit. A soft reset bit stays set until software
+clears it.
+
+In ``test_mode`` every internal reset comes straight from its port,
+through a multiplexer inside ``src_reset_sync``.
+
+What each reset clears
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Clears
+     - Effect in other domains
+   * - ``core_rst_n``
+     - all core logic, gated and ungated: the datapath, slot counters,
+       ``N_IN``, ``N_OUT``, bank pointers, per-channel state and records,
+       sticky bits, strobe stages, and the core sides of both FIFOs
+     - The rx and tx sides flush when they see it. The AXI domain sees it
+       through a synchronizer, clears the channel enables and ``ARM``
+       bits and holds them at 0, and ends every memory access with
+       SLVERR.
+   * - ``axi_rst_n``
+     - the AXI slave and every AXI-domain register: ``CTRL``, ``ARM``,
+       ``SOFT_RESET``, the per-channel configuration and the rx status
+       shadows
+     - The channel enables go to 0, so the core disables every channel.
+   * - ``rx_rst_n``
+     - the rx side of the input FIFO and ``RX_OFFERED``,
+       ``RX_ACCEPTED`` and ``RX_RESUME``
+     - The core side discards every entry not yet popped and pops nothing
+       while it sees rx in reset.
+   * - ``tx_rst_n``
+     - the tx side of the output FIFO, with ``dac_valid`` and
+       ``dac_data`` at 0
+     - The core side discards every entry not yet read and counts the
+       FIFO as full, so no output slot runs while it sees tx in reset.
+
+A core reset leaves the contents of every macro undefined, because its
+asynchronous assertion can change a macro's address and enable registers
+inside the macro's hold window. The channel enables are cleared and stay
+0 after the core leaves reset. Software must reload the tables and the
+coefficients and complete a swap before it enables a channel again. The
+bank pointers are 0 after the reset, so the new taps go into bank B and a
+strobe (with ``CTRL.clock_force`` set) makes bank B active.
+
+No port accepts a transfer while the logic behind it is in reset. An ADC
+sample is neither counted nor written while rx is in reset, AXI does not
+handshake while axi is in reset, and a memory access while the core is in
+reset ends with SLVERR.
+
+Minimum reset length
+--------------------
+
+Every reset port must be held low for at least 4 rising edges of each
+running clock that it clears or that must see it, and never less than
+240 ns. A soft reset bit must stay set for the same time.
+
+The 4 edges are derived from a two-flop synchronizer in the receiving
+domain. One edge can miss the asynchronous assertion, two edges carry it
+through the synchronizer, and one more edge performs the flush, hold or
+clear. The 240 ns floor is 4 cycles of the slowest clock at its highest
+rate (4 x 58.8 ns = 235.2 ns, rounded up), so a reset that meets it is
+long enough for every clock at full rate. A clock slower than 17.0 MHz
+needs 4 of its own cycles, which is longer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Reset
+     - Clocks that must see it
+     - Minimum while those clocks run
+   * - ``core_rst_n``
+     - core, axi, rx and tx
+     - 33 core cycles (240 ns), and 4 rx and 4 tx cycles
+   * - ``axi_rst_n``
+     - axi and core
+     - 17 axi cycles (247 ns)
+   * - ``rx_rst_n``
+     - rx, core and axi
+     - 240 ns, and 4 rx cycles
+   * - ``tx_rst_n``
+     - tx, core and axi
+     - 240 ns, and 4 tx cycles
+
+The payload manager stops rx or tx only while it holds that domain in
+reset, and keeps the reset until the clock has returned. The domain then
+leaves reset on the second or third clock edge after the port rises, or
+one edge later where it uses regional copies.
+
+
+Clock-domain crossings
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Crossing
+     - Scheme
+   * - input FIFO data, rx to core
+     - read only when the synchronized Gray write pointer shows it
+   * - output FIFO data, core to tx
+     - read only when the synchronized Gray write pointer shows it
+   * - FIFO pointers, both directions
+     - two-flop synchronizers (``src_sync``)
+   * - rx and tx in reset, seen by the core side of their FIFO
+     - two-flop synchronizers inside the FIFOs
+   * - core, rx and tx in reset, seen by the AXI domain
+     - two-flop synchronizers
+   * - core reset, seen by the rx and tx sides
+     - two-flop synchronizers
+   * - rx counters to the AXI domain
+     - toggle synchronizers (``src_toggle_sync``)
+   * - each reset port and soft reset
+     - reset synchronizer (``src_reset_sync``)
+   * - AXI registers to the core, core status to AXI, host memory port
+     - synchronous, timed paths
+
+The host memory port between the AXI slave and the units uses a
+four-phase handshake, because ``axi_clk`` runs at half the core rate.
+Its paths are timed like any other core path.
+
+
+Restart and resynchronization
+=============================
+
+Every stream carries on after a restart with a gap, and the counters and
+records tell a user exactly which samples the block used, so that a
+reference model can be aligned with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Event
+     - Behaviour and alignment
+   * - rx stop
+     - rx is held in reset. The core side flushes and pops nothing, so
+       ``N_IN`` read while rx is in reset is the index n of the first
+       sample taken after rx returns, which is offered sample 0 of the new
+       count. The channels keep their state, their buffers underflow, and
+       each restarts a RUN segment recorded in ``SYNC_c``.
+   * - tx stop
+     - tx is held in reset. The core side empties the output FIFO and
+       runs no output slot, so ``N_OUT`` read while tx is in reset is the
+       slot index of the first sample on ``dac_data`` after tx returns.
+       The buffers overflow and each channel restarts a RUN segment
+       recorded in ``SYNC_c``.
+   * - core stop
+     - Core state is kept and the clock resumes on an ``axi_clk`` edge.
+       The input FIFO fills and the rx side drops samples. ``RX_RESUME``
+       and the difference ``RX_OFFERED`` - ``RX_ACCEPTED`` give the
+       gap. The output FIFO drains, and the output continues with the
+       next slot index and no lost sample.
+   * - root gate closed
+     - The same as a core stop for the input FIFO. When a channel is
+       enabled again, the stale samples in the FIFO are popped first.
+   * - core reset
+     - ``N_IN``, ``N_OUT``, pointers and records restart from 0, and the
+       channels are disabled. Each channel's start is recorded in
+       ``START_c``.
+   * - swap
+     - ``SWAP_c`` gives the first decimated index and the first output
+       slot on the new bank.
+
+A drop episode must be read (``RX_RESUME``) before the next one begins,
+because the register holds only the latest. After a resynchronization
+every enabled channel matches the model from slot t_s, which comes
+shortly after the fifth decimated sample of the FILL state. The specification's restart
+test needs a match within eight channel samples.
+
+
+Test mode and scan
+==================
+
+``scan_en`` and ``test_mode`` are static within a mode and are 0 in the
+functional mode. In ``test_mode`` the root gate is transparent and every
+internal reset comes from its port. Every flop is a scan flop. The chains
+follow the clock domains and never mix clocks, hold at most about 600
+flops each, and none ends on a synchronizer's first stage.
+
+The RTL declares 16 chains (``scan_in`` and ``scan_out``, one bit per
+chain), with ``scan_out`` tied low until the flow stitches them. At 600
+flops per chain the estimated flop count needs 12 chains for the core
+(6,750 flops), 2 for AXI (1,100) and one each for rx and tx (250 each),
+which is 16. Shift runs at 25 MHz on all four clocks.
+
+
+Floorplan
+=========
+
+Data flows from west to east. The input FIFO, the down NCO and the
+decimator lie in the west half, the resampler in the middle, and the
+interpolator, the up NCO and the output FIFO in the east half. The AXI
+slave and the configuration registers lie at the south centre, beside
+their pins. The ADC pins and ``frame_strobe`` are on the west edge, the
+DAC pins on the east edge, and AXI, clocks, resets and scan on the south
+edge.
+
+Outline
+-------
+
+The starting utilization of 53% counts the macros and the synthesized
+netlist after scan replacement, at the floorplan. Clock tree, repair and
+hold buffers come on top. The outline below rests on estimated cell
+counts and is measured again at the first synthesis and fixed at RTL
+freeze. Nothing here has been measured yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Area
+   * - 8,350 scan flops at 63.5 um2
+     - 530,200 um2
+   * - 20,000 other cells at 11 um2
+     - 220,000 um2
+   * - six 1P macros, 416.64 x 118.78 um
+     - 296,900 um2
+   * - two 2P macros, 702.83 x 136.97 um
+     - 192,500 um2
+   * - total
+     - 1,239,700 um2
+   * - core at 53%
+     - 2,339,000 um2
+   * - core at 3:2
+     - about 1,873 x 1,249 um
+
+Macros
+------
+
+No macro is rotated, because their signal pins lie on Metal2 along one
+long edge. Every macro faces its pins to the logic that uses it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Place
+     - Macros
+     - Orientation
+   * - north edge, west and centre
+     - delay line even ``u_dly_even``, delay line odd ``u_dly_odd``
+     - R0, pins facing south
+   * - south edge, west
+     - decimator coefficients ``u_dec_coef_a``, ``u_dec_coef_b``
+     - MX, pins facing north
+   * - south edge, east
+     - up table ``u_up_table``
+     - MX, pins facing north
+   * - east edge, centre
+     - interpolator coefficients ``u_int_coef_a`` above
+       ``u_int_coef_b``, back to back
+     - A in MX (pins north), B in R0 (pins south)
+   * - west edge, centre
+     - down table ``u_down_table``
+     - R0 or MX, pins facing the mixer
+
+Channels between macros are at least 40 um wide and carry soft placement
+blockages. The sizes against the estimated outline are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Row
+     - Length
+     - Margin against 1,873 um
+   * - north: two delay lines and one channel
+     - 2 x 702.83 + 40 = 1,445.7 um
+     - 427 um
+   * - south: three macros, one channel, pin gap, a channel at each end
+     - 3 x 416.64 + 40 + 250 + 2 x 40 = 1,619.9 um
+     - 253 um
+   * - east column: up table, channel, interpolator pair
+     - 118.78 + 40 + 2 x 118.78 = 396.3 um
+     - 853 um of 1,249 um
+
+The outline must therefore stay no narrower than about 1,650 um, the
+south row with a small margin. The up table cannot join the north row,
+which would then be 1,902 um long.
+
+Pins
+----
+
+The south edge carries 154 pins: 114 AXI, 2 clocks, 4 resets, ``scan_en``,
+``test_mode`` and 32 scan pins. They are placed in the gap of at least
+250 um between the decimator's coefficient banks and the up table. With
+vertical pins on Metal2 and Metal4 at a pitch of 0.42 um, the gap holds
+about 595 tracks per layer, which is close to four tracks per pin on one
+layer. The west edge carries 17 pins and the east edge 18.
+
+Power grid
+----------
+
+Signals route on Metal1 to Metal5. The grid has Metal5 straps, which also
+cross the macros' Metal4 supply pins in a macro grid, and TopMetal1
+straps, which carry the block's supply pins. TopMetal2 stays empty for
+the chip. The specification's static IR-drop limit is 3% per rail for
+this level.
+
+
+Clocking and timing budgets
+===========================
+
+The core tree has the root gate at its root near the south edge, so the
+gate's delay counts against the insertion limit. The AXI tree is delayed
+at its root to the core tree's mean arrival. The macros are clocked on the
+balanced tree with no offset, because an early macro clock would use up
+the skew limit between core and AXI.
+
+Figures marked estimate rest on estimated cell counts or on the kit's
+Liberty views of the SRAM macros, and none has been measured on this
+design yet. The core period less the 0.22 ns setup uncertainty leaves
+7.05 ns for a core path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Budget
+     - Derivation
+     - Figure
+   * - SRAM read path
+     - 7.27 ns less 5.6 ns clock to output (slow corner with the 5%
+       derate) less 0.22 ns uncertainty less up to 0.6 ns skew, for the
+       wire to the capturing register and its setup
+     - 0.85 ns, estimate
+   * - SRAM input hold
+     - address and data pins need about 1.0 ns of hold at the slow corner,
+       given by delay cells, as their setup is negative
+     - 1.0 ns, estimate
+   * - core insertion
+     - root gate plus tree, against the specification's 2.7 ns
+     - 2.2 to 2.5 ns, estimate
+   * - core and AXI skew
+     - every core and AXI sink, macro clock pins included, against the
+       specification's 0.6 ns
+     - measured by the skew script
+   * - rx and tx
+     - insertion 2.7 ns and skew 0.5 ns, the specification's limits
+     - measured by the skew script
+   * - core reset release
+     - recovery of every core flop and macro enable from the third-stage
+       copies within 7.05 ns
+     - about 3.5 ns, estimate
+   * - resampler update
+     - 24-bit add, carry and window select in one cycle of 7.05 ns
+     - about 5.1 ns, estimate
+   * - frame strobe input
+     - 7.27 ns less 3.3 ns input delay less 0.22 ns uncertainty, from the
+       west pin to the edge-0 register
+     - 3.75 ns
+   * - frame strobe fan-out
+     - each stage has one cycle for at most the core width, about 1.9 mm,
+       and stage 2 drives the pointers and the select registers of one
+       filter
+     - 7.05 ns per stage
+
+The macro clock to output is 5.1 to 5.4 ns in the kit's slow Liberty
+views at typical clock slew and load, and about 5.6 ns with the derate.
+The read data is registered in the cycle it appears, with no logic ahead
+of the register.
+
+
+Open points
+===========
+
+Drift between asynchronous converters
+-------------------------------------
+
+The step is fixed by software, and rx and tx are asynchronous, so a
+step that does not exactly match the converter rates makes the buffer
+drift. At D = U = 32 and 17.0 MHz a channel runs at 531 ksps, and a tx
+clock 1 ppm slow with a step of 1 gains 0.53 samples per second. From the
+start at five samples the buffer overflows after about 6 s, and the
+channel loses data and restarts its segment, again and again. A fast tx
+gives underflow instead. Even with locked clocks a ratio such as 4/3 has
+no exact 24-bit step, and the 2^-23 rounding of the step still drifts.
+
+The block re-aligns by overflow and underflow, and every re-alignment is
+recorded in ``SYNC_c``, ``RESYNC_COUNT_c`` and ``STICKY``. A rate-tracking
+trim of the step from the buffer fill is not specified yet, because its
+rule must stay reproducible by the reference model.

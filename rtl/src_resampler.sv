@@ -1,0 +1,544 @@
+module src_resampler
+  import src_pkg::*;
+(
+  input  logic                           core_gclk,
+  input  logic                           core_rst_n,
+
+  input  logic [CHANNELS-1:0]            chan_enable,
+  input  logic [CHANNELS*STEP_WIDTH-1:0] step,
+
+  input  logic                           dec_valid,
+  input  logic [2:0]                     dec_channel,
+  input  logic [15:0]                    dec_index,
+  input  logic [SAMPLE_WIDTH-1:0]        dec_i,
+  input  logic [SAMPLE_WIDTH-1:0]        dec_q,
+
+  input  logic                           request_valid,
+  input  logic [2:0]                     request_channel,
+  input  logic                           take_valid,
+  input  logic [2:0]                     take_channel,
+  input  logic                           take_first,
+  input  logic [15:0]                    take_slot,
+  output logic [CHANNELS*32-1:0]         next_sample,
+  output logic [CHANNELS-1:0]            next_valid,
+
+  output logic [CHANNELS*2-1:0]          state,
+  output logic [CHANNELS*4-1:0]          fill,
+  output logic [CHANNELS*8-1:0]          resync_count,
+  output logic [CHANNELS*32-1:0]         sync,
+  output logic [CHANNELS-1:0]            overflow,
+  output logic [CHANNELS-1:0]            underflow,
+  input  logic [2*CHANNELS-1:0]          sticky_clear
+);
+
+  localparam int DEPTH = 8;
+  localparam int START_FILL = 5;
+  localparam int WINDOW = 4;
+  localparam int TERM_WIDTH = 22;
+  localparam int SUM_WIDTH = 40;
+  localparam int RESULT_WIDTH = 21;
+
+  localparam logic [1:0] STATE_OFF = 2'd0;
+  localparam logic [1:0] STATE_FILL = 2'd1;
+  localparam logic [1:0] STATE_RUN = 2'd2;
+
+  // engine phases, one job every six cycles
+  localparam logic [2:0] PHASE_PICK = 3'd0;
+  localparam logic [2:0] PHASE_UPDATE = 3'd1;
+  localparam logic [2:0] PHASE_LAST = 3'd5;
+
+  function automatic logic [SAMPLE_WIDTH-1:0] saturate(input logic signed [RESULT_WIDTH-1:0] value);
+    if (value > RESULT_WIDTH'(32767)) begin
+      return 16'h7fff;
+    end else if (value < -RESULT_WIDTH'(32768)) begin
+      return 16'h8000;
+    end
+    return value[SAMPLE_WIDTH-1:0];
+  endfunction
+
+  logic [CHANNELS-1:0][1:0]               channel_state;
+  logic [CHANNELS-1:0][3:0]               count;
+  logic [CHANNELS-1:0][15:0]              base;
+  logic [CHANNELS-1:0][MU_WIDTH-1:0]      mu;
+  logic [CHANNELS*DEPTH-1:0][31:0]        buffer;
+  logic [CHANNELS-1:0][31:0]              next_word;
+  logic [CHANNELS-1:0]                    next_ready;
+  logic [CHANNELS-1:0]                    pending;
+  logic [CHANNELS-1:0]                    pending_start;
+  logic [CHANNELS-1:0][7:0]               resyncs;
+  logic [CHANNELS-1:0][31:0]              sync_record;
+
+  logic                                   write_enable;
+  logic [CHANNELS-1:0]                    write_hit;
+  logic [CHANNELS-1:0]                    overflow_hit;
+  logic [CHANNELS-1:0]                    update_hit;
+  logic [CHANNELS-1:0]                    underflow_hit;
+  logic [CHANNELS-1:0]                    request_hit;
+  logic [CHANNELS-1:0]                    take_hit;
+  logic [CHANNELS-1:0]                    result_hit;
+
+  logic [2:0]                             phase;
+  logic                                   pick_valid;
+  logic [2:0]                             pick_channel;
+  logic                                   pick;
+
+  logic                                   job_valid;
+  logic [2:0]                             job_channel;
+  logic                                   job_start;
+  logic [MU_WIDTH-1:0]                    job_mu;
+  logic [STEP_WIDTH-1:0]                  job_step;
+  logic [15:0]                            job_base;
+
+  logic [MU_WIDTH:0]                      fraction_sum;
+  logic [6:0]                             block_sum_0;
+  logic [6:0]                             block_sum_1;
+  logic [5:0]                             block_sum_2;
+  logic [5:0]                             block_sum_3;
+  logic [3:0]                             block_generate;
+  logic [3:1]                             block_propagate;
+  logic                                   fraction_carry;
+  logic [1:0]                             whole_step;
+  logic [MU_WIDTH-1:0]                    mu_next;
+  logic [15:0]                            base_stay;
+  logic [15:0]                            base_step;
+  logic [15:0]                            base_next;
+  logic [3:0]                             job_count;
+  logic [3:0]                             count_stay;
+  logic [3:0]                             count_step;
+  logic [3:0]                             count_next;
+  logic                                   short_stay;
+  logic                                   short_step;
+  logic                                   shortage;
+
+  logic                                   work_valid;
+  logic [2:0]                             work_channel;
+  logic [15:0]                            work_m;
+  logic [DEPTH-1:0]                       entry_stay;
+  logic [DEPTH-1:0]                       entry_step;
+  logic [DEPTH-1:0]                       read_entry;
+  logic [CHANNELS-1:0]                    read_channel;
+  logic [CHANNELS-1:0][31:0]              channel_word;
+  logic [31:0]                            read_word;
+  logic                                   record_valid;
+  logic [2:0]                             record_channel;
+  logic [15:0]                            record_slot;
+  logic [WINDOW-1:0][31:0]                window;
+
+  logic                                   horner_valid;
+  logic [2:0]                             horner_channel;
+  logic [15:0]                            horner_m;
+  logic signed [TERM_WIDTH-1:0]           k1_i;
+  logic signed [TERM_WIDTH-1:0]           k1_q;
+  logic signed [TERM_WIDTH-1:0]           k2_i;
+  logic signed [TERM_WIDTH-1:0]           k2_q;
+  logic signed [SAMPLE_WIDTH-1:0]         v0_i;
+  logic signed [SAMPLE_WIDTH-1:0]         v0_q;
+  logic signed [TERM_WIDTH-1:0]           term_i;
+  logic signed [TERM_WIDTH-1:0]           term_q;
+  logic signed [TERM_WIDTH+8:0]           product_low_i;
+  logic signed [TERM_WIDTH+8:0]           product_low_q;
+  logic signed [TERM_WIDTH+8:0]           product_high_i;
+  logic signed [TERM_WIDTH+8:0]           product_high_q;
+  logic signed [TERM_WIDTH-1:0]           addend_i;
+  logic signed [TERM_WIDTH-1:0]           addend_q;
+  logic signed [SUM_WIDTH-1:0]            total_i;
+  logic signed [SUM_WIDTH-1:0]            total_q;
+  logic                                   result_valid;
+  logic [2:0]                             result_channel;
+  logic signed [RESULT_WIDTH-1:0]         result_i;
+  logic signed [RESULT_WIDTH-1:0]         result_q;
+
+  logic signed [TERM_WIDTH-1:0]           vm1_i;
+  logic signed [TERM_WIDTH-1:0]           vm1_q;
+  logic signed [TERM_WIDTH-1:0]           v0w_i;
+  logic signed [TERM_WIDTH-1:0]           v0w_q;
+  logic signed [TERM_WIDTH-1:0]           v1_i;
+  logic signed [TERM_WIDTH-1:0]           v1_q;
+  logic signed [TERM_WIDTH-1:0]           v2_i;
+  logic signed [TERM_WIDTH-1:0]           v2_q;
+
+  // decimator writes
+  assign write_enable = dec_valid && chan_enable[dec_channel] && (channel_state[dec_channel] != STATE_OFF);
+
+  always_ff @(posedge core_gclk) begin
+    if (write_enable) begin
+      buffer[{dec_channel, dec_index[2:0]}] <= {dec_q, dec_i};
+    end
+  end
+
+  // engine phase
+  always_ff @(posedge core_gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      phase <= PHASE_PICK;
+    end else if (phase == PHASE_LAST) begin
+      phase <= PHASE_PICK;
+    end else begin
+      phase <= phase + 3'd1;
+    end
+  end
+
+  // job pick, lowest channel first
+  always_comb begin
+    pick_valid = 1'b0;
+    pick_channel = '0;
+    for (int c = CHANNELS - 1; c >= 0; c--) begin
+      if (pending[c]) begin
+        pick_valid = 1'b1;
+        pick_channel = 3'(c);
+      end
+    end
+  end
+
+  assign pick = (phase == PHASE_PICK) && pick_valid;
+
+  always_ff @(posedge core_gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      job_valid <= 1'b0;
+    end else begin
+      job_valid <= pick;
+    end
+  end
+
+  always_ff @(posedge core_gclk) begin
+    if (pick) begin
+      job_channel <= pick_channel;
+      job_start <= pending_start[pick_channel];
+      job_mu <= mu[pick_channel];
+      job_step <= step[STEP_WIDTH*pick_channel +: STEP_WIDTH];
+      job_base <= base[pick_channel];
+    end
+  end
+
+  // Accumulator update: add, carry and sample select in this one cycle.
+  // The whole part of the step is known from registers, so the read point,
+  // the release and the underflow test are prepared for both values of the
+  // fraction carry, and that carry only picks one. The carry out of the
+  // 22-bit fraction add and one multiplexer are all that is in series.
+  assign fraction_sum = {1'b0, job_mu} + {1'b0, job_step[MU_WIDTH-1:0]};
+
+  // carry out of the fraction from blocks of 6, 6, 5 and 5 bits
+  assign block_sum_0 = {1'b0, job_mu[5:0]} + {1'b0, job_step[5:0]};
+  assign block_sum_1 = {1'b0, job_mu[11:6]} + {1'b0, job_step[11:6]};
+  assign block_sum_2 = {1'b0, job_mu[16:12]} + {1'b0, job_step[16:12]};
+  assign block_sum_3 = {1'b0, job_mu[21:17]} + {1'b0, job_step[21:17]};
+  assign block_generate = {block_sum_3[5], block_sum_2[5], block_sum_1[6], block_sum_0[6]};
+  assign block_propagate = {&(job_mu[21:17] ^ job_step[21:17]), &(job_mu[16:12] ^ job_step[16:12]),
+                            &(job_mu[11:6] ^ job_step[11:6])};
+
+  assign fraction_carry = !job_start && (block_generate[3]
+                          || (block_propagate[3] && block_generate[2])
+                          || (block_propagate[3] && block_propagate[2] && block_generate[1])
+                          || (block_propagate[3] && block_propagate[2] && block_propagate[1] && block_generate[0]));
+  assign whole_step = job_start ? 2'd0 : job_step[STEP_WIDTH-1:MU_WIDTH];
+  assign mu_next = job_start ? '0 : fraction_sum[MU_WIDTH-1:0];
+
+  assign base_stay = job_base + 16'(whole_step);
+  assign base_step = job_base + 16'(whole_step) + 16'd1;
+  assign base_next = fraction_carry ? base_step : base_stay;
+
+  assign job_count = count[job_channel];
+  assign count_stay = job_count - 4'(whole_step);
+  assign count_step = job_count - 4'(whole_step) - 4'd1;
+  assign count_next = fraction_carry ? count_step : count_stay;
+  assign short_stay = job_count < 4'(whole_step) + 4'(WINDOW);
+  assign short_step = job_count < 4'(whole_step) + 4'(WINDOW + 1);
+  assign shortage = fraction_carry ? short_step : short_stay;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      write_hit[c] = write_enable && (dec_channel == 3'(c));
+      overflow_hit[c] = write_hit[c] && (count[c] == 4'(DEPTH));
+      update_hit[c] = job_valid && (job_channel == 3'(c)) && (channel_state[c] == STATE_RUN);
+      underflow_hit[c] = update_hit[c] && shortage;
+      request_hit[c] = request_valid && (request_channel == 3'(c)) && (channel_state[c] == STATE_RUN);
+      take_hit[c] = take_valid && (take_channel == 3'(c));
+      result_hit[c] = (phase == PHASE_UPDATE) && result_valid && (result_channel == 3'(c))
+                      && (channel_state[c] == STATE_RUN);
+    end
+  end
+
+  // channel state, buffer fill and next-sample handshake
+  always_ff @(posedge core_gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      channel_state <= '0;
+      count <= '0;
+      pending <= '0;
+      pending_start <= '0;
+      next_ready <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (!chan_enable[c]) begin
+          channel_state[c] <= STATE_OFF;
+          count[c] <= '0;
+          pending[c] <= 1'b0;
+          pending_start[c] <= 1'b0;
+          next_ready[c] <= 1'b0;
+        end else if (channel_state[c] == STATE_OFF) begin
+          channel_state[c] <= STATE_FILL;
+          count[c] <= '0;
+        end else if (overflow_hit[c]) begin
+          channel_state[c] <= STATE_FILL;
+          count[c] <= 4'd1;
+          pending[c] <= 1'b0;
+          next_ready[c] <= 1'b0;
+        end else if (underflow_hit[c]) begin
+          // a sample arriving in this cycle is emptied with the rest, which
+          // keeps the underflow decision off the base register
+          channel_state[c] <= STATE_FILL;
+          count[c] <= '0;
+          pending[c] <= 1'b0;
+          next_ready[c] <= 1'b0;
+        end else begin
+          count[c] <= (update_hit[c] ? count_next : count[c]) + 4'(write_hit[c]);
+
+          if ((channel_state[c] == STATE_FILL) && (count[c] >= 4'(START_FILL))) begin
+            channel_state[c] <= STATE_RUN;
+            pending[c] <= 1'b1;
+            pending_start[c] <= 1'b1;
+          end else if (request_hit[c]) begin
+            pending[c] <= 1'b1;
+            pending_start[c] <= 1'b0;
+          end else if (pick && (pick_channel == 3'(c))) begin
+            pending[c] <= 1'b0;
+          end
+
+          if (result_hit[c]) begin
+            next_ready[c] <= 1'b1;
+          end else if (take_hit[c]) begin
+            next_ready[c] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Read point and fraction are written on every update, an underflow
+  // included, so that the late underflow decision never gates them. After
+  // an underflow both are unused until the refill sets them again.
+  always_ff @(posedge core_gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      base <= '0;
+      mu <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (overflow_hit[c]) begin
+          base[c] <= dec_index;
+        end else if (update_hit[c]) begin
+          base[c] <= base_next;
+        end else if (write_hit[c] && (count[c] == 4'd0)) begin
+          base[c] <= dec_index;
+        end
+
+        if (update_hit[c]) begin
+          mu[c] <= mu_next;
+        end
+      end
+    end
+  end
+
+  // window fetch, one buffer word per cycle
+  always_ff @(posedge core_gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      work_valid <= 1'b0;
+    end else if (phase == PHASE_UPDATE) begin
+      work_valid <= (|update_hit) && !shortage;
+    end
+  end
+
+  // Channel and entry selects are one-hot and registered, so the read
+  // multiplexer needs no decoder. The entry starts at the oldest window
+  // sample, prepared for both values of the carry, and then rotates.
+  assign entry_stay = DEPTH'(1) << base_stay[2:0];
+  assign entry_step = {entry_stay[DEPTH-2:0], entry_stay[DEPTH-1]};
+
+  always_ff @(posedge core_gclk) begin
+    if (phase == PHASE_UPDATE) begin
+      work_channel <= job_channel;
+      work_m <= mu_next[MU_WIDTH-1:MU_WIDTH-16];
+      read_channel <= CHANNELS'(1) << job_channel;
+      read_entry <= fraction_carry ? entry_step : entry_stay;
+    end else begin
+      read_entry <= {read_entry[DEPTH-2:0], read_entry[DEPTH-1]};
+    end
+  end
+
+  always_comb begin
+    read_word = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      channel_word[c] = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        channel_word[c] = channel_word[c] | (buffer[DEPTH*c+e] & {32{read_entry[e]}});
+      end
+      read_word = read_word | (channel_word[c] & {32{read_channel[c]}});
+    end
+  end
+
+  always_ff @(posedge core_gclk) begin
+    if ((phase != PHASE_PICK) && (phase != PHASE_UPDATE)) begin
+      window <= {read_word, window[WINDOW-1:1]};
+    end
+  end
+
+  // polynomial coefficients
+  assign vm1_i = TERM_WIDTH'($signed(window[0][15:0]));
+  assign vm1_q = TERM_WIDTH'($signed(window[0][31:16]));
+  assign v0w_i = TERM_WIDTH'($signed(window[1][15:0]));
+  assign v0w_q = TERM_WIDTH'($signed(window[1][31:16]));
+  assign v1_i = TERM_WIDTH'($signed(window[2][15:0]));
+  assign v1_q = TERM_WIDTH'($signed(window[2][31:16]));
+  assign v2_i = TERM_WIDTH'($signed(window[3][15:0]));
+  assign v2_q = TERM_WIDTH'($signed(window[3][31:16]));
+
+  always_ff @(posedge core_gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      horner_valid <= 1'b0;
+    end else if (phase == PHASE_PICK) begin
+      horner_valid <= work_valid;
+    end
+  end
+
+  always_ff @(posedge core_gclk) begin
+    if (phase == PHASE_PICK) begin
+      horner_channel <= work_channel;
+      horner_m <= work_m;
+      k1_i <= v1_i - vm1_i;
+      k1_q <= v1_q - vm1_q;
+      k2_i <= 2 * vm1_i - 5 * v0w_i + 4 * v1_i - v2_i;
+      k2_q <= 2 * vm1_q - 5 * v0w_q + 4 * v1_q - v2_q;
+      v0_i <= window[1][15:0];
+      v0_q <= window[1][31:16];
+    end
+  end
+
+  // Horner steps: multiply in phases 1, 3 and 5, add in phases 2, 4 and 0.
+  // The 22 x 16 products are split on the bytes of m and summed with the
+  // addend in the following cycle.
+  always_ff @(posedge core_gclk) begin
+    product_low_i <= term_i * $signed({1'b0, horner_m[7:0]});
+    product_low_q <= term_q * $signed({1'b0, horner_m[7:0]});
+    product_high_i <= term_i * $signed({1'b0, horner_m[15:8]});
+    product_high_q <= term_q * $signed({1'b0, horner_m[15:8]});
+  end
+
+  always_comb begin
+    case (phase)
+      3'd2: begin
+        addend_i = k2_i;
+        addend_q = k2_q;
+      end
+      3'd4: begin
+        addend_i = k1_i;
+        addend_q = k1_q;
+      end
+      default: begin
+        addend_i = TERM_WIDTH'(v0_i) <<< 1;
+        addend_q = TERM_WIDTH'(v0_q) <<< 1;
+      end
+    endcase
+  end
+
+  assign total_i = (SUM_WIDTH'(addend_i) <<< 16) + (SUM_WIDTH'(product_high_i) <<< 8) + SUM_WIDTH'(product_low_i);
+  assign total_q = (SUM_WIDTH'(addend_q) <<< 16) + (SUM_WIDTH'(product_high_q) <<< 8) + SUM_WIDTH'(product_low_q);
+
+  always_ff @(posedge core_gclk) begin
+    if (phase == PHASE_PICK) begin
+      term_i <= v2_i - vm1_i + 3 * (v0w_i - v1_i);
+      term_q <= v2_q - vm1_q + 3 * (v0w_q - v1_q);
+    end else if ((phase == 3'd2) || (phase == 3'd4)) begin
+      term_i <= total_i[16 +: TERM_WIDTH];
+      term_q <= total_q[16 +: TERM_WIDTH];
+    end
+  end
+
+  always_ff @(posedge core_gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      result_valid <= 1'b0;
+    end else if (phase == PHASE_PICK) begin
+      result_valid <= horner_valid;
+    end
+  end
+
+  always_ff @(posedge core_gclk) begin
+    if (phase == PHASE_PICK) begin
+      result_channel <= horner_channel;
+      result_i <= total_i[17 +: RESULT_WIDTH];
+      result_q <= total_q[17 +: RESULT_WIDTH];
+    end
+  end
+
+  // next-sample registers
+  always_ff @(posedge core_gclk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (result_hit[c]) begin
+        next_word[c] <= {saturate(result_q), saturate(result_i)};
+      end
+    end
+  end
+
+  // Resynchronization records, taken when the segment's first sample is
+  // used. They are written a cycle after the take, when the read point is
+  // still that of the segment start.
+  always_ff @(posedge core_gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      record_valid <= 1'b0;
+    end else begin
+      record_valid <= take_valid && take_first && (channel_state[take_channel] == STATE_RUN);
+    end
+  end
+
+  always_ff @(posedge core_gclk) begin
+    record_channel <= take_channel;
+    record_slot <= take_slot;
+  end
+
+  always_ff @(posedge core_gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      resyncs <= '0;
+      sync_record <= '0;
+    end else if (record_valid) begin
+      resyncs[record_channel] <= resyncs[record_channel] + 8'd1;
+      sync_record[record_channel] <= {base[record_channel] + 16'd1, record_slot};
+    end
+  end
+
+  // sticky status, a new event wins over a clear
+  always_ff @(posedge core_gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      overflow <= '0;
+      underflow <= '0;
+    end else begin
+      overflow <= (overflow & ~sticky_clear[CHANNELS-1:0]) | overflow_hit;
+      underflow <= (underflow & ~sticky_clear[2*CHANNELS-1:CHANNELS]) | underflow_hit;
+    end
+  end
+
+  // status
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      state[2*c +: 2] = channel_state[c];
+      fill[4*c +: 4] = count[c];
+      resync_count[8*c +: 8] = resyncs[c];
+      sync[32*c +: 32] = sync_record[c];
+      next_sample[32*c +: 32] = next_word[c];
+    end
+  end
+
+  assign next_valid = next_ready;
+
+  // every branch-0 use of a running channel finds its next sample ready,
+  // and a result never overwrites one that is still unused
+  always @(posedge core_gclk) begin
+    if (core_rst_n) begin
+      if (job_valid) begin
+        assert (fraction_carry == (fraction_sum[MU_WIDTH] && !job_start));
+      end
+      if (take_valid && (channel_state[take_channel] == STATE_RUN)) begin
+        assert (next_ready[take_channel]);
+      end
+      if (|result_hit) begin
+        assert (!(|(result_hit & next_ready)));
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,131 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build/flow
+THREADS := 8
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+RTL := $(sort $(wildcard rtl/*.sv))
+
+# stage keys
+# Each stage builds in a folder named by a hash of its inputs' contents and of the key of the
+# stage before it, so a stage is redone exactly when something it reads has changed.
+key = $(shell (echo '$(2)'; cat $(1)) | sha1sum | cut -c1-12)
+
+SYNTH_INPUTS := $(RTL) constraints/func.sdc flow/config.mk flow/synth.mk
+YOSYS_VERSION := $(shell yosys -V)
+SYNTH_KEY := $(call key,$(SYNTH_INPUTS),$(YOSYS_VERSION))
+SYNTH_DIR := $(BUILD)/synth-$(SYNTH_KEY)
+
+FLOORPLAN_INPUTS := flow/floorplan.mk flow/floorplan.tcl flow/block.tcl flow/lib.tcl flow/macros.tcl \
+  flow/grid.tcl flow/tracks.tcl flow/fastroute.tcl flow/count.tcl
+FLOORPLAN_KEY := $(call key,$(FLOORPLAN_INPUTS),$(SYNTH_KEY) $(shell openroad -version))
+FLOORPLAN_DIR := $(BUILD)/floorplan-$(FLOORPLAN_KEY)
+
+GLOBAL_INPUTS := flow/place.mk flow/pins.tcl flow/connect.tcl
+GLOBAL_KEY := $(call key,$(GLOBAL_INPUTS),$(FLOORPLAN_KEY))
+GLOBAL_DIR := $(BUILD)/global-$(GLOBAL_KEY)
+
+PLACE_INPUTS := flow/place.mk flow/report.tcl
+PLACE_KEY := $(call key,$(PLACE_INPUTS),$(GLOBAL_KEY))
+PLACE_DIR := $(BUILD)/place-$(PLACE_KEY)
+
+CTS_INPUTS := flow/cts.mk flow/cts.tcl
+CTS_KEY := $(call key,$(CTS_INPUTS),$(PLACE_KEY))
+CTS_DIR := $(BUILD)/cts-$(CTS_KEY)
+
+# The flow's own folders stand in for the work folders of the stock flow.
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+  VERILOG_FILES="$(addprefix $(abspath $(SYNTH_DIR))/rtl/,$(notdir $(RTL)))" NUM_CORES=$(THREADS) WORK_HOME=$(abspath $(1)) RESULTS_DIR=$(abspath $(1))/results \
+  LOG_DIR=$(abspath $(1))/logs REPORTS_DIR=$(abspath $(1))/reports OBJECTS_DIR=$(abspath $(1))/objects
+
+# stage folders
+start = rm -rf $(1) && mkdir -p $(1)/results $(1)/logs $(1)/reports && date +%s > $(1)/started
+finish = echo $$(( $$(date +%s) - $$(cat $(1)/started) )) > $(1)/seconds && touch $(1)/done && ln -sfn $(notdir $(1)) $(BUILD)/$(2)
+
+.PHONY: all synth floorplan global place cts ci-place check-floorplan check-floorplan-bad early clean-stale
+
+all: place
+
+synth: $(SYNTH_DIR)/done
+floorplan: $(FLOORPLAN_DIR)/done
+global: $(GLOBAL_DIR)/done
+place: $(PLACE_DIR)/done
+cts: $(CTS_DIR)/done
+ci-place: global check-floorplan check-floorplan-bad
+
+# synthesis
+# Yosys reads a copy of the RTL, checked against the key, so that an edit made while the run
+# starts can't slip under the key.
+$(SYNTH_DIR)/done:
+	@test -n "$(RTL)" || { echo "no RTL in rtl/"; exit 1; }
+	$(call start,$(SYNTH_DIR))
+	mkdir -p $(SYNTH_DIR)/rtl && cp $(RTL) $(SYNTH_DIR)/rtl/
+	test "$$( (echo '$(YOSYS_VERSION)'; cat $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL))) $(filter-out $(RTL),$(SYNTH_INPUTS))) \
+	  | sha1sum | cut -c1-12)" = $(SYNTH_KEY) || { echo "the RTL changed while the run started"; exit 1; }
+	$(call orfs,$(SYNTH_DIR)) synth > $(SYNTH_DIR)/logs/make.log 2>&1
+	$(call finish,$(SYNTH_DIR),synth)
+
+# floorplan: outline, macros, channels, rows and grid
+$(FLOORPLAN_DIR)/done: | $(SYNTH_DIR)/done
+	$(call start,$(FLOORPLAN_DIR))
+	cp $(SYNTH_DIR)/results/1_synth.odb $(SYNTH_DIR)/results/1_synth.sdc $(FLOORPLAN_DIR)/results/
+	$(call orfs,$(FLOORPLAN_DIR)) run RUN_SCRIPT=$(abspath flow/floorplan.tcl) RUN_LOG_NAME_STEM=2_floorplan \
+	  > $(FLOORPLAN_DIR)/logs/make.log 2>&1
+	DATABASE=$(FLOORPLAN_DIR)/results/2_floorplan.odb REPORT=$(FLOORPLAN_DIR)/reports/cells.txt $(OPENROAD) flow/count.tcl \
+	  > $(FLOORPLAN_DIR)/logs/count.log 2>&1
+	$(call finish,$(FLOORPLAN_DIR),floorplan)
+
+# global placement with the pins
+$(GLOBAL_DIR)/done: | $(FLOORPLAN_DIR)/done
+	$(call start,$(GLOBAL_DIR))
+	cp $(FLOORPLAN_DIR)/results/2_floorplan.odb $(FLOORPLAN_DIR)/results/2_floorplan.sdc $(GLOBAL_DIR)/results/
+	$(call orfs,$(GLOBAL_DIR)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	  > $(GLOBAL_DIR)/logs/make.log 2>&1
+	$(call finish,$(GLOBAL_DIR),global)
+
+# repair and detailed placement
+$(PLACE_DIR)/done: | $(GLOBAL_DIR)/done
+	$(call start,$(PLACE_DIR))
+	cp $(GLOBAL_DIR)/results/3_3_place_gp.odb $(GLOBAL_DIR)/results/2_floorplan.sdc $(PLACE_DIR)/results/
+	$(call orfs,$(PLACE_DIR)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
+	  > $(PLACE_DIR)/logs/make.log 2>&1
+	$(call orfs,$(PLACE_DIR)) run RUN_SCRIPT=$(abspath flow/report.tcl) RUN_LOG_NAME_STEM=3_report \
+	  > $(PLACE_DIR)/logs/report.log 2>&1
+	cp $(PLACE_DIR)/reports/placed.png $(BUILD)/placed.png
+	$(call finish,$(PLACE_DIR),place)
+
+# clock trees, with the constraints read again against them
+$(CTS_DIR)/done: | $(PLACE_DIR)/done
+	$(call start,$(CTS_DIR))
+	cp $(PLACE_DIR)/results/3_place.odb $(PLACE_DIR)/results/3_place.sdc $(CTS_DIR)/results/
+	$(call orfs,$(CTS_DIR)) do-4_1_cts do-4_cts > $(CTS_DIR)/logs/make.log 2>&1
+	$(call finish,$(CTS_DIR),cts)
+
+# floorplan and scan targets
+CHECK_DATABASES := FLOORPLAN_DB=$(FLOORPLAN_DIR)/results/2_floorplan.odb PLACED_DB=$(GLOBAL_DIR)/results/3_3_place_gp.odb
+CHECK := $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan: $(GLOBAL_DIR)/done
+	$(CHECK_DATABASES) $(CHECK)
+
+# The bad case must fail, and with the messages it was written to provoke.
+check-floorplan-bad: $(GLOBAL_DIR)/done
+	@if $(CHECK_DATABASES) OVERLAY=tests/cases/bad_floorplan/macros.def SETTINGS=tests/cases/bad_floorplan \
+	  $(CHECK) > $(BUILD)/check-bad.log 2>&1; then \
+	  cat $(BUILD)/check-bad.log; echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@cat $(BUILD)/check-bad.log
+	@for expected in $$(cat tests/cases/bad_floorplan/expected); do \
+	  grep -q "FAIL $$expected" $(BUILD)/check-bad.log || { echo "missing failure: $$expected"; exit 1; }; done
+	@echo "check_floorplan failed on the bad case, as it should"
+
+# constraints and taps before routing
+early: $(GLOBAL_DIR)/done
+	signoff run signoff/src_translator.toml --early $(GLOBAL_DIR)/results/3_3_place_gp.odb --out $(BUILD)/early
+
+# Folders of earlier keys are kept for comparison until removed here.
+clean-stale:
+	for dir in $(BUILD)/synth-* $(BUILD)/floorplan-* $(BUILD)/global-* $(BUILD)/place-* $(BUILD)/cts-*; do \
+	  case $$dir in $(SYNTH_DIR)|$(FLOORPLAN_DIR)|$(GLOBAL_DIR)|$(PLACE_DIR)|$(CTS_DIR)) ;; *) rm -rf $$dir ;; esac; done

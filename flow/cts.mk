@@ -1,0 +1,6 @@
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_FLOW)/cts.tcl
+export PROJECT_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.05

@@ -1,0 +1,31 @@
+namespace eval block {
+  # outline
+  variable utilization 0.60
+  variable aspect 1.5
+  variable margin 10.0
+
+  # macros
+  variable channel 20.0
+  # narrower gaps between macros are channels
+  variable channel_limit 100.0
+  variable pin_gap 250.0
+
+  # wrapper, master, edge, orientation
+  variable macros {
+    u_dly_even   RM_IHPSG13_2P_256x32_c2_bm_bist north R0
+    u_dly_odd    RM_IHPSG13_2P_256x32_c2_bm_bist north R0
+    u_dec_coef_a RM_IHPSG13_1P_256x32_c2_bm_bist south MX
+    u_dec_coef_b RM_IHPSG13_1P_256x32_c2_bm_bist south MX
+    u_up_table   RM_IHPSG13_1P_256x32_c2_bm_bist south R0
+    u_int_coef_a RM_IHPSG13_1P_256x32_c2_bm_bist east  MX
+    u_int_coef_b RM_IHPSG13_1P_256x32_c2_bm_bist east  R0
+    u_down_table RM_IHPSG13_1P_256x32_c2_bm_bist west  MX
+  }
+
+  # pins
+  variable pins {
+    west  {rx_clk adc_data* adc_valid frame_strobe}
+    east  {tx_clk dac_data* dac_valid}
+    south {s_axi_* core_clk axi_clk core_rst_n axi_rst_n rx_rst_n tx_rst_n scan_en test_mode scan_in* scan_out*}
+  }
+}

@@ -129,3 +129,8 @@ early: $(GLOBAL_DIR)/done
 clean-stale:
 	for dir in $(BUILD)/synth-* $(BUILD)/floorplan-* $(BUILD)/global-* $(BUILD)/place-* $(BUILD)/cts-*; do \
 	  case $$dir in $(SYNTH_DIR)|$(FLOORPLAN_DIR)|$(GLOBAL_DIR)|$(PLACE_DIR)|$(CTS_DIR)) ;; *) rm -rf $$dir ;; esac; done
+
+# checks of every landing
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -86,7 +86,8 @@
       "+test=swap +seed=3",
       "+test=axi +seed=4",
       "+test=ratios +seed=5",
-      "+test=clockgate +seed=6"
+      "+test=clockgate +seed=6",
+      "+test=rates +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

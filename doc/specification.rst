@@ -906,8 +906,8 @@ Outline
 The starting utilization of 53% counts the macros and the synthesized
 netlist after scan replacement, at the floorplan. Clock tree, repair and
 hold buffers come on top. The outline below rests on estimated cell
-counts and is measured again at the first synthesis and fixed at RTL
-freeze. Nothing here has been measured yet.
+counts. The first synthesis measured it again (see below), and the
+outline is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -929,6 +929,12 @@ freeze. Nothing here has been measured yet.
      - 2,339,000 um2
    * - core at 3:2
      - about 1,873 x 1,249 um
+
+The first synthesis gives 10,148 flops and 79,367 cells in all, with a
+standard-cell area of 1,262,300 um2 at the floorplan (runs, First
+synthesis). With the macros that is 1,751,800 um2, and 53% of the core
+gives a core of 2,226.7 x 1,485.5 um (3.31 mm2), which is the outline of
+the current floorplan. The planned size is corrected to these figures.
 
 Macros
 ------

@@ -28,3 +28,11 @@ Runs
      - not routed
      - not run
      - 1.329
+   * - `First testbench run <bench-1.rst>`_
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -92,12 +92,22 @@ the value of ``N_IN`` before it is incremented. ``N_IN`` counts pops since
 the core reset. The input side pops and processes samples whenever the
 gated core clock runs, whether or not any channel is enabled, and a
 sample with no enabled channel is discarded after it has been counted.
+Only while the root gate is closing does it pop nothing (see Root clock
+gate).
 
 The output side runs one slot for each output sample. A slot starts
 whenever the output FIFO has room for its sample, counting the samples
-still in the pipeline, and the core does not see tx in reset. The index of
-an output slot is t, the value of ``N_OUT`` before it is incremented.
-``N_OUT`` counts pushes since the core reset.
+still in the pipeline, the core does not see tx in reset, and the root
+gate is not closing. The index of an output slot is t, the value of
+``N_OUT`` before it is incremented. ``N_OUT`` counts pushes since the core
+reset.
+
+The room decision is a register, taken one cycle ahead from the fill, the
+slots in the pipeline, the tx reset view and the gate state of the cycle
+before. It can never admit one slot too many, because a slot start is
+followed by seven cycles without one, and a push moves a sample from the
+pipeline count to the fill in the same edge. Seeing tx reset or a closing
+gate one cycle later only delays a slot by one cycle.
 
 The two sides meet only at the resampler's buffers, so each runs at its
 own converter's rate and neither stalls the other. The decimator's jobs
@@ -529,6 +539,12 @@ if its view of the FIFO is not empty, registers it on ``dac_data`` and
 drives ``dac_valid`` high. Otherwise ``dac_valid`` is low and
 ``dac_data`` holds its value.
 
+The core side sees tx in reset from the core reset on, until its
+synchronizer has carried the tx side's running state through both flops.
+No output slot can therefore start after a core reset before the core has
+a real view of tx, and every slot counted in ``N_OUT`` has its push
+accepted unless tx enters reset while the slot is in the pipeline.
+
 
 Coefficient swap
 ================
@@ -653,12 +669,24 @@ enable is ``test_mode``. Its enable is ``gate_en``, a flop on the ungated
 * ``CTRL.clock_force`` is 1,
 * fewer than 32 core cycles have passed since all three of the above last
   became false,
+* an input slot or an output slot is in progress, an output slot being in
+  progress from its start until its sample is pushed,
 * the core is in reset.
 
 The 32-cycle hold-off lets the gated logic see a disable and clear the
 channel state, and lets a strobe already in the fan-out stages reach
 edge 3. The gated branch has an edge exactly when ``gate_en`` was 1
 before that edge.
+
+Once the hold-off has run out the gate is closing. The closing state is a
+register, set in the cycle in which the hold-off reaches zero while no
+request is present. While it is set no input slot and no output slot
+starts, and the gate stays open until the slots in progress are complete.
+This extends the hold-off by up to about 20 core cycles, the latency of an
+output slot from its start to its push. The closed gate therefore never
+freezes a slot that ``N_IN`` or ``N_OUT`` has counted, and every sample
+counted in ``N_OUT`` has been offered to the output FIFO before the gate
+closes.
 
 The ungated branch holds the core reset synchronizer, the ``gate_en``
 logic, the frame strobe stages 0 to 2, and the core side of both FIFOs
@@ -669,9 +697,8 @@ counters.
 
 A push into the output FIFO or a pop from the input FIFO happens only at
 an edge before which ``gate_en`` was 1, which are exactly the edges at
-which the gated logic also steps. A push or pop request that is frozen
-high while the gate is closed therefore never repeats, the output FIFO
-drains and ``dac_valid`` goes low.
+which the gated logic also steps. While the gate is closed the output
+FIFO drains and ``dac_valid`` goes low.
 
 With the gate closed only the ungated branch, the AXI domain and the
 converter domains toggle. Idle standard-cell power is estimated at about

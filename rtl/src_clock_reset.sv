@@ -14,8 +14,11 @@ module src_clock_reset
   input  logic [CHANNELS-1:0]           chan_enable,
   input  logic                          access_pending,
   input  logic                          clock_force,
+  input  logic                          input_busy,
+  input  logic                          output_busy,
   output logic                          core_gclk,
   output logic                          gate_en,
+  output logic                          gate_closing,
   output logic [1:0]                    gclk_ticks,
   output logic [CORE_RESET_REGIONS-1:0] core_rst_n_sync,
   output logic                          axi_rst_n_sync,
@@ -77,20 +80,24 @@ module src_clock_reset
     .rst_n_copy()
   );
 
-  // root gate enable with hold-off
+  // Root gate enable with hold-off. No slot starts once the hold-off has run
+  // out, and the gate stays open until the started slots are complete, so
+  // that the closed gate never freezes a slot that N_IN or N_OUT has counted.
   assign clock_request = (|chan_enable) | access_pending | clock_force;
 
   always_ff @(posedge core_clk or negedge core_rst_n_stage2) begin
     if (!core_rst_n_stage2) begin
       holdoff <= HOLDOFF_WIDTH'(GATE_HOLDOFF - 1);
       gate_en <= 1'b1;
+      gate_closing <= 1'b0;
     end else begin
       if (clock_request) begin
         holdoff <= HOLDOFF_WIDTH'(GATE_HOLDOFF - 1);
       end else if (holdoff != '0) begin
         holdoff <= holdoff - 1'b1;
       end
-      gate_en <= clock_request | (holdoff != '0);
+      gate_en <= clock_request | (holdoff != '0) | input_busy | output_busy;
+      gate_closing <= !clock_request && (holdoff <= HOLDOFF_WIDTH'(1));
     end
   end
 

@@ -11,6 +11,8 @@ module src_down_mixer
   input  logic                           fifo_empty,
   input  logic [ADC_WIDTH-1:0]           fifo_data,
   output logic                           pop,
+  input  logic                           gate_closing,
+  output logic                           input_busy,
 
   output logic                           dl_we,
   output logic                           dl_odd,
@@ -47,7 +49,8 @@ module src_down_mixer
   logic                 popped;
 
   // slot_boundary is kept as a register, equal to !slot_active || slot_cycle == 7
-  assign pop = slot_boundary && !fifo_empty;
+  assign pop = slot_boundary && !fifo_empty && !gate_closing;
+  assign input_busy = slot_active;
 
   // pops are at least eight cycles apart, so the count is taken one cycle late to
   // keep the 32-bit increment off the pop path

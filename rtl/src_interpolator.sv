@@ -11,6 +11,8 @@ module src_interpolator
   input  logic                          fifo_full,
   input  logic [FIFO_POINTER_WIDTH-1:0] fifo_level,
   input  logic                          push,
+  input  logic                          gate_closing,
+  output logic                          output_busy,
 
   input  logic [CHANNELS*2-1:0]         state,
   input  logic [CHANNELS*32-1:0]        next_sample,
@@ -75,6 +77,7 @@ module src_interpolator
 
   // slot sequencer
   logic                                 slot_run;
+  logic                                 slot_boundary;
   logic [2:0]                           slot_cycle;
   logic [15:0]                          slot_number;
   logic [2:0]                           in_flight;
@@ -165,12 +168,28 @@ module src_interpolator
   logic signed [24:0]                   old_low_i;
   logic signed [24:0]                   old_low_q;
 
-  assign room = !fifo_full && ((6'(fifo_level) + 6'(in_flight)) < 6'(FIFO_DEPTH));
-  assign slot_start = room && (!slot_run || (slot_cycle == 3'(SLOT_CYCLES - 1)));
+  // The room decision is registered to keep the pointer synchronizer off the
+  // slot start. It is never stale by a slot, because a start is followed by
+  // seven cycles without one and a push moves one count from in_flight to
+  // the fill.
+  always_ff @(posedge core_gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      room <= 1'b0;
+    end else begin
+      room <= !fifo_full && !gate_closing && ((6'(fifo_level) + 6'(in_flight)) < 6'(FIFO_DEPTH));
+    end
+  end
+
+  // slot_boundary is kept as a register, equal to !slot_run || slot_cycle == 7
+  assign slot_start = room && slot_boundary;
+
+  // holds the root gate open until every started slot has pushed
+  assign output_busy = room || slot_run || (in_flight != '0);
 
   always_ff @(posedge core_gclk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       slot_run <= 1'b0;
+      slot_boundary <= 1'b1;
       slot_cycle <= '0;
       slot_number <= '0;
       n_out <= '0;
@@ -178,6 +197,7 @@ module src_interpolator
     end else begin
       if (slot_start) begin
         slot_run <= 1'b1;
+        slot_boundary <= 1'b0;
         slot_cycle <= '0;
         slot_number <= n_out[15:0];
         n_out <= n_out + 32'd1;
@@ -185,6 +205,7 @@ module src_interpolator
         if (slot_cycle == 3'(SLOT_CYCLES - 1)) begin
           slot_run <= 1'b0;
         end else begin
+          slot_boundary <= slot_cycle == 3'(SLOT_CYCLES - 2);
           slot_cycle <= slot_cycle + 3'd1;
         end
       end

@@ -37,6 +37,7 @@ module src_output_fifo
   logic [PW-1:0] write_binary;
   logic [PW-1:0] write_gray;
   logic [PW-1:0] read_gray_core;
+  logic          tx_running_core;
   logic          accept;
 
   logic [PW-1:0] read_binary;
@@ -56,14 +57,18 @@ module src_output_fifo
     .q     (read_gray_core)
   );
 
+  // The synchronizer carries the running state, so that its reset value
+  // shows tx in reset and no slot starts before the first real view of tx.
   src_sync #(
     .WIDTH (1)
   ) u_tx_reset_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
-    .d     (~tx_rst_n),
-    .q     (tx_in_reset_core)
+    .d     (tx_rst_n),
+    .q     (tx_running_core)
   );
+
+  assign tx_in_reset_core = ~tx_running_core;
 
   assign level = write_binary - from_gray(read_gray_core);
   assign full = tx_in_reset_core | level[PW-1];

@@ -43,6 +43,9 @@ module src_translator
   // clocks and resets
   logic                           core_gclk;
   logic                           gate_en;
+  logic                           gate_closing;
+  logic                           input_busy;
+  logic                           output_busy;
   logic [1:0]                     gclk_ticks;
   logic [CORE_RESET_REGIONS-1:0]  core_rst_n_sync;
   logic                           axi_rst_n_sync;
@@ -170,8 +173,11 @@ module src_translator
     .chan_enable(chan_enable),
     .access_pending(access_pending),
     .clock_force(clock_force),
+    .input_busy(input_busy),
+    .output_busy(output_busy),
     .core_gclk(core_gclk),
     .gate_en(gate_en),
+    .gate_closing(gate_closing),
     .gclk_ticks(gclk_ticks),
     .core_rst_n_sync(core_rst_n_sync),
     .axi_rst_n_sync(axi_rst_n_sync),
@@ -314,6 +320,8 @@ module src_translator
     .fifo_empty(input_empty),
     .fifo_data(input_data),
     .pop(input_pop),
+    .gate_closing(gate_closing),
+    .input_busy(input_busy),
     .dl_we(dl_we),
     .dl_odd(dl_odd),
     .dl_addr(dl_addr),
@@ -404,6 +412,8 @@ module src_translator
     .fifo_full(output_full),
     .fifo_level(output_level),
     .push(output_push),
+    .gate_closing(gate_closing),
+    .output_busy(output_busy),
     .state(state),
     .next_sample(next_sample),
     .next_valid(next_valid),

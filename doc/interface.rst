@@ -220,13 +220,13 @@ Ports
      - test mode, static within a mode, 0 in the functional mode
    * - ``scan_in``
      - in
-     - 16
+     - 20
      -
      - south
      - one bit per scan chain, unused in the RTL
    * - ``scan_out``
      - out
-     - 16
+     - 20
      -
      - south
      - one bit per scan chain, tied low in the RTL

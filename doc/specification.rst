@@ -909,11 +909,12 @@ internal reset comes from its port. Every flop is a scan flop. The chains
 follow the clock domains and never mix clocks, hold at most about 600
 flops each, and none ends on a synchronizer's first stage.
 
-The RTL declares 16 chains (``scan_in`` and ``scan_out``, one bit per
-chain), with ``scan_out`` tied low until the flow stitches them. At 600
-flops per chain the estimated flop count needs 12 chains for the core
-(6,750 flops), 2 for AXI (1,100) and one each for rx and tx (250 each),
-which is 16. Shift runs at 25 MHz on all four clocks.
+The RTL declares 20 chains (``scan_in`` and ``scan_out``, one bit per
+chain), with ``scan_out`` tied low until the flow stitches them. The
+synthesized netlist has 8,580 core flops, 1,080 AXI flops, 443 rx flops
+and 45 tx flops. At no more than 600 flops per chain this needs 16 chains
+for the core (about 540 each), 2 for AXI and one each for rx and tx,
+which is 20. Shift runs at 25 MHz on all four clocks.
 
 
 Floorplan
@@ -1020,8 +1021,8 @@ which would then be 1,902 um long.
 Pins
 ----
 
-The south edge carries 154 pins: 114 AXI, 2 clocks, 4 resets, ``scan_en``,
-``test_mode`` and 32 scan pins. They are placed in the gap of at least
+The south edge carries 162 pins: 114 AXI, 2 clocks, 4 resets, ``scan_en``,
+``test_mode`` and 40 scan pins. They are placed in the gap of at least
 250 um between the decimator's coefficient banks and the up table. With
 vertical pins on Metal2 and Metal4 at a pitch of 0.42 um, the gap holds
 about 595 tracks per layer, which is close to four tracks per pin on one

@@ -32,6 +32,6 @@ package src_pkg;
   localparam int GATE_HOLDOFF = 32;
 
   // scan chains declared at the top
-  localparam int SCAN_CHAINS = 16;
+  localparam int SCAN_CHAINS = 20;
 
 endpackage

@@ -11,7 +11,7 @@ requirement was eased.
 
 The last column names the testbench run, assertion or check that covers
 each case. The testbench runs are workload, restart, resets, swap, axi,
-ratios and clockgate. "Planned" marks a directed case or check that is
+ratios, clockgate and rates. "Planned" marks a directed case or check that is
 not yet part of the run or flow it names.
 
 
@@ -199,9 +199,13 @@ Second review
        pop discards input samples.
      - high
      - Fixed. Every core-side push and pop is qualified by the gate
-       enable, so it acts only at edges where the gated logic steps.
-     - clockgate, disable of the last channel in each cycle of the slot
-       with ``dac_valid`` checked to fall (planned)
+       enable, so it acts only at edges where the gated logic steps. The
+       gate also has a closing state in which no slot starts, and it
+       stays open until the slots in progress have pushed, so that no
+       slot counted in ``N_OUT`` is frozen.
+     - clockgate (strobes around the last disable, 16 disables of every
+       channel at random slot phases with the drain and ``dac_valid``
+       checked, passing on fd4dd66)
    * - S6
      - A core reset alone clears a channel's bank pointer but not its
        enable, so the channel resumes on a half-loaded bank, and the
@@ -211,4 +215,5 @@ Second review
        and leaves every macro undefined. Software reloads the tables and
        coefficients and completes a swap before it enables a channel.
      - resets (core reset alone in mid-traffic, enables and ``ARM`` read
-       0, memory access SLVERR in reset, access in the first cycle after)
+       0, memory access SLVERR in reset, access in the first cycle after,
+       passing on fd4dd66)

@@ -36,3 +36,11 @@ Runs
      - 
      - 
      - 
+   * - `Testbench run after the slot accounting fixes <bench-2.rst>`_
+     - RTL simulation, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

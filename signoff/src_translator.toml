@@ -32,3 +32,8 @@ scheme = "reset"
 from = ["core_rst_n", "axi_rst_n", "rx_rst_n", "tx_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, each released through its own two-flop reset synchronizer"
+
+[[coverage.exclude]]
+module = "src_control"
+text = ["default: ;"]
+reason = "a channel register write reaches this case only for the four writable fields, because a write to a read-only field is refused with SLVERR before it"

@@ -1,0 +1,143 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+PDK_ROOT ?= /opt/pdk
+VERIFY := build/verify
+NETLIST ?= build/flow/synth/results/1_2_yosys.v
+
+design = $(shell python3 -c "import json; d = json.load(open('design.json')); print($(1))")
+DESIGN_FILES := $(call design,' '.join(d['files']))
+BENCH_FILES := $(call design,' '.join(d['bench']['files']))
+BENCH_TOP := $(call design,d['bench']['top'])
+CORE_PERIOD := $(call design,d['clocks'][0]['period_ns'])
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+MODELS := $(SRAM_MODELS) $(addprefix $(KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+
+# Netlists run with a copy of the cell models in which flop and latch outputs take 0.1 ns. With zero
+# delay, a flop whose clock passes more tree buffers than its neighbour's takes the neighbour's new
+# value in Icarus, which a scan chain across the gated and ungated core branches shows.
+CELL_Q_DELAY ?= 0.1
+DELAYED_CELLS := $(VERIFY)/cells/sg13g2_stdcell.v
+NETLIST_MODELS := $(SRAM_MODELS) $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(DELAYED_CELLS)
+
+$(DELAYED_CELLS): $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+	@mkdir -p $(dir $@)
+	awk '/^module /{flop = ($$2 ~ /^sg13g2_(sdf|df|dl)/)} flop && /^[ \t]*buf \(Q(_N)?,/{sub(/buf \(/, "buf #$(CELL_Q_DELAY) (")} {print}' \
+	  $< > $@
+	@test $$(grep -c 'buf #$(CELL_Q_DELAY) (' $@) -gt 0 || { echo "no flop output found in $<"; exit 1; }
+
+# +keep_going lets the run go on past a model mismatch, so that the unknown-value check sees every cycle.
+RESTART := +test=restart +seed=1 +four_state +keep_going +period_ns=$(CORE_PERIOD)
+
+.PHONY: icarus-restart icarus-restart-netlist icarus-restart-bad
+
+# restart run in Icarus
+# The two outcomes are reported apart: the unknown-value check on every output port and the bench's own
+# verdict against the model. Icarus exits 0 after $finish and then prints where it was called, so both
+# are read from the log, the bench's from its last line before that.
+define icarus_restart
+	@rm -rf $(1) && mkdir -p $(1)
+	@echo "icarus restart run in $(1)"
+	@iverilog -g2012 -DFUNCTIONAL -s $(BENCH_TOP) -I tb -o $(1)/bench.vvp $(2) $(BENCH_FILES) $(3) \
+	  > $(1)/compile.log 2>&1 || { cat $(1)/compile.log; exit 1; }
+	@start=$$(date +%s); vvp -n $(1)/bench.vvp $(RESTART) > $(1)/run.log 2>&1 || true; \
+	  echo $$(( $$(date +%s) - start )) > $(1)/seconds
+	@grep -E '^(FOUR STATE|BENCH FAIL|FIGURE)' $(1)/run.log || true
+	@grep -v '\$$finish called at' $(1)/run.log | tail -n 1
+	@if grep -q '^FOUR STATE FAIL' $(1)/run.log; then echo "unknown-value check: FAIL" > $(1)/verdict; \
+	  elif grep -q '^FOUR STATE PASS' $(1)/run.log; then echo "unknown-value check: PASS" > $(1)/verdict; \
+	  else echo "unknown-value check: FAIL (the run gave no verdict)" > $(1)/verdict; fi
+	@if [ "$$(grep -v '\$$finish called at' $(1)/run.log | tail -n 1)" = "BENCH PASS" ]; then echo "restart run against the model: PASS" >> $(1)/verdict; \
+	  else echo "restart run against the model: FAIL" >> $(1)/verdict; fi
+	@echo "simulation took $$(cat $(1)/seconds) s" >> $(1)/verdict
+	@cat $(1)/verdict
+endef
+
+verdict_passed = ! grep -q FAIL $(1)/verdict
+
+icarus-restart:
+	$(call icarus_restart,$(VERIFY)/icarus_restart,$(DESIGN_FILES),$(MODELS))
+	@$(call verdict_passed,$(VERIFY)/icarus_restart)
+
+# The netlist from synthesis by default. A later one is written from its database with
+# NETLIST_DB=build/flow/final/results/6_final.odb, into a folder named by RUN_NAME.
+NETLIST_DB ?=
+RUN_NAME ?= icarus_restart_netlist
+
+icarus-restart-netlist: $(DELAYED_CELLS)
+ifneq ($(NETLIST_DB),)
+	@test -f $(NETLIST_DB) || { echo "no database at $(NETLIST_DB)"; exit 1; }
+	@mkdir -p $(VERIFY)
+	DATABASE=$(NETLIST_DB) NETLIST=$(VERIFY)/$(RUN_NAME).v openroad -no_init -no_splash -exit -threads 4 \
+	  scripts/write_netlist.tcl > $(VERIFY)/$(RUN_NAME).log 2>&1
+	$(MAKE) --no-print-directory -f mk/verify.mk icarus-restart-netlist NETLIST=$(VERIFY)/$(RUN_NAME).v NETLIST_DB=
+else
+	@test -f $(NETLIST) || { echo "no netlist at $(NETLIST)"; exit 1; }
+	$(call icarus_restart,$(VERIFY)/$(RUN_NAME),$(NETLIST),$(NETLIST_MODELS))
+	@echo "netlist $(NETLIST)" >> $(VERIFY)/$(RUN_NAME)/verdict
+	@$(call verdict_passed,$(VERIFY)/$(RUN_NAME))
+endif
+
+# The bad case must fail the unknown-value check, on the outputs named in its expected file.
+icarus-restart-bad:
+	@rm -rf $(VERIFY)/icarus_restart_bad_rtl && mkdir -p $(VERIFY)/icarus_restart_bad_rtl
+	@cp -r rtl $(VERIFY)/icarus_restart_bad_rtl/
+	@patch -s -d $(VERIFY)/icarus_restart_bad_rtl -p1 --no-backup-if-mismatch < tests/cases/icarus_restart/rdata_reset_off.patch \
+	  || { echo "the bad case no longer applies to the RTL"; exit 1; }
+	$(call icarus_restart,$(VERIFY)/icarus_restart_bad,$(addprefix $(VERIFY)/icarus_restart_bad_rtl/,$(DESIGN_FILES)),$(MODELS))
+	@if ! grep -q '^unknown-value check: FAIL$$' $(VERIFY)/icarus_restart_bad/verdict; then \
+	  echo "the unknown-value check passed an output left unknown after reset"; exit 1; fi
+	@for expected in $$(cat tests/cases/icarus_restart/expected); do \
+	  grep -q "^FOUR STATE FAIL: .*$$expected" $(VERIFY)/icarus_restart_bad/run.log || { echo "missing failure: $$expected"; exit 1; }; done
+	@echo "the unknown-value check failed on the bad case, as it should"
+
+# scan shift
+# The netlist is written from the database that holds the stitched chains. SCAN_LIST, if given, is the
+# flow's chain list, and each chain it lists must be found in the netlist, in the same order.
+SCAN_DB ?= build/flow/final/results/6_final.odb
+SCAN_LIST ?=
+SCAN_CASE := $(VERIFY)/scan_shift_case
+
+.PHONY: scan-shift scan-shift-case scan-shift-bad
+
+define scan_shift
+	@rm -f $(2)/run.log $(2)/scan_shift_tb.sv
+	@status=0; python3 scripts/scan_shift.py $(1) $(2) $(3) > $(2)/trace.log 2>&1 || status=$$?; \
+	  grep -v '^chain ' $(2)/trace.log || true; test -f $(2)/scan_shift_tb.sv || exit 1; \
+	  iverilog -g2012 -DFUNCTIONAL -s scan_shift_tb -o $(2)/tb.vvp $(2)/scan_shift_tb.sv $(1) $(NETLIST_MODELS) \
+	    > $(2)/compile.log 2>&1 || { cat $(2)/compile.log; exit 1; }; \
+	  vvp -n $(2)/tb.vvp > $(2)/run.log 2>&1 || true; grep '^SCAN SHIFT' $(2)/run.log || true; \
+	  grep -q '^SCAN SHIFT PASS' $(2)/run.log && exit $$status; exit 1
+endef
+
+scan-shift: $(DELAYED_CELLS)
+	@test -f $(SCAN_DB) || { echo "no database at $(SCAN_DB)"; exit 1; }
+	@rm -rf $(VERIFY)/scan_shift && mkdir -p $(VERIFY)/scan_shift
+	DATABASE=$(SCAN_DB) NETLIST=$(VERIFY)/scan_shift/netlist.v openroad -no_init -no_splash -exit -threads 4 \
+	  scripts/write_netlist.tcl > $(VERIFY)/scan_shift/write.log 2>&1
+	$(call scan_shift,$(VERIFY)/scan_shift/netlist.v,$(VERIFY)/scan_shift,$(SCAN_LIST))
+
+# a small netlist of 16 chains of five flops, stitched correctly
+scan-shift-case: $(DELAYED_CELLS)
+	@rm -rf $(SCAN_CASE)/good && mkdir -p $(SCAN_CASE)/good
+	python3 tests/cases/scan_shift/make_netlist.py $(SCAN_CASE)/good/netlist.v good
+	$(call scan_shift,$(SCAN_CASE)/good/netlist.v,$(SCAN_CASE)/good,)
+
+# The same netlist with one flop's scan enable tied low must fail, on the chains named in expected.
+scan-shift-bad: $(DELAYED_CELLS)
+	@rm -rf $(SCAN_CASE)/bad && mkdir -p $(SCAN_CASE)/bad
+	python3 tests/cases/scan_shift/make_netlist.py $(SCAN_CASE)/bad/netlist.v scan_enable_low
+	@if $(MAKE) --no-print-directory -f mk/verify.mk scan-shift-run SCAN_NETLIST=$(SCAN_CASE)/bad/netlist.v \
+	  SCAN_OUT=$(SCAN_CASE)/bad > $(SCAN_CASE)/bad.log 2>&1; then \
+	  cat $(SCAN_CASE)/bad.log; echo "the scan shift passed a broken chain"; exit 1; fi
+	@cat $(SCAN_CASE)/bad.log
+	@for expected in $$(cat tests/cases/scan_shift/expected); do \
+	  grep -qF "SCAN SHIFT FAIL: $$expected" $(SCAN_CASE)/bad.log || { echo "missing failure: $$expected"; exit 1; }; done
+	@echo "the scan shift failed on the bad case, as it should"
+
+.PHONY: scan-shift-run
+scan-shift-run: $(DELAYED_CELLS)
+	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_OUT),)

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-groups="lock,design,bench"
+groups="lock,design,bench,coverage,mutants"
 
 passed=0
 failed=0

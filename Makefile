@@ -14,7 +14,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 # stage before it, so a stage is redone exactly when something it reads has changed.
 key = $(shell (echo '$(2)'; cat $(1)) | sha1sum | cut -c1-12)
 
-SYNTH_INPUTS := $(RTL) constraints/func.sdc flow/config.mk flow/synth.mk
+SYNTH_INPUTS := $(RTL) constraints/func.sdc flow/flow.sdc flow/config.mk flow/synth.mk
 YOSYS_VERSION := $(shell yosys -V)
 SYNTH_KEY := $(call key,$(SYNTH_INPUTS),$(YOSYS_VERSION))
 SYNTH_DIR := $(BUILD)/synth-$(SYNTH_KEY)
@@ -24,7 +24,7 @@ FLOORPLAN_INPUTS := flow/floorplan.mk flow/floorplan.tcl flow/block.tcl flow/lib
 FLOORPLAN_KEY := $(call key,$(FLOORPLAN_INPUTS),$(SYNTH_KEY) $(shell openroad -version))
 FLOORPLAN_DIR := $(BUILD)/floorplan-$(FLOORPLAN_KEY)
 
-GLOBAL_INPUTS := flow/place.mk flow/pins.tcl flow/connect.tcl
+GLOBAL_INPUTS := flow/place.mk flow/pins.tcl flow/connect.tcl flow/scan.tcl
 GLOBAL_KEY := $(call key,$(GLOBAL_INPUTS),$(FLOORPLAN_KEY))
 GLOBAL_DIR := $(BUILD)/global-$(GLOBAL_KEY)
 
@@ -32,9 +32,21 @@ PLACE_INPUTS := flow/place.mk flow/report.tcl
 PLACE_KEY := $(call key,$(PLACE_INPUTS),$(GLOBAL_KEY))
 PLACE_DIR := $(BUILD)/place-$(PLACE_KEY)
 
-CTS_INPUTS := flow/cts.mk flow/cts.tcl
+CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts.tcl flow/clocks.tcl
 CTS_KEY := $(call key,$(CTS_INPUTS),$(PLACE_KEY))
 CTS_DIR := $(BUILD)/cts-$(CTS_KEY)
+
+GRT_INPUTS := flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl flow/stage_report.tcl
+GRT_KEY := $(call key,$(GRT_INPUTS),$(CTS_KEY))
+GRT_DIR := $(BUILD)/grt-$(GRT_KEY)
+
+ROUTE_INPUTS := flow/route.mk
+ROUTE_KEY := $(call key,$(ROUTE_INPUTS),$(GRT_KEY))
+ROUTE_DIR := $(BUILD)/route-$(ROUTE_KEY)
+
+FINAL_INPUTS := flow/stage_report.tcl flow/scan_list.tcl
+FINAL_KEY := $(call key,$(FINAL_INPUTS),$(ROUTE_KEY))
+FINAL_DIR := $(BUILD)/final-$(FINAL_KEY)
 
 # The flow's own folders stand in for the work folders of the stock flow.
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -45,7 +57,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 start = rm -rf $(1) && mkdir -p $(1)/results $(1)/logs $(1)/reports && date +%s > $(1)/started
 finish = echo $$(( $$(date +%s) - $$(cat $(1)/started) )) > $(1)/seconds && touch $(1)/done && ln -sfn $(notdir $(1)) $(BUILD)/$(2)
 
-.PHONY: all synth floorplan global place cts ci-place check-floorplan check-floorplan-bad early clean-stale
+.PHONY: all synth floorplan global place cts grt route final gds signoff ci-place check-floorplan \
+  check-floorplan-bad early clean-stale
 
 all: place
 
@@ -54,6 +67,10 @@ floorplan: $(FLOORPLAN_DIR)/done
 global: $(GLOBAL_DIR)/done
 place: $(PLACE_DIR)/done
 cts: $(CTS_DIR)/done
+grt: $(GRT_DIR)/done
+route: $(ROUTE_DIR)/done
+final: $(FINAL_DIR)/done
+gds: final
 ci-place: global check-floorplan check-floorplan-bad
 
 # synthesis
@@ -104,6 +121,52 @@ $(CTS_DIR)/done: | $(PLACE_DIR)/done
 	$(call orfs,$(CTS_DIR)) do-4_1_cts do-4_cts > $(CTS_DIR)/logs/make.log 2>&1
 	$(call finish,$(CTS_DIR),cts)
 
+# global route with antenna repair
+$(GRT_DIR)/done: | $(CTS_DIR)/done
+	$(call start,$(GRT_DIR))
+	cp $(CTS_DIR)/results/4_cts.odb $(CTS_DIR)/results/4_cts.sdc $(GRT_DIR)/results/
+	$(call orfs,$(GRT_DIR)) do-5_1_grt > $(GRT_DIR)/logs/make.log 2>&1
+	REPORT_DB=5_1_grt.odb REPORT_SDC=5_1_grt.sdc REPORT_PICTURE=global_route.png \
+	  $(call orfs,$(GRT_DIR)) run RUN_SCRIPT=$(abspath flow/stage_report.tcl) RUN_LOG_NAME_STEM=5_report \
+	  > $(GRT_DIR)/logs/report.log 2>&1
+	$(call finish,$(GRT_DIR),grt)
+
+# fill and detailed route
+$(ROUTE_DIR)/done: | $(GRT_DIR)/done
+	$(call start,$(ROUTE_DIR))
+	cp $(GRT_DIR)/results/5_1_grt.odb $(GRT_DIR)/results/5_1_grt.sdc $(GRT_DIR)/results/route.guide $(ROUTE_DIR)/results/
+	$(call orfs,$(ROUTE_DIR)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(ROUTE_DIR)/logs/make.log 2>&1
+	$(call finish,$(ROUTE_DIR),route)
+
+# final database, extraction and GDS
+$(FINAL_DIR)/done: | $(ROUTE_DIR)/done
+	$(call start,$(FINAL_DIR))
+	cp $(ROUTE_DIR)/results/5_route.odb $(ROUTE_DIR)/results/5_route.sdc $(FINAL_DIR)/results/
+	$(call orfs,$(FINAL_DIR)) do-finish > $(FINAL_DIR)/logs/make.log 2>&1
+	$(call orfs,$(FINAL_DIR)) do-gds > $(FINAL_DIR)/logs/gds.log 2>&1
+	REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc REPORT_SPEF=$(abspath $(FINAL_DIR))/results/6_final.spef \
+	  REPORT_PICTURE=routed.png $(call orfs,$(FINAL_DIR)) run RUN_SCRIPT=$(abspath flow/stage_report.tcl) \
+	  RUN_LOG_NAME_STEM=6_stage_report > $(FINAL_DIR)/logs/report.log 2>&1
+	DATABASE=$(FINAL_DIR)/results/6_final.odb CHAIN_LIST=$(FINAL_DIR)/results/scan_chains.tsv \
+	  $(OPENROAD) flow/scan_list.tcl > $(FINAL_DIR)/logs/scan_list.log 2>&1
+	cp $(FINAL_DIR)/reports/routed.png $(BUILD)/routed.png
+	$(call finish,$(FINAL_DIR),final)
+
+# full sign-off and the project's own checks of the final layout
+# Every part runs even when an earlier one fails, and the target fails if any did.
+# The checks run in a second make, named through a variable so that 'make -n' doesn't start it.
+CHECKS_MAKE = $(MAKE) --no-print-directory
+
+signoff: $(FINAL_DIR)/done
+	@status=0; \
+	  signoff run signoff/src_translator.toml --out build/signoff/full || status=1; \
+	  $(CHECKS_MAKE) -k check-clock-tree check-accumulator-path four-state CHECK_DB=$(FINAL_DIR)/results/6_final.odb \
+	    SPEF=$(FINAL_DIR)/results/6_final.spef || status=1; \
+	  $(CHECKS_MAKE) -k -f mk/verify.mk icarus-restart icarus-restart-netlist scan-shift \
+	    NETLIST_DB=$(FINAL_DIR)/results/6_final.odb RUN_NAME=icarus_restart_final \
+	    SCAN_DB=$(FINAL_DIR)/results/6_final.odb SCAN_LIST=$(FINAL_DIR)/results/scan_chains.tsv || status=1; \
+	  exit $$status
+
 # floorplan and scan targets
 CHECK_DATABASES := FLOORPLAN_DB=$(FLOORPLAN_DIR)/results/2_floorplan.odb PLACED_DB=$(GLOBAL_DIR)/results/3_3_place_gp.odb
 CHECK := $(OPENROAD) scripts/check_floorplan.tcl
@@ -114,6 +177,7 @@ check-floorplan: $(GLOBAL_DIR)/done
 # The bad case must fail, and with the messages it was written to provoke.
 check-floorplan-bad: $(GLOBAL_DIR)/done
 	@if $(CHECK_DATABASES) OVERLAY=tests/cases/bad_floorplan/macros.def SETTINGS=tests/cases/bad_floorplan \
+	  SCAN_EDITS=tests/cases/bad_floorplan/scan_edits.tcl \
 	  $(CHECK) > $(BUILD)/check-bad.log 2>&1; then \
 	  cat $(BUILD)/check-bad.log; echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	@cat $(BUILD)/check-bad.log
@@ -127,10 +191,14 @@ early: $(GLOBAL_DIR)/done
 
 # Folders of earlier keys are kept for comparison until removed here.
 clean-stale:
-	for dir in $(BUILD)/synth-* $(BUILD)/floorplan-* $(BUILD)/global-* $(BUILD)/place-* $(BUILD)/cts-*; do \
-	  case $$dir in $(SYNTH_DIR)|$(FLOORPLAN_DIR)|$(GLOBAL_DIR)|$(PLACE_DIR)|$(CTS_DIR)) ;; *) rm -rf $$dir ;; esac; done
+	for dir in $(BUILD)/synth-* $(BUILD)/floorplan-* $(BUILD)/global-* $(BUILD)/place-* $(BUILD)/cts-* \
+	  $(BUILD)/grt-* $(BUILD)/route-* $(BUILD)/final-*; do \
+	  case $$dir in $(SYNTH_DIR)|$(FLOORPLAN_DIR)|$(GLOBAL_DIR)|$(PLACE_DIR)|$(CTS_DIR)|$(GRT_DIR)|$(ROUTE_DIR)|$(FINAL_DIR)) ;; \
+	  *) rm -rf $$dir ;; esac; done
 
 # checks of every landing
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+include mk/checks.mk

@@ -54,11 +54,25 @@ set_output_delay -clock tx_clk -max 24.0 [get_ports {dac_data* dac_valid}]
 set_output_delay -clock tx_clk -min 0.0 [get_ports {dac_data* dac_valid}]
 
 # scan ports
-# The chains are not stitched yet, so every scan port is timed against core_clk for now.
-set_input_delay {*}$core_arrival -max [expr {0.25 * $core_period}] [get_ports scan_in*]
-set_input_delay {*}$core_arrival -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_arrival -max [expr {0.25 * $core_period}] [get_ports scan_out*]
-set_output_delay {*}$core_arrival -min 0.0 [get_ports scan_out*]
+# Each chain is timed against the clock of its flops, in the order in which the flow stitches
+# the chains from scan_in[0].
+set scan_chains {core_clk 16 axi_clk 2 rx_clk 1 tx_clk 1}
+set scan_index 0
+foreach {clock count} $scan_chains {
+  set scan_inputs {}
+  set scan_outputs {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    lappend scan_inputs "scan_in\[$scan_index\]"
+    lappend scan_outputs "scan_out\[$scan_index\]"
+    incr scan_index
+  }
+  set scan_arrival [at_mean_arrival $clock]
+  set scan_budget [expr {0.25 * [get_property [get_clocks $clock] period]}]
+  set_input_delay {*}$scan_arrival -max $scan_budget [get_ports $scan_inputs]
+  set_input_delay {*}$scan_arrival -min 0.0 [get_ports $scan_inputs]
+  set_output_delay {*}$scan_arrival -max $scan_budget [get_ports $scan_outputs]
+  set_output_delay {*}$scan_arrival -min 0.0 [get_ports $scan_outputs]
+}
 
 # resets
 # The reset ports are asserted asynchronously and released through each domain's synchronizer,

@@ -8,7 +8,7 @@ export DESIGN_NICKNAME = src_translator
 export PLATFORM = ihp-sg13g2
 export PROJECT_FLOW = $(PROJECT)/flow
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT)/rtl/*.sv))
-export SDC_FILE = $(PROJECT)/constraints/func.sdc
+export SDC_FILE = $(PROJECT_FLOW)/flow.sdc
 
 # views
 export ADDITIONAL_LEFS = $(foreach name,$(SRAMS),$(SRAM_DIR)/lef/$(name).lef)
@@ -25,3 +25,4 @@ include $(PROJECT_FLOW)/synth.mk
 include $(PROJECT_FLOW)/floorplan.mk
 include $(PROJECT_FLOW)/place.mk
 include $(PROJECT_FLOW)/cts.mk
+include $(PROJECT_FLOW)/route.mk

@@ -1,5 +1,15 @@
+# Liberty's fanout limit of 8 binds the clock tree too.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+
+# Each buffer of the tree costs about 0.13 ns at the slow corner, more than 400 um of wire, so
+# the upper levels of the core tree are repeated every 400 um and not every 200.
+export CTS_BUF_DISTANCE = 400
+export PRE_CTS_TCL = $(PROJECT_FLOW)/cts_pre.tcl
+export GATE_BUFFER_CELL = sg13g2_buf_16
+export CLOCK_DELAY_CELL = sg13g2_buf_8
+export CLOCK_DELAY_STAGE = 0.095
+
+# The repair runs in the hook, against constraints read again after the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_FLOW)/cts.tcl
 export PROJECT_SDC = $(SDC_FILE)

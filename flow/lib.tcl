@@ -120,3 +120,84 @@ proc gap_between {a b} {
   }
   return {}
 }
+
+# scan
+
+proc is_scan_flop {inst} {
+  return [string match sg13g2_sdf* [[$inst getMaster] getName]]
+}
+
+# The synchronizer wrappers name their first stages meta and stage1.
+proc is_first_stage {inst} {
+  return [regexp {/(meta|stage1)(\\\[[0-9]+\\\])?\$} [$inst getName]]
+}
+
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_(buf|dlygate|inv)_?} [[$inst getMaster] getName]]
+}
+
+# The port that clocks a pin, through clock buffers, inverters and the root gate. Clock nets
+# hold thousands of pins, so each net's answer is kept.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return "unconnected"
+  }
+  set key [$net getId]
+  if {[info exists ::clock_roots($key)]} {
+    return $::clock_roots($key)
+  }
+  set root ""
+  foreach bterm [$net getBTerms] {
+    set root [$bterm getName]
+  }
+  if {$root eq ""} {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} {
+      set root "undriven [$net getName]"
+    } else {
+      set driver [$output getInst]
+      set master [[$driver getMaster] getName]
+      if {[string match sg13g2_slgcp* $master] || [string match sg13g2_lgcp* $master]} {
+        set root [clock_root [$driver findITerm CLK]]
+      } elseif {[is_buffer $driver]} {
+        set root [clock_root [$driver findITerm A]]
+      } else {
+        set root "[$driver getName] ($master)"
+      }
+    }
+  }
+  set ::clock_roots($key) $root
+  return $root
+}
+
+# The input pins and ports that a net reaches through buffers, as {iterms bterms}.
+proc buffered_loads {net} {
+  set iterms {}
+  set bterms {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend bterms $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        lappend iterms $iterm
+      }
+    }
+  }
+  return [list $iterms $bterms]
+}

@@ -1,3 +1,4 @@
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_FLOW)/scan.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_FLOW)/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2

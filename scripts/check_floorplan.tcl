@@ -7,6 +7,8 @@ set utilization_tolerance 0.005
 set target_aspect 1.5
 set min_channel 40.0
 set min_pin_gap 250.0
+set max_chain_length 600
+set related_clocks {core_clk axi_clk}
 set edge_tolerance 0.01
 set macro_table {
   u_dly_even   RM_IHPSG13_2P_256x32_c2_bm_bist north R0
@@ -46,8 +48,9 @@ proc fmt {value} {
 }
 
 # inputs
-# SETTINGS may name a folder whose block.tcl and floorplan.mk stand in for the flow's, and OVERLAY
-# a DEF fragment of components that moves macros of the placed database, both for the bad case.
+# SETTINGS may name a folder whose block.tcl and floorplan.mk stand in for the flow's, OVERLAY
+# a DEF fragment of components that moves macros of the placed database, and SCAN_EDITS a script
+# that rewires its chains, all for the bad case.
 foreach name {FLOORPLAN_DB PLACED_DB} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
     puts "FAIL inputs: $name is not set or names no file"
@@ -367,6 +370,173 @@ foreach inst [$block getInsts] {
 }
 result scan/flops [expr {$flops > 0 && ![llength $plain]}] \
   "$flops flops, [llength $plain] without scan[expr {[llength $plain] ? ": [lrange $plain 0 4]" : ""}]"
+
+# scan chains
+# A chain is followed from its scan_in port through buffers and delay cells, from each flop's Q
+# to the one scan data pin that it feeds, until it reaches a scan_out port.
+proc scan_data_loads {net} {
+  lassign [buffered_loads $net] iterms bterms
+  set pins {}
+  foreach iterm $iterms {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      lappend pins $iterm
+    }
+  }
+  set ports {}
+  foreach bterm $bterms {
+    if {[string match {scan_out\[*} [$bterm getName]]} {
+      lappend ports [$bterm getName]
+    }
+  }
+  return [list $pins $ports]
+}
+
+proc trace_chain {block index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set flops {}
+  set seen {}
+  while 1 {
+    lassign [scan_data_loads $net] pins ports
+    if {[llength $pins] == 1 && ![llength $ports]} {
+      set inst [[lindex $pins 0] getInst]
+      if {[dict exists $seen [$inst getName]]} {
+        return [list $flops "" "a loop at [$inst getName]"]
+      }
+      dict set seen [$inst getName] 1
+      lappend flops $inst
+      set net [[$inst findITerm Q] getNet]
+      if {$net eq "NULL"} {
+        return [list $flops "" "[$inst getName] has no output net"]
+      }
+    } elseif {![llength $pins] && [llength $ports] == 1} {
+      return [list $flops [lindex $ports 0] ""]
+    } elseif {![llength $pins] && ![llength $ports]} {
+      return [list $flops "" "[expr {[llength $flops] ? "stops after [[lindex $flops end] getName]" : "reads nothing"}]"]
+    } else {
+      return [list $flops "" "branches into [llength $pins] scan inputs and [llength $ports] ports"]
+    }
+  }
+}
+
+if {[info exists ::env(SCAN_EDITS)] && $::env(SCAN_EDITS) ne ""} {
+  source $::env(SCAN_EDITS)
+}
+
+set ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
+set expected {}
+dict for {clock count} $block::scan_chains {
+  lappend expected {*}[lrepeat $count $clock]
+}
+result settings/scan_length [expr {$block::scan_length <= $max_chain_length}] \
+  "the flow stitches chains of at most $block::scan_length flops (at most $max_chain_length)"
+result scan/ports [expr {[llength $expected] <= $ports}] "[llength $expected] chains in the flow's table, $ports scan ports"
+
+set broken {}
+set long {}
+set mixed {}
+set bad_ends {}
+set on_chains {}
+set longest 0
+for {set index 0} {$index < $ports} {incr index} {
+  if {$index >= [llength $expected]} {
+    lassign [scan_data_loads [[$block findBTerm "scan_in\[$index\]"] getNet]] pins
+    set tied 0
+    foreach iterm [[[$block findBTerm "scan_out\[$index\]"] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match *tielo* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {[llength $pins] || !$tied} {
+      lappend broken "unused chain $index is not tied off"
+    }
+    continue
+  }
+  lassign [trace_chain $block $index] flops end error
+  if {$error ne ""} {
+    lappend broken "chain $index $error"
+    continue
+  }
+  if {$end ne "scan_out\[$index\]"} {
+    lappend broken "chain $index ends at $end"
+  }
+  foreach inst $flops {
+    dict incr on_chains [$inst getName]
+  }
+  set length [llength $flops]
+  set longest [expr {max($longest, $length)}]
+  if {$length > $max_chain_length} {
+    lappend long "$index ($length)"
+  }
+  set clock [lindex $expected $index]
+  set strays 0
+  foreach inst $flops {
+    if {[clock_root [$inst findITerm CLK]] ne $clock} {
+      incr strays
+    }
+  }
+  if {$strays} {
+    lappend mixed "$index ($strays flops not on $clock)"
+  }
+
+  # A last flop whose data comes straight from a port or an unrelated clock is a first stage
+  # too. Core and AXI paths are timed as single-cycle paths, so those two clocks are related.
+  set tail [lindex $flops end]
+  set source ""
+  set net [[$tail findITerm D] getNet]
+  while {$net ne "NULL" && $source eq ""} {
+    set next "NULL"
+    foreach bterm [$net getBTerms] {
+      set source "port [$bterm getName]"
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      if {[is_buffer $driver]} {
+        set next [[$driver findITerm A] getNet]
+      } elseif {[is_scan_flop $driver]} {
+        set driver_clock [clock_root [$driver findITerm CLK]]
+        if {$driver_clock ne $clock && !($driver_clock in $related_clocks && $clock in $related_clocks)} {
+          set source "[$driver getName] on $driver_clock"
+        }
+      }
+    }
+    set net $next
+  }
+  if {[is_first_stage $tail] || $source ne ""} {
+    lappend bad_ends "$index ([$tail getName][expr {$source ne "" ? ", data from $source" : ""}])"
+  }
+}
+
+set flops 0
+set missing 0
+set twice 0
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    incr flops
+    if {![dict exists $on_chains [$inst getName]]} {
+      incr missing
+    } elseif {[dict get $on_chains [$inst getName]] > 1} {
+      incr twice
+    }
+  }
+}
+if {$missing || $twice} {
+  lappend broken "$missing scan flops on no chain, $twice on more than one"
+}
+result scan/chains [expr {![llength $broken]}] \
+  [expr {[llength $broken] ? [join [lrange $broken 0 4] "; "] : "[llength $expected] chains from scan_in to scan_out hold all $flops scan flops"}]
+result scan/lengths [expr {![llength $long]}] \
+  [expr {[llength $long] ? "chains over $max_chain_length flops: $long" : "the longest chain holds $longest flops (at most $max_chain_length)"}]
+result scan/domains [expr {![llength $mixed]}] \
+  [expr {[llength $mixed] ? "chains that mix clocks: $mixed" : "each chain stays on its clock ($block::scan_chains)"}]
+result scan/ends [expr {![llength $bad_ends]}] \
+  [expr {[llength $bad_ends] ? "chains ending on a synchronizer's first stage: [lrange $bad_ends 0 4]" : "no chain ends on a synchronizer's first stage"}]
+
+lassign [buffered_loads [[$block findBTerm scan_en] getNet]] iterms
+set enabled [llength [lsearch -all [lmap iterm $iterms {[$iterm getMTerm] getName}] SCE]]
+result scan/enable [expr {$enabled == $flops}] "scan_en reaches $enabled of $flops scan enables"
 
 # supply connections
 set loose {}

@@ -161,7 +161,7 @@ module four_state_tb;
     return found;
   endfunction
 
-  wire [57:0] controls = {dac_valid, s_axi_awready, s_axi_wready, s_axi_bresp, s_axi_bvalid, s_axi_arready,
+  wire [61:0] controls = {dac_valid, s_axi_awready, s_axi_wready, s_axi_bresp, s_axi_bvalid, s_axi_arready,
                           s_axi_rdata, s_axi_rresp, s_axi_rvalid, scan_out};
 
   always @(controls or checking) begin

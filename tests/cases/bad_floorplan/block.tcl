@@ -22,6 +22,10 @@ namespace eval block {
     u_down_table RM_IHPSG13_1P_256x32_c2_bm_bist west  MX
   }
 
+  # scan chains
+  variable scan_length 600
+  variable scan_chains {core_clk 12 axi_clk 2 rx_clk 1 tx_clk 1}
+
   # pins
   variable pins {
     west  {rx_clk adc_data* adc_valid frame_strobe}

@@ -1,4 +1,4 @@
-# dac_valid's flop, a tx sink beside the east edge, is moved to the west edge of the core
+# dac_valid's flop, a tx sink beside the east edge, is moved to the north-west corner of the core
 set moved {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_output_fifo/dac_valid\$} [$inst getName]] && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
@@ -12,5 +12,5 @@ set inst [lindex $moved 0]
 set core [$block getCoreArea]
 set location [$inst getLocation]
 $inst setPlacementStatus PLACED
-$inst setLocation [$core xMin] [lindex $location 1]
-puts "moved [$inst getName] from [lindex $location 0] to [$core xMin]"
+$inst setLocation [$core xMin] [expr {[$core yMax] - [[$inst getMaster] getHeight]}]
+puts "moved [$inst getName] from $location to [$inst getLocation]"

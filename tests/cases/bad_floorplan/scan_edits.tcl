@@ -1,0 +1,51 @@
+# chain edits of the bad case, made on the placed database in memory
+
+# the input pin on a net that leads to a scan_out port
+proc output_link {net port} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]]} {
+      continue
+    }
+    set buffer [$iterm getInst]
+    foreach output [$buffer getITerms] {
+      if {[$output isOutputSignal] && $port in [lindex [scan_data_loads [$output getNet]] 1]} {
+        return $iterm
+      }
+    }
+  }
+  error "no link from [$net getName] to $port"
+}
+
+proc output_net {inst} {
+  return [[$inst findITerm Q] getNet]
+}
+
+# chain 1 hung behind chain 0, which then ends at scan_out[1]
+set first [lindex [trace_chain $block 0] 0]
+set second [lindex [trace_chain $block 1] 0]
+set tail [output_net [lindex $first end]]
+[output_link $tail "scan_out\[0\]"] disconnect
+[[lindex $second 0] findITerm SCD] connect $tail
+
+# a core flop and an AXI flop swap chains
+set core [lindex [trace_chain $block 2] 0]
+set axi [lindex [trace_chain $block 12] 0]
+set position 100
+lassign [lrange $core [expr {$position - 1}] [expr {$position + 1}]] core_before core_flop core_after
+lassign [lrange $axi [expr {$position - 1}] [expr {$position + 1}]] axi_before axi_flop axi_after
+[$axi_flop findITerm SCD] connect [output_net $core_before]
+[$core_after findITerm SCD] connect [output_net $axi_flop]
+[$core_flop findITerm SCD] connect [output_net $axi_before]
+[$axi_after findITerm SCD] connect [output_net $core_flop]
+
+# the rx reset synchronizer's first stage moved to the end of the rx chain
+set rx [lindex [trace_chain $block 14] 0]
+set position [lsearch -glob [lmap inst $rx {$inst getName}] *u_rx_reset/stage1*]
+set stage [lindex $rx $position]
+set before [expr {$position > 0 ? [output_net [lindex $rx [expr {$position - 1}]]] : [[$block findBTerm "scan_in\[14\]"] getNet]}]
+[[lindex $rx [expr {$position + 1}]] findITerm SCD] connect $before
+set tail [output_net [lindex $rx end]]
+set link [output_link $tail "scan_out\[14\]"]
+[$stage findITerm SCD] connect $tail
+$link connect [output_net $stage]
+puts "scan edits: chain 1 behind chain 0, flop 100 of chains 2 and 12 swapped, [$stage getName] at the end of chain 14"

@@ -57,6 +57,8 @@ set_output_delay -clock tx_clk -min 0.0 [get_ports {dac_data* dac_valid}]
 # Each chain is timed against the clock of its flops, in the order in which the flow stitches
 # the chains from scan_in[0].
 set scan_chains {core_clk 16 axi_clk 2 rx_clk 1 tx_clk 1}
+set scan_periods [dict create core_clk $core_period axi_clk [expr {2 * $core_period}] rx_clk $stream_period \
+  tx_clk $stream_period]
 set scan_index 0
 foreach {clock count} $scan_chains {
   set scan_inputs {}
@@ -67,7 +69,8 @@ foreach {clock count} $scan_chains {
     incr scan_index
   }
   set scan_arrival [at_mean_arrival $clock]
-  set scan_budget [expr {0.25 * [get_property [get_clocks $clock] period]}]
+  # a generated clock's period reads 0 until the timer has been updated, so the table gives it
+  set scan_budget [expr {0.25 * [dict get $scan_periods $clock]}]
   set_input_delay {*}$scan_arrival -max $scan_budget [get_ports $scan_inputs]
   set_input_delay {*}$scan_arrival -min 0.0 [get_ports $scan_inputs]
   set_output_delay {*}$scan_arrival -max $scan_budget [get_ports $scan_outputs]

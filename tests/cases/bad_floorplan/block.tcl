@@ -24,7 +24,7 @@ namespace eval block {
 
   # scan chains
   variable scan_length 600
-  variable scan_chains {core_clk 12 axi_clk 2 rx_clk 1 tx_clk 1}
+  variable scan_chains {core_clk 16 axi_clk 2 rx_clk 1 tx_clk 1}
 
   # pins
   variable pins {

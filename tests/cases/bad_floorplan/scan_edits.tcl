@@ -29,7 +29,7 @@ set tail [output_net [lindex $first end]]
 
 # a core flop and an AXI flop swap chains
 set core [lindex [trace_chain $block 2] 0]
-set axi [lindex [trace_chain $block 12] 0]
+set axi [lindex [trace_chain $block 16] 0]
 set position 100
 lassign [lrange $core [expr {$position - 1}] [expr {$position + 1}]] core_before core_flop core_after
 lassign [lrange $axi [expr {$position - 1}] [expr {$position + 1}]] axi_before axi_flop axi_after
@@ -39,13 +39,13 @@ lassign [lrange $axi [expr {$position - 1}] [expr {$position + 1}]] axi_before a
 [$axi_after findITerm SCD] connect [output_net $core_flop]
 
 # the rx reset synchronizer's first stage moved to the end of the rx chain
-set rx [lindex [trace_chain $block 14] 0]
+set rx [lindex [trace_chain $block 18] 0]
 set position [lsearch -glob [lmap inst $rx {$inst getName}] *u_rx_reset/stage1*]
 set stage [lindex $rx $position]
-set before [expr {$position > 0 ? [output_net [lindex $rx [expr {$position - 1}]]] : [[$block findBTerm "scan_in\[14\]"] getNet]}]
+set before [expr {$position > 0 ? [output_net [lindex $rx [expr {$position - 1}]]] : [[$block findBTerm "scan_in\[18\]"] getNet]}]
 [[lindex $rx [expr {$position + 1}]] findITerm SCD] connect $before
 set tail [output_net [lindex $rx end]]
-set link [output_link $tail "scan_out\[14\]"]
+set link [output_link $tail "scan_out\[18\]"]
 [$stage findITerm SCD] connect $tail
 $link connect [output_net $stage]
-puts "scan edits: chain 1 behind chain 0, flop 100 of chains 2 and 12 swapped, [$stage getName] at the end of chain 14"
+puts "scan edits: chain 1 behind chain 0, flop 100 of chains 2 and 16 swapped, [$stage getName] at the end of chain 18"

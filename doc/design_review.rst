@@ -98,8 +98,10 @@ First review
      - A fill count per channel, saturating at 64, masks the older taps
        to zero.
      - sign-off gatesim from random starts, restart in Icarus on the RTL
-       and the final netlist with every output checked for unknown
-       values (planned)
+       and the netlists with every output checked for unknown values
+       (passing on the RTL and the synthesized netlist of 1f913fe, while
+       gatesim fails the clockgate run from random starts and the final
+       netlist stops on an unknown ``scan_out``, both open)
    * - R8
      - After a core stop the rx side drops samples, and whether the first
        sample accepted after the gap is j or j+1 shows at no port, so the
@@ -128,8 +130,10 @@ First review
      - high
      - The macros are on the balanced tree with no offset, and their
        input hold is met by delay cells.
-     - the project's skew script with the macro clock pins, sign-off
-       timing with hold at both corners
+     - the project's skew script with the macro clock pins (0.344 ns on
+       the final database of 1f913fe), sign-off timing with hold at both
+       corners (the delay lines' address pins still miss by up to
+       0.061 ns at the fast corner, open)
 
 The first review found these sound: the 8-cycle slot (17.19 against 17.0
 Msps), the multiplier counts, one table word per NCO per cycle, the
@@ -162,8 +166,9 @@ Second review
      - Fixed. Each domain has one complete two-flop synchronizer, and the
        regional copies are a third stage fed from its second flop and
        timed as core paths.
-     - sign-off crossings (synchronizer structure), resets (release in
-       each cycle of a transfer between clocks)
+     - sign-off crossings (synchronizer structure, passing on the first
+       routed database), resets (release in each cycle of a transfer
+       between clocks)
    * - S2
      - A 64-tap polyphase filter has taps for 32 output phases only, so
        at U = 128 half of all output samples are zero and at U = 256

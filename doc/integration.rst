@@ -72,7 +72,10 @@ Test
 In scan shift all four clocks run at 40 ns with ``scan_en`` and ``test_mode`` high. ``test_mode``
 bypasses every reset synchronizer and enables the root clock gate. The chains follow the clock
 domains and never mix clocks, with one ``scan_in`` and one ``scan_out`` bit per chain. Both inputs
-must be low in functional mode.
+must be low in functional mode. There are 20 chains: 16 on the core clock, 2 on the AXI clock and
+one each on rx and tx, none longer than 540 flops. The final stage of the flow lists each chain's
+ports and flops in order in ``results/scan_chains.tsv``. In functional mode each ``scan_out`` shows
+the last flop of its chain, which may have no reset, so the chip should not read it then.
 
 Power
 =====

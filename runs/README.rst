@@ -44,3 +44,19 @@ Runs
      - 
      - 
      - 
+   * - `First routed pass <route-1.rst>`_
+     - final database, GDS
+     - +0.461
+     - 0
+     - +0.002 (fast, core)
+     - 0
+     - 0 (router)
+     - 1.463
+   * - `Frozen RTL to GDS and the first full sign-off run <signoff-1.rst>`_
+     - final database, GDS, sign-off
+     - +0.190
+     - 0
+     - -0.061 (fast, sign-off)
+     - 0
+     - not finished
+     - 1.458

@@ -8,65 +8,84 @@ resamples it by a ratio of 0.5 to 2 in a cubic Farrow interpolator, interpolates
 is one flat block in IHP SG13G2 with a 137.5 MHz core clock, an AXI4-Lite control port and eight
 SRAM macros.
 
-<img src="runs/placed.png" width="450" alt="placed layout">
+<img src="runs/routed.png" width="450" alt="routed layout">
 
-The placed layout (from the run recorded in runs/placement-1.rst): delay lines on the north edge,
-decimator coefficient banks and the up table on the south edge with the AXI, clock and reset pins
-between them, the down table on the west edge and the interpolator banks on the east edge.
+The routed layout of the frozen RTL (runs/signoff-1.rst): delay lines on the north edge, the
+decimator coefficient banks in the south-west and the up table in the south-east corner with the
+AXI, clock, reset and scan pins in the gap between them, the down table on the west edge and the
+interpolator banks on the east edge.
+
+The design is not signed off. The layout figures below come from the database that the flow of
+commit 1f913fe built from the frozen RTL, read by sign-off with the constraints of commit bfe757e,
+which differ only in the budgets of four AXI scan ports. The bench figures come from commit
+bfe757e. Each row names its run.
 
 ## Targets and results
-
-Figures come from runs on the RTL, bench and flow of commit 421b7c1 (the RTL is unchanged since
-fcd7040), named in the last column. The clock-tree and accumulator figures come from a first trial
-tree whose settings are not committed yet, and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | input rate, all eight channels at D = U = 32 | 17.0 Msps or more | 17.007 Msps | bench workload |
 | output rate, same run | 17.0 Msps or more | 17.007 Msps | bench workload |
-| core worst slack at placement (slow corner, ideal clocks) | -0.36 ns or better at this stage | -0.269 ns | runs/placement-1.rst |
-| utilization at the floorplan | 53% | 52.96% | runs/placement-1.rst, floorplan check |
-| planned size | about 32,000 cells | 79,367 cells (74,121 without ties), 10,148 flops | runs/synthesis-1.rst |
-| core and axi insertion delay and skew | 2.7 ns and 0.6 ns or less | 3.652 ns and 2.645 ns on the first untuned tree (estimated parasitics) | scripts/check_clock_tree.tcl on the first clock tree |
-| rx and tx insertion delay and skew | 2.7 ns and 0.5 ns or less | rx 1.185 and 0.161 ns, tx 1.030 and 0.161 ns (estimated parasitics) | scripts/check_clock_tree.tcl on the first clock tree |
-| Farrow accumulator update | one cycle | single-cycle path, +0.375 ns, no exception on it | scripts/check_accumulator_path.tcl on the first clock tree |
+| bench runs on the RTL | all pass | 8 of 8 pass | runs/bench-2.rst |
+| mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 17 of 20 | runs/bench-2.rst |
+| line and branch coverage | 90% each | 100% of 1,504 lines, 99.64% of 552 branches | `signoff --only coverage` |
+| restart run in Icarus, RTL and netlists | passes, no unknown output | RTL and synthesized netlist pass; the final netlist stops on an unknown `scan_out` | runs/signoff-1.rst |
+| planned size | about 32,000 cells | 79,092 cells (73,842 without ties), 10,151 flops | runs/signoff-1.rst |
+| utilization at the floorplan | 53% | 52.93% | runs/signoff-1.rst |
+| core and AXI insertion delay and skew, with the macros | 2.7 ns and 0.6 ns or less | 1.982 ns and 0.344 ns (extracted, slow corner) | runs/signoff-1.rst |
+| rx and tx insertion delay and skew | 2.7 ns and 0.5 ns or less | rx 1.106 and 0.340 ns, tx 0.432 and 0.009 ns | runs/signoff-1.rst |
+| Farrow accumulator update | one cycle, no exception | single-cycle, +0.190 ns, no exception on it | runs/signoff-1.rst |
+| bench runs on both netlists from random starts | all pass | 7 of 8 pass, clockgate fails from random starts | runs/signoff-1.rst |
 | frame strobe to first read of the new bank | 5 core cycles or less | 5 by construction, RTL assertion, swap run passes | bench swap |
-| restart test on RTL and netlists | passes within 50,000 core cycles | fails on the RTL after a core clock stop | bench restart |
-| setup and hold, both modes, slow and fast corners | no violation | not run (no routed database yet) | |
-| recovery and removal | met | +3.103 ns recovery at placement (ideal clocks); sign-off not run | runs/placement-1.rst |
+| setup and hold, both modes, slow and fast corners | no violation | setup -0.004 ns (one path), hold -0.061 ns at the fast corner on the delay lines' addresses | runs/signoff-1.rst |
+| static IR drop | 3% or less per rail | not finished in this run (passed on the first routed pass) | runs/signoff-1.rst |
+| DRC and LVS | clean | not finished in this run; the first routed pass had NBL.c, NBL.d and NW.b1 markers next to the macros, and LVS passed | runs/signoff-1.rst |
 | idle standard-cell power | 15% of full load or less | not measured | |
-| static IR drop | 3% or less per rail | not run | |
+
+## RTL freeze
+
+The RTL is frozen at commit 1f913fe (unchanged since e29053b). On the frozen netlist, 53% starting
+utilization as the specification defines it gives a core of 2,225.76 x 1,485.54 um and a die of
+2,245.92 x 1,508.22 um, a die area of 3,387,341 um2. A later RTL change needs a reason from a
+report, a review or a failing test. The open review case on converter drift is such a reason.
 
 ## Status
 
-Closed at this commit: the specification, the interface document and the review table; the
-full-size RTL of every unit; the reference model and the self-checking testbench, whose workload,
-swap, axi and ratios runs pass; the constraints of both modes; the flow through placement on the
-designed floorplan, with placed timing inside the bar for this stage; the floorplan and scan check;
-and the own checks for the clock tree, the accumulator path, idle power and four-state outputs,
-each seen to fail on its bad case.
+Closed at this commit: the specification, the interface document and the review table; the RTL of
+every unit, with the slot accounting around the root gate and the tx reset fixed; the reference
+model and the self-checking testbench, whose eight runs pass; coverage and mutants, which are part
+of CI; the constraints of both modes; the flow from RTL to GDS through make, with scan stitching in
+20 chains by clock domain, clock trees and routing; the floorplan and scan check, the own checks for
+the clock tree, the accumulator path, idle power and four-state outputs, the Icarus restart run and
+the scan shift simulation, each seen to fail on its bad case.
 
-Open, each listed in tb/pending or signoff/pending with its figure:
+Open, each listed in signoff/pending with its figure:
 
-- The restart, resets, clockgate and rates runs fail. After a core clock stop with all eight
-  channels running the output departs from the model by one LSB and then more. After a core reset
-  alone, and after the first tx reset release at some tx rates, samples counted by N_OUT never reach
-  the DAC. When the root gate closes with output slots in flight, one sample more than N_OUT counts
-  reaches the DAC.
-- Mutants are not yet in CI, because they need every bench run to pass.
-- The design is about 2.5 times its planned size, mainly in the resampler's buffers.
-- The clock trees are untuned, and scan stitching, routing, GDS, the hand-off views and the full
-  sign-off run have not been done. The design is not signed off.
+- Gate-level simulation: the clockgate run fails on both netlists from each random start, at
+  output slot 1793, and passes from all ones. Its cause is not found yet.
+- Timing: hold misses the delay lines' address pins by up to 0.061 ns at the fast corner (review
+  finding R10), and one input FIFO read path misses setup by 0.004 ns.
+- Electrical: 32 slew misses at the slow corner, worst 4.046 ns in the interpolator, three
+  coefficient macro data outputs over their 64 fF limit, and one register clock pin at 168.99 ps
+  of slew at the typical corner.
+- DRC: on the first routed database the deck found NBL.c, NBL.d and NW.b1 markers where row cells
+  stand too close to the macros. DRC and LVS had not finished on the frozen RTL's database when these figures were taken.
+- The Icarus restart run on the final netlist stops on an unknown `scan_out`, because each chain
+  ends on a flop without reset.
+- No full sign-off run is recorded in runs/signoff.csv yet.
+
 - The locked limits give `cells = 64000`, while the specification plans about 32,000 placed cells.
+  The synthesized design has 79,092 cells.
 - A fixed resampling step between asynchronous converters drifts until a buffer overflows or
   underflows. A rate-tracking trim is not specified yet.
-- The own idle-power check waits for the final database and an idle bench run.
+- The own idle-power check waits for an idle run of the bench.
 
 ## Documents
 
 - doc/specification.rst: the specification, with the floorplan and clocking
 - doc/interface.rst: ports, registers, memory map and the outcome of colliding requests
 - doc/design_review.rst: the review findings and the tests that cover them
+- doc/integration.rst: notes for the chip team
 - runs/README.rst: the table of runs and their records
 
 ## Tools
@@ -81,11 +100,15 @@ The checks of every landing run with
 
     make ci
 
-which runs `signoff run signoff/src_translator.toml --only lock,design,bench` (mutants are added
-once every bench run passes), the flow through global placement with the floorplan and scan check
-and its bad case, and `signoff run --early` on the placed database.
+which runs `signoff run signoff/src_translator.toml --only lock,design,bench,coverage,mutants`, the
+flow through global placement with the floorplan and scan check and its bad case, and
+`signoff run --early` on the placed database.
 
 ## Build
 
-`make place` builds synthesis, floorplan and placement into `build/flow/`, each stage in a folder
-keyed on the content of its inputs. `make cts` builds the clock trees.
+`make final` builds synthesis, floorplan, placement, clock trees, global and detailed routing and
+the final database with its GDS into `build/flow/`, each stage in a folder keyed on the content of
+its inputs. `make signoff` adds the full sign-off run and the project's own checks of the final
+layout: `make check-clock-tree check-accumulator-path four-state` and
+`make -f mk/verify.mk icarus-restart icarus-restart-netlist scan-shift`, each with a `-bad` target
+that shows it failing on a bad input.

@@ -99,11 +99,11 @@ Sign-off
      - Checks
    * - pass
      - design, bench, coverage, mutants, size, placement, structure, equiv, antenna, crossings, grid,
-       macros, parasitics, corners, power, exceptions, constrained, sdc, rtl, routing
+       macros, parasitics, corners, power, exceptions, constrained, sdc, rtl, routing, ir (VSS 0.181%, VDD 0.096%, static with the supplies at every TopMetal1 pin shape), lvs (macros as black boxes); power reads 127.4 mW on the workload at the typical corner
    * - fail
      - gatesim, electrical, slack, clocks
    * - not finished when the run was recorded
-     - ir, drc, lvs
+     - drc
 
 The lock check reads N/A in these runs because the clone they ran in had no copy of the locked
 files beside it. CI runs it and passes. The failures, each listed in signoff/pending::

@@ -87,7 +87,8 @@
       "+test=axi +seed=4",
       "+test=ratios +seed=5",
       "+test=clockgate +seed=6",
-      "+test=rates +seed=7"
+      "+test=rates +seed=7",
+      "+test=idle"
     ]
   },
   "spec": "doc/specification.rst",

@@ -57,7 +57,7 @@ check-accumulator-path-bad:
 # bench marks with the FIGURE lines named in its configuration.
 define power_run
 	@test -f $(FINAL_DB) || { echo "$(1) power waits for the final database $(FINAL_DB)"; exit 1; }
-	@grep -q '"$(2)":' tb/src_translator_tb.sv || { echo "$(1) power waits for the bench's run +test=$(2)"; exit 1; }
+	@grep -q 'test_name == "$(2)"' tb/src_translator_tb.sv || { echo "$(1) power waits for the bench's run +test=$(2)"; exit 1; }
 	@for figure in $(3); do grep -rq "FIGURE $$figure" tb || { echo "$(1) power waits for the bench to print FIGURE $$figure"; exit 1; }; done
 	signoff run tests/idle_power/$(1).toml --only power --out $(CHECKS)/idle_power/$(1)
 endef

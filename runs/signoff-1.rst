@@ -88,6 +88,9 @@ Own checks
        a flop that has no reset, and the run stops there
    * - four-state simulation
      - pass, and its bad case fails
+   * - idle standard-cell power against the workload, final netlist with its parasitics
+     - pass: 13.38 mW in the idle run's 40 us window against 138.2 mW in the workload's window,
+       9.69% (at most 15%), typical corner; the idle run of commit 8992c85 was added for this
 
 Sign-off
 --------

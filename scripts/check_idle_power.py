@@ -42,7 +42,8 @@ def standard_cell_power(label, path, run):
         result(f"{label}/run", False, f"the power check of {path} did not pass ({first.get('name')}: {first.get('text')})")
         return None
     total = [item.get("text", "") for item in items if item.get("name") == "total"]
-    if not total or f"on the run {run}" not in total[0]:
+    # the report names the run by its plusargs, with or without the leading '+'
+    if not total or not any(f"on the run {name}," in total[0] + "," for name in (run, "+" + run)):
         result(f"{label}/run", False, f"{path} was not measured on the run {run} ({total[0] if total else 'no total item'})")
         return None
     figures = report.get("figures", {})

@@ -101,19 +101,16 @@ Sign-off
    * - Result
      - Checks
    * - pass
-     - design, bench, coverage, mutants, size, placement, structure, equiv, antenna, crossings, grid,
+     - design, bench, coverage, mutants, gatesim (after the bench fix below), size, placement, structure, equiv, antenna, crossings, grid,
        macros, parasitics, corners, power, exceptions, constrained, sdc, rtl, routing, ir (VSS 0.181%, VDD 0.096%, static with the supplies at every TopMetal1 pin shape), lvs (macros as black boxes); power reads 127.4 mW on the workload at the typical corner
    * - fail
-     - gatesim, electrical, slack, clocks
+     - electrical, slack, clocks
    * - not finished when the run was recorded
      - drc
 
 The lock check reads N/A in these runs because the clone they ran in had no copy of the locked
 files beside it. CI runs it and passes. The failures, each listed in signoff/pending::
 
-    gatesim     clockgate fails on both netlists from each of three random starts: output slot 1793
-                differs from the model (channel 0 after its resynchronization at slot 1585); it passes
-                from all ones, and every other run passes from all four starts
     slack       hold -0.061 ns at the fast corner, u_down_mixer dl_addr[6] to u_dly_odd A_ADDR[6],
                 8 of 20,825 endpoints; setup -0.004 ns at the slow corner, one input FIFO read path
     electrical  32 pins over the slew limit at the slow corner, worst u_interpolator tap_old[14] 4.046 ns
@@ -123,5 +120,9 @@ files beside it. CI runs it and passes. The failures, each listed in signoff/pen
 Against the first routed pass, the antenna, structure, crossings and rx tree fanout failures are
 gone, and the clock trees stay inside their limits. The hold misses on the delay lines' addresses
 are the macros' input hold of review finding R10, which the delay cells of the flow do not yet
-meet. The gatesim failure is the first run that fills the memories and registers at random, and
-its cause is the next work.
+meet. Gatesim first failed the clockgate run on both netlists from each of three random starts
+(output slot 1793 differed from the model) and passed from all ones. The run swapped channel 0 to
+bank A, which had never been loaded, so the macros and the model each read their own undefined
+words; from zeros and from all ones they agreed by chance. With the bank loaded by the bench
+(commit b75223b), ``signoff run --only gatesim`` passes all nine runs on both netlists from three
+random starts and from all ones (585 s). The design was not changed.

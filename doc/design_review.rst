@@ -99,9 +99,10 @@ First review
        to zero.
      - sign-off gatesim from random starts, restart in Icarus on the RTL
        and the netlists with every output checked for unknown values
-       (passing on the RTL and the synthesized netlist of 1f913fe, while
-       gatesim fails the clockgate run from random starts and the final
-       netlist stops on an unknown ``scan_out``, both open)
+       (gatesim passes every run on both netlists of 1f913fe from random
+       starts, the Icarus run passes on the RTL and the synthesized
+       netlist, and on the final netlist it stops on an unknown
+       ``scan_out``, open)
    * - R8
      - After a core stop the rx side drops samples, and whether the first
        sample accepted after the gap is j or j+1 shows at no port, so the

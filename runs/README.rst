@@ -58,5 +58,5 @@ Runs
      - 0
      - -0.061 (fast, sign-off)
      - 0
-     - not finished
+     - no verdict; 1,711 markers in the finished parts
      - 1.458

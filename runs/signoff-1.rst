@@ -106,7 +106,9 @@ Sign-off
    * - fail
      - electrical, slack, clocks
    * - not finished when the run was recorded
-     - drc
+     - drc: after about 95 minutes one part of the extra rules was still running; the finished
+       parts wrote M2.b 1,298, NW.b1 302, NBL.d 86 and NBL.c 25 markers (read from the deck's
+       result files, not a sign-off verdict)
 
 The lock check reads N/A in these runs because the clone they ran in had no copy of the locked
 files beside it. CI runs it and passes. The failures, each listed in signoff/pending::

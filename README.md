@@ -39,7 +39,7 @@ bfe757e. Each row names its run.
 | frame strobe to first read of the new bank | 5 core cycles or less | 5 by construction, RTL assertion, swap run passes | bench swap |
 | setup and hold, both modes, slow and fast corners | no violation | setup -0.004 ns (one path), hold -0.061 ns at the fast corner on the delay lines' addresses | runs/signoff-1.rst |
 | static IR drop | 3% or less per rail | VSS 0.181%, VDD 0.096% (static, fed at every TopMetal1 pin shape of the block) | runs/signoff-1.rst |
-| DRC and LVS | clean | LVS passes; DRC had not finished (the first routed pass had NBL.c, NBL.d and NW.b1 markers next to the macros) | runs/signoff-1.rst |
+| DRC and LVS | clean | LVS passes; DRC has no verdict yet, and its finished parts report M2.b 1,298, NW.b1 302, NBL.d 86 and NBL.c 25 markers | runs/signoff-1.rst |
 | idle standard-cell power | 15% of full load or less | 9.69% (13.38 mW against 138.2 mW, typical corner) | runs/signoff-1.rst |
 
 ## RTL freeze
@@ -67,7 +67,7 @@ Open, each listed in signoff/pending with its figure:
   coefficient macro data outputs over their 64 fF limit, and one register clock pin at 168.99 ps
   of slew at the typical corner.
 - DRC: on the first routed database the deck found NBL.c, NBL.d and NW.b1 markers where row cells
-  stand too close to the macros. DRC had not finished on the frozen RTL's database when these figures were taken.
+  stand too close to the macros. On the frozen RTL's database the finished parts of the deck add 1,298 M2.b (Metal2 spacing) markers, and one part had not finished when these figures were taken.
 - The Icarus restart run on the final netlist stops on an unknown `scan_out`, because each chain
   ends on a flop without reset.
 - No full sign-off run is recorded in runs/signoff.csv yet.

@@ -153,18 +153,28 @@ $(FINAL_DIR)/done: | $(ROUTE_DIR)/done
 	$(call finish,$(FINAL_DIR),final)
 
 # full sign-off and the project's own checks of the final layout
-# Every part runs even when an earlier one fails, and the target fails if any did.
+# The three parts run side by side, each into its own log, and every part runs to its end even when
+# another fails; the target fails if any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 # The checks run in a second make, named through a variable so that 'make -n' doesn't start it.
 CHECKS_MAKE = $(MAKE) --no-print-directory
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS := build/signoff-logs
 
 signoff: $(FINAL_DIR)/done
-	@status=0; \
-	  signoff run signoff/src_translator.toml --out build/signoff/full || status=1; \
-	  $(CHECKS_MAKE) -k check-clock-tree check-accumulator-path four-state CHECK_DB=$(FINAL_DIR)/results/6_final.odb \
-	    SPEF=$(FINAL_DIR)/results/6_final.spef || status=1; \
-	  $(CHECKS_MAKE) -k -f mk/verify.mk icarus-restart icarus-restart-netlist scan-shift \
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); \
+	  ( signoff run signoff/src_translator.toml $(SIGNOFF_FLAGS) --out build/signoff/full \
+	    > $(SIGNOFF_LOGS)/signoff.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/signoff.rc ) & \
+	  ( $(CHECKS_MAKE) -k check-clock-tree check-accumulator-path four-state load-power-run idle-power-run check-idle-power CHECK_DB=$(FINAL_DIR)/results/6_final.odb \
+	    SPEF=$(FINAL_DIR)/results/6_final.spef > $(SIGNOFF_LOGS)/checks.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/checks.rc ) & \
+	  ( $(CHECKS_MAKE) -k -f mk/verify.mk icarus-restart icarus-restart-netlist scan-shift \
 	    NETLIST_DB=$(FINAL_DIR)/results/6_final.odb RUN_NAME=icarus_restart_final \
-	    SCAN_DB=$(FINAL_DIR)/results/6_final.odb SCAN_LIST=$(FINAL_DIR)/results/scan_chains.tsv || status=1; \
+	    SCAN_DB=$(FINAL_DIR)/results/6_final.odb SCAN_LIST=$(FINAL_DIR)/results/scan_chains.tsv \
+	    > $(SIGNOFF_LOGS)/verify.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/verify.rc ) & \
+	  wait; status=0; \
+	  for part in signoff checks verify; do \
+	    echo "== $$part"; cat $(SIGNOFF_LOGS)/$$part.log; \
+	    rc=$$(cat $(SIGNOFF_LOGS)/$$part.rc 2>/dev/null || echo missing); \
+	    echo "== $$part: exit $$rc"; [ "$$rc" = 0 ] || status=1; done; \
 	  exit $$status
 
 # floorplan and scan targets

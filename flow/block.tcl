@@ -9,6 +9,10 @@ namespace eval block {
   # narrower gaps between macros are channels
   variable channel_limit 100.0
   variable pin_gap 250.0
+  # Rows keep off the macros' well edges, and the back-to-back banks stand apart, because the
+  # kit's well and Metal2 spacing rules fail where a macro edge meets a row or another macro.
+  variable halo 5.0
+  variable pair_gap 7.56
 
   # wrapper, master, edge, orientation
   variable macros {

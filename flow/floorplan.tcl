@@ -61,7 +61,7 @@ source [file join $::env(PROJECT_FLOW) macros.tcl]
 write_db $::env(RESULTS_DIR)/2_2_floorplan_macro.odb
 
 # rows
-cut_rows -halo_width_x 1.0 -halo_width_y 1.0
+cut_rows -halo_width_x $block::halo -halo_width_y $block::halo
 write_db $::env(RESULTS_DIR)/2_3_floorplan_tapcell.odb
 
 # supply grid

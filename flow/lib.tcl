@@ -132,6 +132,16 @@ proc is_first_stage {inst} {
   return [regexp {/(meta|stage1)(\\\[[0-9]+\\\])?\$} [$inst getName]]
 }
 
+# A flop without reset has its RESET_B held high by a tie cell.
+proc has_reset {inst} {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return 0
+  }
+  set driver [[$pin getNet] getFirstOutput]
+  return [expr {$driver eq "NULL" || ![string match *tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
 proc is_buffer {inst} {
   return [regexp {^sg13g2_(buf|dlygate|inv)_?} [[$inst getMaster] getName]]
 }

@@ -26,10 +26,10 @@ place_wrapper $block u_dec_coef_b [expr {$core_x0 + $single_width + $channel}] $
 place_wrapper $block u_up_table [expr {$core_x1 - $single_width}] $core_y0
 
 # east edge: interpolator banks back to back
-# The two banks abut with their pins facing away, so no channel is left between them.
+# The two banks face away from each other with their pins, so the gap between them is no channel.
 set east_x [expr {$core_x1 - $single_width}]
-place_wrapper $block u_int_coef_b $east_x [expr {$core_middle - $single_height}]
-place_wrapper $block u_int_coef_a $east_x $core_middle
+place_wrapper $block u_int_coef_b $east_x [expr {$core_middle - $block::pair_gap / 2.0 - $single_height}]
+place_wrapper $block u_int_coef_a $east_x [expr {$core_middle + $block::pair_gap / 2.0}]
 
 # west edge: down table
 place_wrapper $block u_down_table $core_x0 [expr {$core_middle - $single_height / 2.0}]

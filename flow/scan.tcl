@@ -86,15 +86,17 @@ dict for {clock count} $block::scan_chains {
       }
     }
 
-    # A chain that ended on a synchronizer's first stage would give that stage a second load, so
-    # the last flop that is not one is moved to the end.
+    # A chain that ended on a synchronizer's first stage would give that stage a second load, and
+    # one that ended on a flop without reset would leave scan_out unknown after reset in functional
+    # mode. The last flop that is neither is moved to the end.
     for {set tail [expr {[llength $order] - 1}]} {$tail >= 0} {incr tail -1} {
-      if {![is_first_stage [lindex $order $tail]]} {
+      set inst [lindex $order $tail]
+      if {![is_first_stage $inst] && [has_reset $inst]} {
         break
       }
     }
     if {$tail < 0} {
-      error "scan: chain $index holds only synchronizer first stages"
+      error "scan: chain $index holds no flop with reset that may end it"
     }
     set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
 

@@ -10,6 +10,8 @@ set min_pin_gap 250.0
 set max_chain_length 600
 set related_clocks {core_clk axi_clk}
 set edge_tolerance 0.01
+# the widest well spacing of the kit's rules (NBL.c) that a macro edge can meet
+set min_keepout 3.2
 set macro_table {
   u_dly_even   RM_IHPSG13_2P_256x32_c2_bm_bist north R0
   u_dly_odd    RM_IHPSG13_2P_256x32_c2_bm_bist north R0
@@ -80,6 +82,10 @@ result settings/aspect [expr {abs($block::aspect - $target_aspect) < 1e-9}] \
   "the flow's core ratio is $block::aspect (target $target_aspect)"
 result settings/channel [expr {$block::channel >= $min_channel}] \
   "the flow leaves channels of $block::channel um (at least $min_channel)"
+result settings/halo [expr {$block::halo >= $min_keepout}] \
+  "rows are cut $block::halo um around the macros (at least $min_keepout)"
+result settings/pair_gap [expr {$block::pair_gap >= $min_keepout && $block::pair_gap <= 2 * $block::halo}] \
+  "back-to-back macros stand $block::pair_gap um apart (at least $min_keepout, and no row between them)"
 result settings/pin_gap [expr {$block::pin_gap >= $min_pin_gap}] \
   "the flow leaves a south pin gap of $block::pin_gap um (at least $min_pin_gap)"
 set flow_table {}
@@ -204,7 +210,8 @@ for {set i 0} {$i < [llength $names]} {incr i} {
     lassign $gap channel width
     set paired [expr {[list $first $second] in $back_to_back || [list $second $first] in $back_to_back}]
     if {$paired} {
-      result channel/$first/$second [expr {$width <= $edge_tolerance}] "[fmt $width] um between a back-to-back pair (they abut)"
+      result channel/$first/$second [expr {$width >= $min_keepout - $edge_tolerance && $width <= 2 * $block::halo + $edge_tolerance}] \
+        "[fmt $width] um between a back-to-back pair (at least $min_keepout, with no row between)"
       continue
     }
     # wider gaps are open floor, not channels
@@ -222,6 +229,22 @@ for {set i 0} {$i < [llength $names]} {incr i} {
     }
   }
 }
+
+# rows clear of the macros
+set close {}
+foreach row [$block getRows] {
+  lassign [box_of [$row getBBox]] rx0 ry0 rx1 ry1
+  dict for {wrapper box} $boxes {
+    lassign $box mx0 my0 mx1 my1
+    set dx [expr {max(0.0, max($mx0 - $rx1, $rx0 - $mx1))}]
+    set dy [expr {max(0.0, max($my0 - $ry1, $ry0 - $my1))}]
+    if {hypot($dx, $dy) < $min_keepout - $edge_tolerance} {
+      lappend close "[$row getName] at [fmt [expr {hypot($dx, $dy)}]] um from $wrapper"
+    }
+  }
+}
+result rows/keepout [expr {![llength $close]}] \
+  [expr {[llength $close] ? "[llength $close] rows within $min_keepout um of a macro: [lrange $close 0 2]" : "every row keeps $min_keepout um off the macros"}]
 
 # macros to the core's edges
 dict for {wrapper box} $boxes {
@@ -435,6 +458,7 @@ set broken {}
 set long {}
 set mixed {}
 set bad_ends {}
+set loose_ends {}
 set on_chains {}
 set longest 0
 for {set index 0} {$index < $ports} {incr index} {
@@ -507,6 +531,9 @@ for {set index 0} {$index < $ports} {incr index} {
   if {[is_first_stage $tail] || $source ne ""} {
     lappend bad_ends "$index ([$tail getName][expr {$source ne "" ? ", data from $source" : ""}])"
   }
+  if {![has_reset $tail]} {
+    lappend loose_ends "$index ([$tail getName])"
+  }
 }
 
 set flops 0
@@ -533,6 +560,8 @@ result scan/domains [expr {![llength $mixed]}] \
   [expr {[llength $mixed] ? "chains that mix clocks: $mixed" : "each chain stays on its clock ($block::scan_chains)"}]
 result scan/ends [expr {![llength $bad_ends]}] \
   [expr {[llength $bad_ends] ? "chains ending on a synchronizer's first stage: [lrange $bad_ends 0 4]" : "no chain ends on a synchronizer's first stage"}]
+result scan/reset_ends [expr {![llength $loose_ends]}] \
+  [expr {[llength $loose_ends] ? "chains ending on a flop without reset: [lrange $loose_ends 0 4]" : "every chain ends on a flop with reset"}]
 
 lassign [buffered_loads [[$block findBTerm scan_en] getNet]] iterms
 set enabled [llength [lsearch -all [lmap iterm $iterms {[$iterm getMTerm] getName}] SCE]]

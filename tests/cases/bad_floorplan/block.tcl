@@ -9,6 +9,8 @@ namespace eval block {
   # narrower gaps between macros are channels
   variable channel_limit 100.0
   variable pin_gap 250.0
+  variable halo 1.0
+  variable pair_gap 0.0
 
   # wrapper, master, edge, orientation
   variable macros {

@@ -38,14 +38,27 @@ lassign [lrange $axi [expr {$position - 1}] [expr {$position + 1}]] axi_before a
 [$core_flop findITerm SCD] connect [output_net $axi_before]
 [$axi_after findITerm SCD] connect [output_net $core_flop]
 
+proc move_to_end {block index position} {
+  set chain [lindex [trace_chain $block $index] 0]
+  set flop [lindex $chain $position]
+  set before [expr {$position > 0 ? [output_net [lindex $chain [expr {$position - 1}]]] : [[$block findBTerm "scan_in\[$index\]"] getNet]}]
+  [[lindex $chain [expr {$position + 1}]] findITerm SCD] connect $before
+  set tail [output_net [lindex $chain end]]
+  set link [output_link $tail "scan_out\[$index\]"]
+  [$flop findITerm SCD] connect $tail
+  $link connect [output_net $flop]
+  return $flop
+}
+
 # the rx reset synchronizer's first stage moved to the end of the rx chain
 set rx [lindex [trace_chain $block 18] 0]
-set position [lsearch -glob [lmap inst $rx {$inst getName}] *u_rx_reset/stage1*]
-set stage [lindex $rx $position]
-set before [expr {$position > 0 ? [output_net [lindex $rx [expr {$position - 1}]]] : [[$block findBTerm "scan_in\[18\]"] getNet]}]
-[[lindex $rx [expr {$position + 1}]] findITerm SCD] connect $before
-set tail [output_net [lindex $rx end]]
-set link [output_link $tail "scan_out\[18\]"]
-[$stage findITerm SCD] connect $tail
-$link connect [output_net $stage]
-puts "scan edits: chain 1 behind chain 0, flop 100 of chains 2 and 16 swapped, [$stage getName] at the end of chain 18"
+set stage [move_to_end $block 18 [lsearch -glob [lmap inst $rx {$inst getName}] *u_rx_reset/stage1*]]
+
+# a flop without reset moved to the end of the second AXI chain
+set axi [lindex [trace_chain $block 17] 0]
+set position [lsearch [lmap inst $axi {has_reset $inst}] 0]
+if {$position < 0} {
+  error "chain 17 holds no flop without reset"
+}
+set loose [move_to_end $block 17 $position]
+puts "scan edits: chain 1 behind chain 0, flop 100 of chains 2 and 16 swapped, [$stage getName] at the end of chain 18, [$loose getName] at the end of chain 17"

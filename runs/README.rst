@@ -60,3 +60,11 @@ Runs
      - 0
      - no verdict; 1,711 markers in the finished parts
      - 1.458
+   * - `First recorded full run <signoff-2.rst>`_
+     - make signoff on a clean clone of 8a64a18
+     - +0.190
+     - 0
+     - -0.061 (fast, sign-off)
+     - 0
+     - NW.b1 172, NBL.d 86, NBL.c 25
+     - 1.458

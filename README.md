@@ -15,10 +15,10 @@ decimator coefficient banks in the south-west and the up table in the south-east
 AXI, clock, reset and scan pins in the gap between them, the down table on the west edge and the
 interpolator banks on the east edge.
 
-The design is not signed off. The layout figures below come from the database that the flow of
-commit 1f913fe built from the frozen RTL, read by sign-off with the constraints of commit bfe757e,
-which differ only in the budgets of four AXI scan ports. The bench figures come from commit
-bfe757e. Each row names its run.
+The design is not signed off. The layout and sign-off figures below come from the first recorded
+full run, `make signoff` on a clean clone of commit 8a64a18 (runs/signoff-2.rst, runs/signoff.csv),
+which rebuilt the same database as runs/signoff-1.rst. The floorplan and scan changes of commit
+a0bc291 have been placed and globally routed but not yet signed off. Each row names its run.
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ bfe757e. Each row names its run.
 | frame strobe to first read of the new bank | 5 core cycles or less | 5 by construction, RTL assertion, swap run passes | bench swap |
 | setup and hold, both modes, slow and fast corners | no violation | setup -0.004 ns (one path), hold -0.061 ns at the fast corner on the delay lines' addresses | runs/signoff-1.rst |
 | static IR drop | 3% or less per rail | VSS 0.181%, VDD 0.096% (static, fed at every TopMetal1 pin shape of the block) | runs/signoff-1.rst |
-| DRC and LVS | clean | LVS passes; DRC has no verdict yet, and its finished parts report M2.b 1,298, NW.b1 302, NBL.d 86 and NBL.c 25 markers | runs/signoff-1.rst |
+| DRC and LVS | clean | LVS passes; DRC reports NW.b1 172, NBL.d 86 and NBL.c 25 markers at the macro edges | runs/signoff-2.rst |
 | idle standard-cell power | 15% of full load or less | 9.69% (13.38 mW against 138.2 mW, typical corner) | runs/signoff-1.rst |
 
 ## RTL freeze
@@ -66,11 +66,14 @@ Open, each listed in signoff/pending with its figure:
 - Electrical: 32 slew misses at the slow corner, worst 4.046 ns in the interpolator, three
   coefficient macro data outputs over their 64 fF limit, and one register clock pin at 168.99 ps
   of slew at the typical corner.
-- DRC: on the first routed database the deck found NBL.c, NBL.d and NW.b1 markers where row cells
-  stand too close to the macros. On the frozen RTL's database the finished parts of the deck add 1,298 M2.b (Metal2 spacing) markers, and one part had not finished when these figures were taken.
+- DRC: NBL.c, NBL.d and NW.b1 markers where row cells stand about 1 um from a macro and along the
+  seam of the abutted interpolator banks. Commit a0bc291 cuts rows 5 um around the macros and parts
+  the banks by 7.56 um; it is not yet routed.
 - The Icarus restart run on the final netlist stops on an unknown `scan_out`, because each chain
-  ends on a flop without reset.
-- No full sign-off run is recorded in runs/signoff.csv yet.
+  ends on a flop without reset. The stitcher of commit a0bc291 ends every chain on a flop with
+  reset; it is not yet taken to a final netlist.
+- A scripted repair stage on the routed database for the hold, slew and capacitance misses was
+  tried and does not run through yet (runs/signoff-2.rst).
 
 - The locked limits give `cells = 64000`, while the specification plans about 32,000 placed cells.
   The synthesized design has 79,092 cells.
@@ -106,6 +109,6 @@ flow through global placement with the floorplan and scan check and its bad case
 `make final` builds synthesis, floorplan, placement, clock trees, global and detailed routing and
 the final database with its GDS into `build/flow/`, each stage in a folder keyed on the content of
 its inputs. `make signoff` adds the full sign-off run and the project's own checks of the final
-layout: `make check-clock-tree check-accumulator-path four-state` and
+layout: `make check-clock-tree check-accumulator-path four-state`, the idle power check and
 `make -f mk/verify.mk icarus-restart icarus-restart-netlist scan-shift`, each with a `-bad` target
 that shows it failing on a bad input.

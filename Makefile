@@ -44,8 +44,12 @@ ROUTE_INPUTS := flow/route.mk
 ROUTE_KEY := $(call key,$(ROUTE_INPUTS),$(GRT_KEY))
 ROUTE_DIR := $(BUILD)/route-$(ROUTE_KEY)
 
+ECO_INPUTS := flow/eco.tcl
+ECO_KEY := $(call key,$(ECO_INPUTS),$(ROUTE_KEY))
+ECO_DIR := $(BUILD)/eco-$(ECO_KEY)
+
 FINAL_INPUTS := flow/stage_report.tcl flow/scan_list.tcl
-FINAL_KEY := $(call key,$(FINAL_INPUTS),$(ROUTE_KEY))
+FINAL_KEY := $(call key,$(FINAL_INPUTS),$(ECO_KEY))
 FINAL_DIR := $(BUILD)/final-$(FINAL_KEY)
 
 # The flow's own folders stand in for the work folders of the stock flow.
@@ -57,7 +61,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 start = rm -rf $(1) && mkdir -p $(1)/results $(1)/logs $(1)/reports && date +%s > $(1)/started
 finish = echo $$(( $$(date +%s) - $$(cat $(1)/started) )) > $(1)/seconds && touch $(1)/done && ln -sfn $(notdir $(1)) $(BUILD)/$(2)
 
-.PHONY: all synth floorplan global place cts grt route final gds signoff ci-place check-floorplan \
+.PHONY: all synth floorplan global place cts grt route eco final gds signoff ci-place check-floorplan \
   check-floorplan-bad early clean-stale
 
 all: place
@@ -69,6 +73,7 @@ place: $(PLACE_DIR)/done
 cts: $(CTS_DIR)/done
 grt: $(GRT_DIR)/done
 route: $(ROUTE_DIR)/done
+eco: $(ECO_DIR)/done
 final: $(FINAL_DIR)/done
 gds: final
 ci-place: global check-floorplan check-floorplan-bad
@@ -138,10 +143,18 @@ $(ROUTE_DIR)/done: | $(GRT_DIR)/done
 	$(call orfs,$(ROUTE_DIR)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(ROUTE_DIR)/logs/make.log 2>&1
 	$(call finish,$(ROUTE_DIR),route)
 
+# repairs on the routed database, timed with extracted wires at all three corners
+$(ECO_DIR)/done: | $(ROUTE_DIR)/done
+	$(call start,$(ECO_DIR))
+	cp $(ROUTE_DIR)/results/5_route.odb $(ROUTE_DIR)/results/5_route.sdc $(ECO_DIR)/results/
+	$(call orfs,$(ECO_DIR)) CORNERS="slow typ fast" run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	  > $(ECO_DIR)/logs/make.log 2>&1
+	$(call finish,$(ECO_DIR),eco)
+
 # final database, extraction and GDS
-$(FINAL_DIR)/done: | $(ROUTE_DIR)/done
+$(FINAL_DIR)/done: | $(ECO_DIR)/done
 	$(call start,$(FINAL_DIR))
-	cp $(ROUTE_DIR)/results/5_route.odb $(ROUTE_DIR)/results/5_route.sdc $(FINAL_DIR)/results/
+	cp $(ECO_DIR)/results/5_route.odb $(ECO_DIR)/results/5_route.sdc $(FINAL_DIR)/results/
 	$(call orfs,$(FINAL_DIR)) do-finish > $(FINAL_DIR)/logs/make.log 2>&1
 	$(call orfs,$(FINAL_DIR)) do-gds > $(FINAL_DIR)/logs/gds.log 2>&1
 	REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc REPORT_SPEF=$(abspath $(FINAL_DIR))/results/6_final.spef \
@@ -202,8 +215,8 @@ early: $(GLOBAL_DIR)/done
 # Folders of earlier keys are kept for comparison until removed here.
 clean-stale:
 	for dir in $(BUILD)/synth-* $(BUILD)/floorplan-* $(BUILD)/global-* $(BUILD)/place-* $(BUILD)/cts-* \
-	  $(BUILD)/grt-* $(BUILD)/route-* $(BUILD)/final-*; do \
-	  case $$dir in $(SYNTH_DIR)|$(FLOORPLAN_DIR)|$(GLOBAL_DIR)|$(PLACE_DIR)|$(CTS_DIR)|$(GRT_DIR)|$(ROUTE_DIR)|$(FINAL_DIR)) ;; \
+	  $(BUILD)/grt-* $(BUILD)/route-* $(BUILD)/eco-* $(BUILD)/final-*; do \
+	  case $$dir in $(SYNTH_DIR)|$(FLOORPLAN_DIR)|$(GLOBAL_DIR)|$(PLACE_DIR)|$(CTS_DIR)|$(GRT_DIR)|$(ROUTE_DIR)|$(ECO_DIR)|$(FINAL_DIR)) ;; \
 	  *) rm -rf $$dir ;; esac; done
 
 # checks of every landing

@@ -106,9 +106,11 @@ flow through global placement with the floorplan and scan check and its bad case
 
 ## Build
 
-`make final` builds synthesis, floorplan, placement, clock trees, global and detailed routing and
-the final database with its GDS into `build/flow/`, each stage in a folder keyed on the content of
-its inputs. `make signoff` adds the full sign-off run and the project's own checks of the final
+`make final` builds synthesis, floorplan, placement, clock trees, global and detailed routing, a
+repair stage on the routed database (flow/eco.tcl: extracted wires at the slow, typical and fast
+corners, design-rule, hold and setup repair, new cells legalized around locked ones, a new detailed
+route) and the final database with its GDS into `build/flow/`, each stage in a folder keyed on the
+content of its inputs. `make signoff` adds the full sign-off run and the project's own checks of the final
 layout: `make check-clock-tree check-accumulator-path four-state`, the idle power check and
 `make -f mk/verify.mk icarus-restart icarus-restart-netlist scan-shift`, each with a `-bad` target
 that shows it failing on a bad input.

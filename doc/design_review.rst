@@ -101,8 +101,7 @@ First review
        and the netlists with every output checked for unknown values
        (gatesim passes every run on both netlists of 1f913fe from random
        starts, the Icarus run passes on the RTL and the synthesized
-       netlist, and on the final netlist it stops on an unknown
-       ``scan_out``, open)
+       netlist, and on the final netlist of da7fef0, runs/signoff-3.rst)
    * - R8
      - After a core stop the rx side drops samples, and whether the first
        sample accepted after the gap is j or j+1 shows at no port, so the
@@ -132,9 +131,10 @@ First review
      - The macros are on the balanced tree with no offset, and their
        input hold is met by delay cells.
      - the project's skew script with the macro clock pins (0.344 ns on
-       the final database of 1f913fe), sign-off timing with hold at both
-       corners (the delay lines' address pins still miss by up to
-       0.061 ns at the fast corner, open)
+       the final database of 1f913fe; on that of da7fef0 the macros'
+       spread is 0.171 ns, and the core group's 0.646 ns comes from one
+       register, open), sign-off timing with hold at every corner (passes
+       on the final database of da7fef0, runs/signoff-3.rst)
 
 The first review found these sound: the 8-cycle slot (17.19 against 17.0
 Msps), the multiplier counts, one table word per NCO per cycle, the

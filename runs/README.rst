@@ -68,3 +68,11 @@ Runs
      - 0
      - NW.b1 172, NBL.d 86, NBL.c 25
      - 1.458
+   * - `The new floorplan with the repair stage <signoff-3.rst>`_
+     - make signoff on a clean clone of da7fef0
+     - -0.058 (sign-off)
+     - -0.058
+     - +0.038 (sign-off)
+     - 0
+     - M2.d 74,921, M3.d 8,867, M4.d 3,098, M2.a 2, M2.b 3
+     - 1.460

@@ -10,15 +10,15 @@ SRAM macros.
 
 <img src="runs/routed.png" width="450" alt="routed layout">
 
-The routed layout of the frozen RTL (runs/signoff-1.rst): delay lines on the north edge, the
+The routed layout of commit da7fef0 (runs/signoff-3.rst): delay lines on the north edge, the
 decimator coefficient banks in the south-west and the up table in the south-east corner with the
 AXI, clock, reset and scan pins in the gap between them, the down table on the west edge and the
-interpolator banks on the east edge.
+interpolator banks on the east edge, 7.56 um apart, with rows cut 5 um around every macro.
 
-The design is not signed off. The layout and sign-off figures below come from the first recorded
-full run, `make signoff` on a clean clone of commit 8a64a18 (runs/signoff-2.rst, runs/signoff.csv),
-which rebuilt the same database as runs/signoff-1.rst. The floorplan and scan changes of commit
-a0bc291 have been placed and globally routed but not yet signed off. Each row names its run.
+The design is not signed off. The layout and sign-off figures below come from the recorded full
+run `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit da7fef0 (runs/signoff-3.rst,
+runs/signoff.csv): the floorplan and scan of a0bc291 with a repair stage on the routed database.
+Each row names its run.
 
 ## Targets and results
 
@@ -29,18 +29,18 @@ a0bc291 have been placed and globally routed but not yet signed off. Each row na
 | bench runs on the RTL | all pass | 9 of 9 pass | CI dry run of b75223b |
 | mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 17 of 20 | runs/bench-2.rst |
 | line and branch coverage | 90% each | 100% of 1,504 lines, 99.64% of 552 branches | `signoff --only coverage` |
-| restart run in Icarus, RTL and netlists | passes, no unknown output | RTL and synthesized netlist pass; the final netlist stops on an unknown `scan_out` | runs/signoff-1.rst |
+| restart run in Icarus, RTL and netlists | passes, no unknown output | RTL, synthesized and final netlist pass | runs/signoff-1.rst, runs/signoff-3.rst |
 | planned size | about 32,000 cells | 79,092 cells (73,842 without ties), 10,151 flops | runs/signoff-1.rst |
 | utilization at the floorplan | 53% | 52.93% | runs/signoff-1.rst |
-| core and AXI insertion delay and skew, with the macros | 2.7 ns and 0.6 ns or less | 1.982 ns and 0.344 ns (extracted, slow corner) | runs/signoff-1.rst |
-| rx and tx insertion delay and skew | 2.7 ns and 0.5 ns or less | rx 1.106 and 0.340 ns, tx 0.432 and 0.009 ns | runs/signoff-1.rst |
-| Farrow accumulator update | one cycle, no exception | single-cycle, +0.190 ns, no exception on it | runs/signoff-1.rst |
+| core and AXI insertion delay and skew, with the macros | 2.7 ns and 0.6 ns or less | 2.278 ns and 0.646 ns, one register (u_swap strobe_capture) at 2.278 ns against a mean of 1.800 (extracted, slow corner) | runs/signoff-3.rst |
+| rx and tx insertion delay and skew | 2.7 ns and 0.5 ns or less | rx 0.932 and 0.266 ns, tx 0.433 and 0.021 ns | runs/signoff-3.rst |
+| Farrow accumulator update | one cycle, no exception | single-cycle, +0.509 ns from the job registers, no exception on it | runs/signoff-3.rst |
 | bench runs on both netlists from random starts | all pass | 9 of 9 pass on both netlists from three random starts and all ones | runs/signoff-1.rst |
 | frame strobe to first read of the new bank | 5 core cycles or less | 5 by construction, RTL assertion, swap run passes | bench swap |
-| setup and hold, both modes, slow and fast corners | no violation | setup -0.004 ns (one path), hold -0.061 ns at the fast corner on the delay lines' addresses | runs/signoff-1.rst |
-| static IR drop | 3% or less per rail | VSS 0.181%, VDD 0.096% (static, fed at every TopMetal1 pin shape of the block) | runs/signoff-1.rst |
-| DRC and LVS | clean | LVS passes; DRC reports NW.b1 172, NBL.d 86 and NBL.c 25 markers at the macro edges | runs/signoff-2.rst |
-| idle standard-cell power | 15% of full load or less | 9.69% (13.38 mW against 138.2 mW, typical corner) | runs/signoff-1.rst |
+| setup and hold, both modes, slow and fast corners | no violation | hold passes at every corner; setup -0.058 ns on one interpolator path through a chain of 32 buffers | runs/signoff-3.rst |
+| static IR drop | 3% or less per rail | VSS 0.106%, VDD 0.108% (static, fed at every TopMetal1 pin shape of the block) | runs/signoff-3.rst |
+| DRC and LVS | clean | LVS passes; the NW.b1 and NBL markers of runs/signoff-2.rst are gone; minimum-area markers (M2.d 74,921, M3.d 8,867, M4.d 3,098) and M2.a 2, M2.b 3 from the repair stage | runs/signoff-3.rst |
+| idle standard-cell power | 15% of full load or less | 9.72% (13.43 mW against 138.2 mW, typical corner) | runs/signoff-3.rst |
 
 ## RTL freeze
 
@@ -55,25 +55,24 @@ Closed at this commit: the specification, the interface document and the review 
 every unit, with the slot accounting around the root gate and the tx reset fixed; the reference
 model and the self-checking testbench, whose eight runs pass; coverage and mutants, which are part
 of CI; the constraints of both modes; the flow from RTL to GDS through make, with scan stitching in
-20 chains by clock domain, clock trees and routing; the floorplan and scan check, the own checks for
-the clock tree, the accumulator path, idle power and four-state outputs, the Icarus restart run and
-the scan shift simulation, each seen to fail on its bad case.
+20 chains by clock domain, clock trees, routing and a repair stage on the routed database; the
+floorplan and scan check, the own checks for the clock tree, the accumulator path, idle power and
+four-state outputs, the Icarus restart run and the scan shift simulation, each seen to fail on its
+bad case. The Icarus restart run passes on the final netlist, and hold passes at every corner.
 
-Open, each listed in signoff/pending with its figure:
+Open, each listed in signoff/pending with its figure (run of da7fef0, runs/signoff-3.rst):
 
-- Timing: hold misses the delay lines' address pins by up to 0.061 ns at the fast corner (review
-  finding R10), and one input FIFO read path misses setup by 0.004 ns.
-- Electrical: 32 slew misses at the slow corner, worst 4.046 ns in the interpolator, three
-  coefficient macro data outputs over their 64 fF limit, and one register clock pin at 168.99 ps
-  of slew at the typical corner.
-- DRC: NBL.c, NBL.d and NW.b1 markers where row cells stand about 1 um from a macro and along the
-  seam of the abutted interpolator banks. Commit a0bc291 cuts rows 5 um around the macros and parts
-  the banks by 7.56 um; it is not yet routed.
-- The Icarus restart run on the final netlist stops on an unknown `scan_out`, because each chain
-  ends on a flop without reset. The stitcher of commit a0bc291 ends every chain on a flop with
-  reset; it is not yet taken to a final netlist.
-- A scripted repair stage on the routed database for the hold, slew and capacitance misses was
-  tried and does not run through yet (runs/signoff-2.rst).
+- Timing: one interpolator path misses setup by 0.058 ns at the slow corner, through a chain of 32
+  one-input buffers that the setup repair at global route strung up.
+- Electrical: 21 slew misses at the slow corner, worst 3.724 ns on the interpolator's tap_old
+  registers, and 6 capacitance misses (a fanout buffer at 339.6 fF, coefficient macro data outputs
+  up to 79.74 fF), mostly on two-pin wires of 250 to 300 um.
+- DRC and routing: minimum-area markers on Metal2 to Metal4 (M2.d 74,921, M3.d 8,867, M4.d 3,098)
+  and five Metal2 width and spacing markers, because the repair stage of da7fef0 wrote the database
+  after an extraction, which drops the router's patches. The NW.b1 and NBL markers of earlier runs
+  are gone with the floorplan of a0bc291.
+- The own clock-tree check: core skew 0.646 ns against 0.6, from one register (u_swap
+  strobe_capture) clocked 0.48 ns after the mean.
 
 - The locked limits give `cells = 64000`, while the specification plans about 32,000 placed cells.
   The synthesized design has 79,092 cells.

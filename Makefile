@@ -44,7 +44,7 @@ ROUTE_INPUTS := flow/route.mk
 ROUTE_KEY := $(call key,$(ROUTE_INPUTS),$(GRT_KEY))
 ROUTE_DIR := $(BUILD)/route-$(ROUTE_KEY)
 
-ECO_INPUTS := flow/eco.tcl
+ECO_INPUTS := flow/eco_spef.tcl flow/eco_extract.tcl flow/eco.tcl
 ECO_KEY := $(call key,$(ECO_INPUTS),$(ROUTE_KEY))
 ECO_DIR := $(BUILD)/eco-$(ECO_KEY)
 
@@ -147,6 +147,8 @@ $(ROUTE_DIR)/done: | $(GRT_DIR)/done
 $(ECO_DIR)/done: | $(ROUTE_DIR)/done
 	$(call start,$(ECO_DIR))
 	cp $(ROUTE_DIR)/results/5_route.odb $(ROUTE_DIR)/results/5_route.sdc $(ECO_DIR)/results/
+	$(call orfs,$(ECO_DIR)) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_extract \
+	  > $(ECO_DIR)/logs/extract.log 2>&1
 	$(call orfs,$(ECO_DIR)) CORNERS="slow typ fast" run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	  > $(ECO_DIR)/logs/make.log 2>&1
 	$(call finish,$(ECO_DIR),eco)

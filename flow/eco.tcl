@@ -1,13 +1,15 @@
 # Repair stage on the routed database
-# The repairs before routing judge wires by estimate. This stage extracts the routed wires, times
-# them at the slow, typical and fast corners, and repairs what they miss: design rules (slew,
-# capacitance, fanout), then hold, then setup. Only new and resized cells move: every cell that
-# was there before is locked through legalization. The global router routes the nets whose pins
-# changed or moved again, and the detailed router then routes every signal net afresh on the
-# guides: started on the earlier wires, it stopped on wires of untouched nets that it read back as
-# non-orthogonal (DRT-1010).
+# The repairs before routing judge wires by estimate. This stage reads the routed wires' parasitics
+# (extracted in a session of their own by flow/eco_extract.tcl, scaled for each corner by
+# flow/eco_spef.tcl), times them at the slow, typical and fast corners, and repairs what they
+# miss: design rules (slew, capacitance, fanout), then the long wires that the design repair
+# leaves over a limit, then hold, then setup. Only new and
+# resized cells move: every cell that was there before is locked through legalization. The nets
+# whose pins changed or moved lose their wires and get new global routes, and the detailed router
+# routes them on the routed rest.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join $::env(PROJECT_FLOW) lib.tcl]
+source [file join $::env(PROJECT_FLOW) eco_spef.tcl]
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set reports $::env(REPORTS_DIR)
@@ -17,14 +19,8 @@ proc eco_margin {name default} {
   expr {[info exists ::env($name)] ? $::env($name) : $default}
 }
 
-# routed parasitics, one extraction for every corner
-define_process_corner -ext_model_index 0 X
-proc eco_extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/eco.spef
-  read_spef $::env(RESULTS_DIR)/eco.spef
-  file delete $::env(RESULTS_DIR)/eco.spef
-}
+# routed parasitics
+eco_read_spefs $::env(RESULTS_DIR)/eco_routed
 
 proc eco_summary {file} {
   close [open $file w]
@@ -36,7 +32,6 @@ proc eco_summary {file} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }
 
-eco_extract
 eco_summary $reports/eco_before.txt
 
 # cells and their masters before the repairs
@@ -50,8 +45,96 @@ global_route -start_incremental
 
 # repairs, design rules first
 repair_design -slew_margin [eco_margin ECO_SLEW_MARGIN 10] -cap_margin [eco_margin ECO_CAP_MARGIN 10] -verbose
+
+# long wires left over a limit
+# The design repair judges the nets that it changes by wire load, and it left two-pin nets of
+# 250 to 300 um (from a weak gate to a register, a buffer to a macro input, a macro output to a
+# register) over their slew or capacitance limits. Each such net gets a buffer a third of the way from its driver
+# towards its loads, so that the driver sees a third of the wire and the buffer drives the rest.
+set left_file $reports/eco_left.txt
+report_check_types -max_slew -max_capacitance -violators > $left_file
+set long_nets [dict create]
+set handle [open $left_file]
+foreach line [split [read $handle] \n] {
+  if {![regexp {^(\S+)/([^/\s]+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name term_name]} {
+    continue
+  }
+  set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $inst_name in the database"
+  }
+  set iterm [$inst findITerm $term_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: no pin $term_name on $inst_name"
+  }
+  set net [$iterm getNet]
+  dict set long_nets [$net getName] $net
+}
+close $handle
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set wire_buffers 0
+set upsized 0
+dict for {name net} $long_nets {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  # only nets to one or two loads, other than antenna diodes, and without a port
+  set cells 0
+  foreach load $loads {
+    if {[[[$load getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      incr cells
+    }
+  }
+  if {$driver eq "" || $cells == 0 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  # a weak buffer with more loads is made stronger instead
+  if {$cells > 2} {
+    set inst [$driver getInst]
+    if {[lsearch {sg13g2_buf_1 sg13g2_buf_2} [[$inst getMaster] getName]] >= 0} {
+      $inst swapMaster $buffer_master
+      incr upsized
+    }
+    continue
+  }
+  lassign [$driver getAvgXY] ok dx dy
+  set sx 0
+  set sy 0
+  foreach load $loads {
+    lassign [$load getAvgXY] ok lx ly
+    set sx [expr {$sx + $lx}]
+    set sy [expr {$sy + $ly}]
+  }
+  set cx [expr {$sx / [llength $loads]}]
+  set cy [expr {$sy / [llength $loads]}]
+  # only wires longer than 100 um are split
+  if {abs($cx - $dx) + abs($cy - $dy) < 100000} {
+    continue
+  }
+  incr wire_buffers
+  set buffer [odb::dbInst_create $block $buffer_master eco_wire_buf_$wire_buffers]
+  set out [odb::dbNet_create $block eco_wire_net_$wire_buffers]
+  foreach load $loads {
+    $load disconnect
+    $load connect $out
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  $buffer setLocation [expr {int($dx + ($cx - $dx) / 3.0)}] [expr {int($dy + ($cy - $dy) / 3.0)}]
+  $buffer setPlacementStatus PLACED
+}
+puts "eco: [dict size $long_nets] nets over a limit after the design repair, $wire_buffers long wires split, $upsized buffers upsized"
+
 repair_timing -hold -hold_margin [eco_margin ECO_HOLD_MARGIN 0.05] -verbose
-repair_timing -setup -setup_margin [eco_margin ECO_SETUP_MARGIN 0.03] -verbose
+# Pin swaps and buffer removal would change nets of cells that keep their place and master, whose
+# wires stay, so the setup repair leaves both out.
+repair_timing -setup -setup_margin [eco_margin ECO_SETUP_MARGIN 0.03] -skip_pin_swap -skip_buffer_removal -verbose
 
 # legalization of the new and resized cells only
 set kept {}
@@ -70,7 +153,7 @@ foreach {inst status} $kept {
 }
 check_placement -verbose
 
-# nets whose pins changed or moved get new guides
+# nets whose pins changed or moved are routed again
 set touched [dict create]
 set added 0
 set changed 0
@@ -92,13 +175,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "eco: $added cells added, $changed resized or moved, [dict size $touched] nets with new guides"
-global_route -end_incremental
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+puts "eco: $added cells added, $changed resized or moved, [dict size $touched] nets routed again"
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+global_route -end_incremental
 
 set route_args [list -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
@@ -115,8 +198,14 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-eco_extract
-eco_summary $reports/eco_after.txt
-
+# The database is written before the extraction, which drops the router's patches from the wires.
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+eco_write_spefs $::env(RESULTS_DIR)/eco_final
+eco_read_spefs $::env(RESULTS_DIR)/eco_final
+eco_summary $reports/eco_after.txt
+eco_delete_spefs $::env(RESULTS_DIR)/eco_routed
+eco_delete_spefs $::env(RESULTS_DIR)/eco_final

@@ -18,7 +18,9 @@ interpolator banks on the east edge, 7.56 um apart, with rows cut 5 um around ev
 The design is not signed off. The layout and sign-off figures below come from the recorded full
 run `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit da7fef0 (runs/signoff-3.rst,
 runs/signoff.csv): the floorplan and scan of a0bc291 with a repair stage on the routed database.
-Each row names its run.
+The repair stage's second form, committed after that run, was built on the same detailed route and
+checked by a partial sign-off run (slack, electrical, clocks, routing, antenna, LVS; no DRC):
+runs/repair-1.rst. Each row names its run.
 
 ## Targets and results
 
@@ -37,7 +39,7 @@ Each row names its run.
 | Farrow accumulator update | one cycle, no exception | single-cycle, +0.509 ns from the job registers, no exception on it | runs/signoff-3.rst |
 | bench runs on both netlists from random starts | all pass | 9 of 9 pass on both netlists from three random starts and all ones | runs/signoff-1.rst |
 | frame strobe to first read of the new bank | 5 core cycles or less | 5 by construction, RTL assertion, swap run passes | bench swap |
-| setup and hold, both modes, slow and fast corners | no violation | hold passes at every corner; setup -0.058 ns on one interpolator path through a chain of 32 buffers | runs/signoff-3.rst |
+| setup and hold, both modes, slow and fast corners | no violation | setup +0.122 ns, hold +0.025 ns (partial run); the full run of da7fef0 had setup -0.058 ns on one interpolator path | runs/repair-1.rst, runs/signoff-3.rst |
 | static IR drop | 3% or less per rail | VSS 0.106%, VDD 0.108% (static, fed at every TopMetal1 pin shape of the block) | runs/signoff-3.rst |
 | DRC and LVS | clean | LVS passes; the NW.b1 and NBL markers of runs/signoff-2.rst are gone; minimum-area markers (M2.d 74,921, M3.d 8,867, M4.d 3,098) and M2.a 2, M2.b 3 from the repair stage | runs/signoff-3.rst |
 | idle standard-cell power | 15% of full load or less | 9.72% (13.43 mW against 138.2 mW, typical corner) | runs/signoff-3.rst |
@@ -58,21 +60,24 @@ of CI; the constraints of both modes; the flow from RTL to GDS through make, wit
 20 chains by clock domain, clock trees, routing and a repair stage on the routed database; the
 floorplan and scan check, the own checks for the clock tree, the accumulator path, idle power and
 four-state outputs, the Icarus restart run and the scan shift simulation, each seen to fail on its
-bad case. The Icarus restart run passes on the final netlist, and hold passes at every corner.
+bad case. The Icarus restart run passes on the final netlist of da7fef0. Setup and hold pass at
+every corner in both modes, and the routing check passes, on the database of the repair stage's
+second form (partial run, runs/repair-1.rst).
 
-Open, each listed in signoff/pending with its figure (run of da7fef0, runs/signoff-3.rst):
+Open, each listed in signoff/pending with its figure:
 
-- Timing: one interpolator path misses setup by 0.058 ns at the slow corner, through a chain of 32
-  one-input buffers that the setup repair at global route strung up.
-- Electrical: 21 slew misses at the slow corner, worst 3.724 ns on the interpolator's tap_old
-  registers, and 6 capacitance misses (a fanout buffer at 339.6 fF, coefficient macro data outputs
-  up to 79.74 fF), mostly on two-pin wires of 250 to 300 um.
-- DRC and routing: minimum-area markers on Metal2 to Metal4 (M2.d 74,921, M3.d 8,867, M4.d 3,098)
-  and five Metal2 width and spacing markers, because the repair stage of da7fef0 wrote the database
-  after an extraction, which drops the router's patches. The NW.b1 and NBL markers of earlier runs
-  are gone with the floorplan of a0bc291.
-- The own clock-tree check: core skew 0.646 ns against 0.6, from one register (u_swap
-  strobe_capture) clocked 0.48 ns after the mean.
+- The repair stage's second form has no full sign-off run yet; runs/signoff.csv still holds the
+  figures of da7fef0, so the next full run renews it with `SIGNOFF_FLAGS=--record`.
+- Electrical: 7 macro input pins over the slow-corner slew limit (worst 0.6606 ns against 0.5952)
+  and one fanout buffer at 359.1 fF against 300 (partial run). The full run of da7fef0 had 21 slew
+  and 6 capacitance misses.
+- DRC: minimum-area markers on Metal2 to Metal4 (M2.d 74,921, M3.d 8,867, M4.d 3,098) and five
+  Metal2 width and spacing markers in the run of da7fef0, whose repair stage wrote the database
+  after an extraction, which drops the router's patches. The second form writes it first, and the
+  routing check passes on its output; DRC has not run on it. The NW.b1 and NBL markers of earlier
+  runs are gone with the floorplan of a0bc291.
+- The own clock-tree check: core skew 0.634 ns against 0.6 (0.646 ns in the run of da7fef0), from
+  one register (u_swap strobe_capture) clocked about 0.47 ns after the mean.
 
 - The locked limits give `cells = 64000`, while the specification plans about 32,000 placed cells.
   The synthesized design has 79,092 cells.
@@ -106,10 +111,11 @@ flow through global placement with the floorplan and scan check and its bad case
 ## Build
 
 `make final` builds synthesis, floorplan, placement, clock trees, global and detailed routing, a
-repair stage on the routed database (flow/eco.tcl: extracted wires at the slow, typical and fast
-corners, design-rule, hold and setup repair, new cells legalized around locked ones, a new detailed
-route) and the final database with its GDS into `build/flow/`, each stage in a folder keyed on the
-content of its inputs. `make signoff` adds the full sign-off run and the project's own checks of the final
-layout: `make check-clock-tree check-accumulator-path four-state`, the idle power check and
-`make -f mk/verify.mk icarus-restart icarus-restart-netlist scan-shift`, each with a `-bad` target
-that shows it failing on a bad input.
+repair stage on the routed database (flow/eco_extract.tcl and flow/eco.tcl: extracted wires with
+capacitance scaled for the slow, typical and fast corners by flow/eco_spef.tcl, design-rule repair,
+long two-pin wires split, hold and setup repair, new cells legalized around locked ones, the changed
+nets routed again on the rest) and the final database with its GDS into `build/flow/`, each stage in
+a folder keyed on the content of its inputs. `make signoff` adds the full sign-off run and the
+project's own checks of the final layout: `make check-clock-tree check-accumulator-path four-state`,
+the idle power check and `make -f mk/verify.mk icarus-restart icarus-restart-netlist scan-shift`,
+each with a `-bad` target that shows it failing on a bad input.

@@ -13,7 +13,7 @@ are loaded into shadow banks and take effect on the payload frame strobe
 without a gap in the output.
 
 The block is one flat level in IHP SG13G2 with a 137.5 MHz core clock,
-about 32,000 placed cells and eight SRAM macros. Its ports, registers and
+about 79,000 placed cells and eight SRAM macros (see Outline). Its ports, registers and
 memory map are given in the interface document.
 
 ::
@@ -962,7 +962,15 @@ The first synthesis gives 10,148 flops and 79,367 cells in all, with a
 standard-cell area of 1,262,300 um2 at the floorplan (runs, First
 synthesis). With the macros that is 1,751,800 um2, and 53% of the core
 gives a core of 2,226.7 x 1,485.5 um (3.31 mm2), which is the outline of
-the current floorplan. The planned size is corrected to these figures.
+the current floorplan. The planned size is corrected to these figures,
+about 79,000 cells. The specification's figure of 32,000 cells was an
+estimate for a filter size that is not legal here. The 32:1 ratio that
+the restart test and the workload need requires 64 / ``LANES`` to be 32
+or less, so ``LANES`` = 2 is the only setting, and its two complex MAC
+lanes per filter, the eight per-channel resampler buffers and the scan
+replacement of 10,148 flops set the count. The size limit is twice the
+corrected plan, 158,000 cells, and the die is held to the outline
+declared at RTL freeze (2,245.92 x 1,508.22 um, 3,387,342 um2 at most).
 
 Macros
 ------

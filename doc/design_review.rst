@@ -3,15 +3,18 @@ src_translator design review
 ============================
 
 The plan of the block was reviewed twice against the requirements, by
-reading and arithmetic. Nothing was simulated or built for either
-review. Each review worked concrete cases through the plan step by step
+reading and arithmetic, and the rate-tracking trim added later had a
+review of its own. Nothing was simulated or built for the first two
+reviews. The third worked the trim's rule through small models of the
+loop, at update level and at sample level, written from the changed
+sections of the specification. Each review worked concrete cases through the plan step by step
 and recomputed its budgets, and reports only faults that it could show
 with a failing case. Every fix below is part of the specification, and no
 requirement was eased.
 
 The last column names the testbench run, assertion or check that covers
 each case. The testbench runs are workload, restart, resets, swap, axi,
-ratios, clockgate and rates. "Planned" marks a directed case or check that is
+ratios, clockgate, rates and drift. "Planned" marks a directed case or check that is
 not yet part of the run or flow it names.
 
 
@@ -183,11 +186,14 @@ Second review
        D = U = 32 and 17.0 MHz a tx clock 1 ppm slow overflows the buffer
        every few seconds and the channel loses data each time.
      - high
-     - Open. The block re-aligns by overflow and underflow and records
-       each re-alignment. A rate-tracking trim is not specified yet,
-       because its rule must stay reproducible by the reference model.
-     - ratios (overflow and underflow re-alignment), a long drift run
-       (planned)
+     - Fixed. Each channel trims its step from the lag of its read
+       position behind the decimator (specification, section Rate
+       tracking), which holds the buffer away from both limits for
+       converter offsets of at least 0.1% in either direction. Overflow
+       and underflow re-alignment stay for offsets beyond the trim range.
+     - drift (both offset directions, no re-alignment after lock, every
+       sample checked with the trims read back; fails with tracking
+       off), ratios (re-alignment)
    * - S4
      - A start at four held samples leaves no margin while the output
        FIFO fills, so at D = U = 32 with both converters at 58.8 ns about
@@ -223,3 +229,79 @@ Second review
      - resets (core reset alone in mid-traffic, enables and ``ARM`` read
        0, memory access SLVERR in reset, access in the first cycle after,
        passing on fd4dd66)
+
+
+Rate-tracking review
+====================
+
+The trim's rule was reviewed against the requirements and the changed
+sections of the specification (resampler, register map), in three
+classes: ordinary operation, limits and mode changes, and budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A segment that starts more than one sample from the target
+       saturates the proportional term, and the integral keeps adding
+       while the trim is clamped. At s = 2 and an offset of +0.1% the lag
+       then overshoots the overflow limit, and from about +0.15% the
+       channel overflows again after every new segment.
+     - high
+     - Fixed. The integral is frozen in a window whose trim is clamped,
+       and the target sits in the middle of the band.
+     - drift (a channel at s near 2 with an offset, no second
+       re-alignment)
+   * - T2
+     - The lower limit of 2.2 samples was read as too strict, on the
+       assumption that v(i+2) is needed only one update period after
+       the update.
+     - none
+     - Not a fault. The update for a sample is made when that sample must
+       be started, and the underflow test is made at the update, so the
+       limit stands. The specification now says where the lag is taken.
+     - drift, ratios
+   * - T3
+     - The bound flag is set with no offset at all, for hundreds of
+       updates after a segment start, so it does not mean that the offset
+       exceeds the range.
+     - low
+     - Fixed. The flag shows that the latest window clamped the trim, and
+       the specification says how long a start can hold it.
+     - drift (flag read with every trim)
+   * - T4
+     - The target lay 0.03 samples above the middle of the band, so the
+       upper margin at 0.1% and s = 2 was 0.57 samples, not the 0.6
+       stated.
+     - low
+     - Fixed. The target is 262 - STEP[23:17] (4.09 - s/2 samples).
+     - drift
+   * - T5
+     - W restarts at each segment start, so two reads that both show
+       W = 1 cannot be told apart without a separate, racing read of the
+       segment count. A window can also last slightly less than 30 us.
+     - low
+     - Fixed. ``TRIM_c`` carries the low 7 bits of the segment count, and
+       the polling bound is 4096 U/32 core cycles.
+     - drift (trims named by segment and window)
+   * - T6
+     - Turning tracking off while a channel runs changes the step at an
+       update that is not recorded, so a model cannot follow.
+     - low
+     - Fixed in the documents. Tracking is changed only while the channel
+       is disabled where a model must follow it.
+     - none needed (no run changes tracking on a running channel)
+   * - T7
+     - The lag is negative in normal operation and the error sum needs 14
+       bits and sign, which the rule did not say, and phi is within 1.2
+       units of 64 dn / D, not one.
+     - low
+     - Fixed in the specification.
+     - drift
+

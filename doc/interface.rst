@@ -411,6 +411,12 @@ Memory map
    * - 0x0000 to 0x0030
      - global registers
      - see Register map
+   * - 0x0040 + 4 c
+     - ``TRIM_c``
+     - rate tracking state of channel c
+   * - 0x0060 + 4 c
+     - ``STEP_EFF_c``
+     - trimmed step of channel c
    * - 0x0100 + 0x20 c
      - channel registers
      - eight blocks of eight registers, channel c from 0 to 7
@@ -433,7 +439,8 @@ Memory map
      - ``UP_TABLE``
      - up NCO table, 256 words
 
-Every other address, 0x001C and 0x0034 to 0x00FF included, is unmapped.
+Every other address, 0x001C, 0x0034 to 0x003F and 0x0080 to 0x00FF
+included, is unmapped.
 The delay-line macros have no AXI address.
 
 Word w (0 to 31) of channel c in a coefficient region is at the region's
@@ -475,7 +482,7 @@ column names the reset that returns a field to its reset value.
      - ``CTRL``
      - RW
      - 0, axi
-     - channel enables and clock force
+     - channel enables, clock force and rate tracking
    * - 0x0008
      - ``ARM``
      - RW1S
@@ -526,6 +533,16 @@ column names the reset that returns a field to its reset value.
      - RO
      - 0, rx
      - offered index of the first sample accepted after the latest drop
+   * - 0x0040 + 4 c
+     - ``TRIM_c``
+     - RO
+     - 0, core
+     - trim, window count and bound flag of channel c
+   * - 0x0060 + 4 c
+     - ``STEP_EFF_c``
+     - RO
+     - 0x400000, core
+     - step that the accumulator adds for channel c
    * - 0x0100 + 0x20 c
      - ``DOWN_FCW_c``
      - RW
@@ -594,6 +611,11 @@ Global registers
      - [8]
      - clock_force
      - 1 keeps the root clock gate open.
+   * - ``CTRL``
+     - [23:16]
+     - track
+     - Bit 16+c turns on channel c's rate tracking. Cleared by the AXI
+       reset.
    * - ``ARM``
      - [7:0]
      - decimator
@@ -670,6 +692,28 @@ Global registers
      -
      - Offered index (from 0) of the first sample accepted after the
        latest drop episode.
+   * - ``TRIM_c``
+     - [15:0]
+     - trim
+     - Signed trim added to ``STEP_c``, -32767 to 32767, in units of
+       2^-22. 0 while tracking is off or the channel is disabled.
+   * - ``TRIM_c``
+     - [23:16]
+     - window
+     - Windows ended since the segment started, modulo 256. It changes
+       in the same cycle as the trim that the window sets.
+   * - ``TRIM_c``
+     - [30:24]
+     - segment
+     - Low 7 bits of ``resync_count``, the segment that W counts in.
+   * - ``TRIM_c``
+     - [31]
+     - at_bound
+     - 1 when the latest window clamped the trim to -32767 or 32767.
+   * - ``STEP_EFF_c``
+     - [23:0]
+     -
+     - ``STEP_c`` + ``TRIM_c``, the step that the accumulator adds.
 
 Channel registers
 -----------------
@@ -830,7 +874,14 @@ both outcomes are correct.
        if the word is changed while the channel is disabled.
    * - ``STEP_c`` written while channel c runs
      - The new step is added from the next accumulator update. Which
-       resampled sample first uses it is not recorded.
+       resampled sample first uses it is not recorded. The write clears
+       the channel's trim and restarts its window.
+   * - ``CTRL.track`` changed while channel c runs
+     - Turning tracking off returns the trim to 0 at once. Turning it on
+       starts the first window at the next accumulator update, and W
+       counts from that window. Which update is first is not recorded,
+       so software changes ``CTRL.track`` only while the channel is
+       disabled where a model must follow the channel.
    * - ``RATIO_c`` written while channel c runs
      - The write completes with OKAY, but the channel's output is not
        specified until the channel has been disabled and enabled again.

@@ -412,14 +412,18 @@ value times the non-negative m.
 Timing accumulator
 ------------------
 
-After each resampled sample the accumulator adds the step:
+After each resampled sample the accumulator adds the trimmed step
+(see Rate tracking), which is ``STEP`` itself while tracking is off:
 
 ::
 
-   s     = mu + STEP          (24-bit sum, mu zero-extended)
-   carry = s[23:22]           (0, 1 or 2)
+   s     = mu + STEP_EFF      (24-bit sum, mu zero-extended)
+   carry = s[23:22]           (0 to 3)
    mu    = s[21:0]
    i     = i + carry
+
+``STEP_EFF`` lies between 0x1F8001 and 0x807FFF, so the sum never leaves
+24 bits. A carry of 3 occurs only with a positive trim on a step near 2.
 
 Samples below i - 1 are then released from the buffer. The add, the carry
 and the selection of the new window complete in one core cycle, with no
@@ -450,9 +454,145 @@ the arriving sample, which becomes the first entry, and sticky
 
 In both cases the channel starts a new RUN segment once it holds five
 samples again, with new i_s and t_s in ``SYNC_c``. These records align the
-reference model with the new segment exactly. Overflow and underflow are
-the block's only correction for a step that does not match the converter
-rates (see Open points).
+reference model with the new segment exactly.
+
+Rate tracking
+-------------
+
+The step that software writes assumes exact converter rates. Any offset
+between the rx and tx clocks makes the buffer drift, and at D = U = 32 and
+17.0 MHz an offset of 1 ppm at a step of 1 moves it by 0.53 samples a
+second, so a fixed step overflows or underflows within seconds. Each
+channel therefore trims its step from the lag of its read position behind
+the newest decimated sample. Tracking is enabled per channel by
+``CTRL.track`` and is off after reset.
+
+The accumulator adds ``STEP_EFF_c`` = ``STEP_c`` + ``TRIM_c``, a per-channel
+register loaded in every core cycle from the two, so the trim adds nothing
+to the one-cycle accumulator update. ``TRIM_c`` is a signed count of
+2^-22 steps, bounded to -32767 to 32767.
+
+*Lag.* At every accumulator update of a tracking channel in RUN, except
+the one that starts a segment, the lag is taken as a signed number in
+units of 1/64 decimated sample:
+
+::
+
+   lambda = 64 (h - 2) - mu[21:16] + phi
+   phi    = min(63, (dn * R) >> 8)
+   dn     = (N_IN - n_w) mod 4096
+
+Here h is the number of samples held after the update, without a sample
+written in the same cycle, and mu is the fraction after the update, so
+64 (h - 2) - mu[21:16] is the distance from the read position to the
+newest held sample. n_w is the trigger sample of that newest sample, and
+N_IN is the input count in the update cycle, so phi is the writer's
+progress towards its next sample. R is 512, 256, 171, 128, 102, 85, 73
+or 64 for dcode 0 to 7, which makes phi equal to 64 dn / D within 1.2
+units. An update is made when its sample must be started (see One sample
+ahead), so lambda is taken at the underflow test. It lies between -127
+and 447 (10 bits and sign).
+
+*Loop.* Each lag is compared with the target
+
+::
+
+   lambda_T = 262 - STEP[23:17]
+
+which is 4.09 - s/2 samples for a step s = STEP / 2^22. The errors
+lambda - lambda_T of 16 updates form one window, and their sum needs 14
+bits and sign. At the end of the window, with E the sum shifted right by
+4 (arithmetically),
+
+::
+
+   P = I + 16 E + 512 E
+   if -32767 <= P <= 32767:  I = I + 16 E,  TRIM = P
+   else:                     TRIM = clamp(P),  I unchanged
+   W = (W + 1) mod 256
+
+where clamp limits a value to -32767 to 32767. The integral is frozen in
+a window whose trim is clamped, so a large lag error (a segment start far
+from the target) does not wind it up. The new trim is used from the next
+update on. Update k of a segment (k = 1 for the first
+update after the segment's start) therefore adds
+``STEP`` + T((k - 1) / 16), integer division, where T(0) is the trim in
+force when the segment starts and T(n) the trim set at the end of the
+segment's window n. ``TRIM_c`` shows the trim, W, the low 7 bits of the
+channel's segment count (``resync_count``) and a flag that is 1 when the
+latest window clamped the trim. The flag is set for a few windows while
+a large start error is removed. Set for longer, it means that the
+offset exceeds the trim range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Event
+     - Effect on the channel's tracking
+   * - channel disabled, ``CTRL.track`` bit 0, core reset
+     - I, trim, window sum, window position and W are 0 and held
+   * - channel enabled with tracking on
+     - the first window starts at the segment's first regular update
+   * - ``CTRL.track`` changed while the channel is enabled
+     - turned on, the first window starts at the next update, and turned
+       off, the trim returns to 0 at once. Which update is affected is
+       not recorded, so a model follows the channel only if tracking is
+       changed while the channel is disabled
+   * - segment start (at enable and after every overflow or underflow)
+     - the window sum, the window position and W are cleared, I and the
+       trim are kept, so the first window ends at update 16 of the
+       segment
+   * - write to ``STEP_c``
+     - I, trim, window sum and window position are cleared, W is kept
+   * - AXI reset
+     - clears ``CTRL.track`` and the enables, so as a disable
+   * - rx or tx reset, core stop, closed root gate, coefficient swap
+     - no effect of their own; a reset that empties a buffer leads to a
+       segment start
+
+*Range and settling.* After an update the lag l (in samples) must stay
+between two limits. The update underflows unless v(i+2) is held, which
+is certain if l is at least 2.2, allowing 0.2 samples for the
+trigger-to-write time of a decimator job. Before the next update the
+decimator adds s samples, and a sample that arrives while 8 are held
+overflows, so l must stay below 6 - s. The target lies in the middle of
+that band, whose half width is 0.9 samples at s = 2 and 1.65 samples at
+s = 0.5.
+
+A relative converter offset f (rx against tx) makes the decimator run
+s f samples per update ahead of the read position. The loop removes
+this drift with zero error in steady state, where the trim settles at
+s f 2^22. Per window, the proportional term corrects 1/8 of the lag
+error and the integral term 1/256 of it, which puts a double pole at 15/16
+per window (critical damping). The largest lag error for an offset that
+appears at once is about 100 s f samples, so 0.21 samples for f = 0.1%
+at s = 2 and 0.11 at s = 1, and the lag is back within 1/16 sample of
+the target after about 900 updates. With 0.1 samples for the resolution
+of phi and the slot jitter of ``N_IN``, an offset of 0.1% in either
+direction leaves at least 0.6 samples to each limit at every legal D, U
+and step, and the margin holds up to about 0.3% at s = 2. The bound of
+32767 covers a steady offset of 32767 / (s 2^22), 0.39% at s = 2 and
+1.56% at s = 0.5. Beyond it the buffer drifts as with tracking off.
+
+A segment starts where the start rule puts it, up to about 0.8 s samples
+either side of the target. The loop then moves the lag to the target
+with no overshoot, because the integral is frozen while the trim is
+clamped, and it is within 1/16 sample after at most about 1,400 updates
+at s = 2 (600 at s = 0.5).
+
+At U = 32 and 17.0 MHz a window lasts 30 us, and 1,400 updates take
+2.7 ms. At U = 256 they take 21 ms.
+
+*Checking.* The trim depends on the timing of two asynchronous clocks,
+which a reference model cannot reproduce. A window lasts at least
+4096 U/32 core cycles, the time of 16 U output slots while the output
+FIFO refills. The testbench reads ``TRIM_c`` of every tracking channel at
+least once in that time, less its read latency, which gives T(n) for
+each window n of each segment (named by the segment count in the same
+word), and the reference model applies them by the rule above. Every
+output sample is then checked exactly, with no tolerance. A run that
+misses some window's trim fails.
 
 
 Interpolator, up NCO and summer
@@ -1107,24 +1247,3 @@ The macro clock to output is 5.1 to 5.4 ns in the kit's slow Liberty
 views at typical clock slew and load, and about 5.6 ns with the derate.
 The read data is registered in the cycle it appears, with no logic ahead
 of the register.
-
-
-Open points
-===========
-
-Drift between asynchronous converters
--------------------------------------
-
-The step is fixed by software, and rx and tx are asynchronous, so a
-step that does not exactly match the converter rates makes the buffer
-drift. At D = U = 32 and 17.0 MHz a channel runs at 531 ksps, and a tx
-clock 1 ppm slow with a step of 1 gains 0.53 samples per second. From the
-start at five samples the buffer overflows after about 6 s, and the
-channel loses data and restarts its segment, again and again. A fast tx
-gives underflow instead. Even with locked clocks a ratio such as 4/3 has
-no exact 24-bit step, and the 2^-23 rounding of the step still drifts.
-
-The block re-aligns by overflow and underflow, and every re-alignment is
-recorded in ``SYNC_c``, ``RESYNC_COUNT_c`` and ``STICKY``. A rate-tracking
-trim of the step from the buffer fill is not specified yet, because its
-rule must stay reproducible by the reference model.

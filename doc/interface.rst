@@ -713,7 +713,9 @@ Global registers
    * - ``STEP_EFF_c``
      - [23:0]
      -
-     - ``STEP_c`` + ``TRIM_c``, the step that the accumulator adds.
+     - ``STEP_c`` + ``TRIM_c``, the step that the accumulator adds. It is
+       loaded on the gated core clock, so while the root gate is closed
+       it shows the step from before a later ``STEP_c`` write.
 
 Channel registers
 -----------------

@@ -540,11 +540,19 @@ offset exceeds the trim range.
        not recorded, so a model follows the channel only if tracking is
        changed while the channel is disabled
    * - segment start (at enable and after every overflow or underflow)
-     - the window sum, the window position and W are cleared, I and the
-       trim are kept, so the first window ends at update 16 of the
-       segment
+     - the window sum and the window position are cleared with the
+       segment's first sample, and W when ``resync_count`` steps in slot
+       t_s, so that W and the segment count in ``TRIM_c`` always name one
+       window. I and the trim are kept, and the first window ends at
+       update 16 of the segment
+   * - update that overflows or underflows
+     - measured like any other, so it can end a window, and the trim it
+       sets is T(0) of the next segment
    * - write to ``STEP_c``
-     - I, trim, window sum and window position are cleared, W is kept
+     - I, trim, window sum and window position are cleared, W is kept. A
+       lag still in the pipeline and an update in the cycle of the write
+       are not measured, and no update adds the new step with the old
+       trim
    * - AXI reset
      - clears ``CTRL.track`` and the enables, so as a disable
    * - rx or tx reset, core stop, closed root gate, coefficient swap

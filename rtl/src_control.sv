@@ -29,12 +29,14 @@ module src_control
   input  logic [1:0]                     gclk_ticks,
 
   output logic [CHANNELS-1:0]            chan_enable,
+  output logic [CHANNELS-1:0]            track,
   output logic                           clock_force,
   output logic [2:0]                     soft_reset,
   output logic                           access_pending,
   output logic [CHANNELS*32-1:0]         down_fcw,
   output logic [CHANNELS*32-1:0]         up_fcw,
   output logic [CHANNELS*STEP_WIDTH-1:0] step,
+  output logic [CHANNELS-1:0]            step_write,
   output logic [CHANNELS*3-1:0]          dcode,
   output logic [CHANNELS*3-1:0]          ucode,
 
@@ -57,6 +59,8 @@ module src_control
   input  logic [CHANNELS-1:0]            overflow,
   input  logic [CHANNELS-1:0]            underflow,
   output logic [2*CHANNELS-1:0]          sticky_clear,
+  input  logic [CHANNELS*32-1:0]         trim_status,
+  input  logic [CHANNELS*STEP_WIDTH-1:0] step_eff,
 
   input  logic [31:0]                    rx_offered,
   input  logic [31:0]                    rx_accepted,
@@ -107,6 +111,10 @@ module src_control
   localparam logic [5:0] REG_RX_OFFERED = 6'h0A;
   localparam logic [5:0] REG_RX_ACCEPTED = 6'h0B;
   localparam logic [5:0] REG_RX_RESUME = 6'h0C;
+
+  // groups of eight channel words below 0x100, address bits [7:5]
+  localparam logic [2:0] GROUP_TRIM = 3'd2;
+  localparam logic [2:0] GROUP_STEP_EFF = 3'd3;
 
   // word index within a channel's block
   localparam logic [2:0] CH_DOWN_FCW = 3'd0;
@@ -174,6 +182,8 @@ module src_control
 
   logic [CHANNELS-1:0]      ctrl_enable;
   logic                     ctrl_clock_force;
+  logic [CHANNELS-1:0]      ctrl_track;
+  logic [CHANNELS-1:0]      step_written;
   logic [CHANNELS-1:0]      arm_dec_reg;
   logic [CHANNELS-1:0]      arm_int_reg;
   logic [2:0]               soft_reset_reg;
@@ -200,6 +210,7 @@ module src_control
   // read decode
   logic                     read_memory;
   logic [2:0]               read_channel;
+  logic [2:0]               read_group_channel;
   logic [31:0]              register_read_data;
   logic                     register_read_error;
 
@@ -261,7 +272,7 @@ module src_control
     write_old = '0;
     if (write_global) begin
       case (write_index)
-        REG_CTRL: write_old = {23'd0, ctrl_clock_force, ctrl_enable};
+        REG_CTRL: write_old = {8'd0, ctrl_track, 7'd0, ctrl_clock_force, ctrl_enable};
         REG_SOFT_RESET: write_old = {29'd0, soft_reset_reg};
         default: write_old = '0;
       endcase
@@ -309,11 +320,13 @@ module src_control
     if (!axi_rst_n) begin
       ctrl_enable <= '0;
       ctrl_clock_force <= 1'b0;
+      ctrl_track <= '0;
       soft_reset_reg <= '0;
     end else begin
       if (register_write && write_global && (write_index == REG_CTRL)) begin
         ctrl_enable <= write_merged[CHANNELS-1:0];
         ctrl_clock_force <= write_merged[8];
+        ctrl_track <= write_merged[16 +: CHANNELS];
       end
       if (register_write && write_global && (write_index == REG_SOFT_RESET)) begin
         soft_reset_reg <= write_merged[2:0];
@@ -350,6 +363,15 @@ module src_control
 
     assign channel_write = register_write & write_per_channel & (write_channel == 3'(c));
 
+    // STEP write pulse, two core cycles long
+    always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+      if (!axi_rst_n) begin
+        step_written[c] <= 1'b0;
+      end else begin
+        step_written[c] <= channel_write && (write_field == CH_STEP);
+      end
+    end
+
     always_ff @(posedge axi_clk or negedge axi_rst_n) begin
       if (!axi_rst_n) begin
         down_fcw_reg[c] <= '0;
@@ -379,6 +401,8 @@ module src_control
   end
 
   assign chan_enable = ctrl_enable;
+  assign track = ctrl_track;
+  assign step_write = step_written;
   assign clock_force = ctrl_clock_force;
   assign soft_reset = soft_reset_reg;
   assign arm_dec = arm_dec_reg;
@@ -388,14 +412,19 @@ module src_control
   // the read data register, which keeps this mux shallow
   assign read_memory = is_memory(read_addr[15:10]);
   assign read_channel = read_addr[7:5];
+  assign read_group_channel = read_addr[4:2];
 
   always_comb begin
     register_read_data = '0;
     register_read_error = 1'b0;
-    if (read_addr[15:8] == 8'h00) begin
+    if ((read_addr[15:8] == 8'h00) && (read_addr[7:5] == GROUP_TRIM)) begin
+      register_read_data = trim_status[32*read_group_channel +: 32];
+    end else if ((read_addr[15:8] == 8'h00) && (read_addr[7:5] == GROUP_STEP_EFF)) begin
+      register_read_data = {8'd0, step_eff[STEP_WIDTH*read_group_channel +: STEP_WIDTH]};
+    end else if (read_addr[15:8] == 8'h00) begin
       case (read_addr[7:2])
         REG_ID: register_read_data = ID_VALUE;
-        REG_CTRL: register_read_data = {23'd0, ctrl_clock_force, ctrl_enable};
+        REG_CTRL: register_read_data = {8'd0, ctrl_track, 7'd0, ctrl_clock_force, ctrl_enable};
         REG_ARM: register_read_data = {16'd0, arm_int_reg, arm_dec_reg};
         REG_BANK: register_read_data = {16'd0, int_bank, dec_bank};
         REG_SOFT_RESET: register_read_data = {29'd0, soft_reset_reg};

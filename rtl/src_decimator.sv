@@ -15,13 +15,14 @@ module src_decimator
 
   input  logic                   job_start,
   input  logic [2:0]             job_channel,
-  input  logic [4:0]             job_word,
+  input  logic [TRIGGER_WIDTH-1:0] job_trigger,
   input  logic [6:0]             job_fill,
   input  logic [15:0]            job_index,
 
   output logic                   dec_valid,
   output logic [2:0]             dec_channel,
   output logic [15:0]            dec_index,
+  output logic [TRIGGER_WIDTH-1:0] dec_trigger,
   output logic [15:0]            dec_i,
   output logic [15:0]            dec_q,
   output logic [CHANNELS*16-1:0] swap_j,
@@ -55,6 +56,7 @@ module src_decimator
   logic [4:0]  read_word;
   logic [6:0]  read_fill;
   logic [15:0] read_index;
+  logic [TRIGGER_WIDTH-1:0] read_trigger;
   logic        read_last;
 
   logic        next_valid;
@@ -82,14 +84,16 @@ module src_decimator
       read_word <= '0;
       read_fill <= '0;
       read_index <= '0;
+      read_trigger <= '0;
     end else if (job_start) begin
       read_valid <= 1'b1;
       read_k <= '0;
       read_channel <= job_channel;
       read_bank <= dec_bank[job_channel];
-      read_word <= job_word + 5'd1;
+      read_word <= job_trigger[5:1] + 5'd1;
       read_fill <= job_fill;
       read_index <= job_index;
+      read_trigger <= job_trigger;
     end else if (read_valid) begin
       read_valid <= !read_last;
       read_k <= read_k + 5'd1;
@@ -505,6 +509,7 @@ module src_decimator
   logic        result_abort;
   logic [2:0]  result_channel;
   logic [15:0] result_index;
+  logic [TRIGGER_WIDTH-1:0] result_trigger;
 
   always_ff @(posedge core_gclk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -512,6 +517,7 @@ module src_decimator
       result_abort <= 1'b0;
       result_channel <= '0;
       result_index <= '0;
+      result_trigger <= '0;
     end else begin
       if (job_start) begin
         job_abort <= !chan_enable[job_channel];
@@ -523,6 +529,7 @@ module src_decimator
         result_abort <= job_abort || !chan_enable[read_channel];
         result_channel <= read_channel;
         result_index <= read_index;
+        result_trigger <= read_trigger;
       end else begin
         result_abort <= result_abort || !chan_enable[result_channel];
       end
@@ -564,6 +571,7 @@ module src_decimator
       dec_valid <= 1'b0;
       dec_channel <= '0;
       dec_index <= '0;
+      dec_trigger <= '0;
       dec_i <= '0;
       dec_q <= '0;
     end else begin
@@ -571,6 +579,7 @@ module src_decimator
       if (tag6_last) begin
         dec_channel <= result_channel;
         dec_index <= result_index;
+        dec_trigger <= result_trigger;
         dec_i <= rounded_i;
         dec_q <= rounded_q;
       end

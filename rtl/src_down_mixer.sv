@@ -21,7 +21,7 @@ module src_down_mixer
 
   output logic                           job_start,
   output logic [2:0]                     job_channel,
-  output logic [4:0]                     job_word,
+  output logic [TRIGGER_WIDTH-1:0]       job_trigger,
   output logic [6:0]                     job_fill,
   output logic [15:0]                    job_index,
 
@@ -207,13 +207,13 @@ module src_down_mixer
       job_pending <= 1'b0;
       job_start <= 1'b0;
       job_channel <= '0;
-      job_word <= '0;
+      job_trigger <= '0;
       job_fill <= '0;
       job_index <= '0;
     end else begin
       if (trigger) begin
         job_channel <= stage1_channel;
-        job_word <= stage1_n[5:1];
+        job_trigger <= stage1_n[TRIGGER_WIDTH-1:0];
         job_fill <= fill_next;
         job_index <= index_now;
       end

@@ -18,6 +18,9 @@ package src_pkg;
   localparam int STEP_WIDTH = 24;
   localparam int MU_WIDTH = 22;
 
+  // trigger sample, modulo 4096
+  localparam int TRIGGER_WIDTH = 12;
+
   // fifo
   localparam int FIFO_DEPTH = 16;
   localparam int FIFO_POINTER_WIDTH = 5;

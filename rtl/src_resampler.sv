@@ -5,11 +5,16 @@ module src_resampler
   input  logic                           core_rst_n,
 
   input  logic [CHANNELS-1:0]            chan_enable,
+  input  logic [CHANNELS-1:0]            track,
   input  logic [CHANNELS*STEP_WIDTH-1:0] step,
+  input  logic [CHANNELS-1:0]            step_write,
+  input  logic [CHANNELS*3-1:0]          dcode,
+  input  logic [TRIGGER_WIDTH-1:0]       n_in,
 
   input  logic                           dec_valid,
   input  logic [2:0]                     dec_channel,
   input  logic [15:0]                    dec_index,
+  input  logic [TRIGGER_WIDTH-1:0]       dec_trigger,
   input  logic [SAMPLE_WIDTH-1:0]        dec_i,
   input  logic [SAMPLE_WIDTH-1:0]        dec_q,
 
@@ -28,7 +33,9 @@ module src_resampler
   output logic [CHANNELS*32-1:0]         sync,
   output logic [CHANNELS-1:0]            overflow,
   output logic [CHANNELS-1:0]            underflow,
-  input  logic [2*CHANNELS-1:0]          sticky_clear
+  input  logic [2*CHANNELS-1:0]          sticky_clear,
+  output logic [CHANNELS*32-1:0]         trim_status,
+  output logic [CHANNELS*STEP_WIDTH-1:0] step_eff
 );
 
   localparam int DEPTH = 8;
@@ -38,6 +45,19 @@ module src_resampler
   localparam int SUM_WIDTH = 40;
   localparam int RESULT_WIDTH = 21;
 
+  localparam logic [STEP_WIDTH-1:0] STEP_RESET = 24'h40_0000;
+  localparam int TRIM_WIDTH = 16;
+  localparam int TRIM_LIMIT = 32767;
+  localparam int LAG_WIDTH = 10;
+  localparam int ERROR_SUM_WIDTH = 14;
+  localparam int INTEGRAL_WIDTH = 15;
+  localparam int LOOP_WIDTH = 16;
+  localparam int LOOP_LIMIT = TRIM_LIMIT / 16;
+  localparam int LAG_TARGET_BASE = 262;
+
+  // writer progress per input sample, 2^14 / D rounded
+  localparam logic [7:0][9:0] PROGRESS_RATE = {10'd64, 10'd73, 10'd85, 10'd102, 10'd128, 10'd171, 10'd256, 10'd512};
+
   localparam logic [1:0] STATE_OFF = 2'd0;
   localparam logic [1:0] STATE_FILL = 2'd1;
   localparam logic [1:0] STATE_RUN = 2'd2;
@@ -46,6 +66,13 @@ module src_resampler
   localparam logic [2:0] PHASE_PICK = 3'd0;
   localparam logic [2:0] PHASE_UPDATE = 3'd1;
   localparam logic [2:0] PHASE_LAST = 3'd5;
+
+  // lag and trim steps in the phases after the update
+  localparam logic [2:0] PHASE_PROGRESS = 3'd2;
+  localparam logic [2:0] PHASE_ERROR = 3'd3;
+  localparam logic [2:0] PHASE_SUM = 3'd4;
+  localparam logic [2:0] PHASE_INTEGRAL = 3'd5;
+  localparam logic [2:0] PHASE_TRIM = 3'd0;
 
   function automatic logic [SAMPLE_WIDTH-1:0] saturate(input logic signed [RESULT_WIDTH-1:0] value);
     if (value > RESULT_WIDTH'(32767)) begin
@@ -157,12 +184,47 @@ module src_resampler
   logic signed [TERM_WIDTH-1:0]           v2_i;
   logic signed [TERM_WIDTH-1:0]           v2_q;
 
+  logic [CHANNELS-1:0]                    tracking;
+  logic [CHANNELS-1:0][STEP_WIDTH-1:0]    effective_step;
+  logic [CHANNELS-1:0][TRIGGER_WIDTH-1:0] newest_trigger;
+  logic [CHANNELS-1:0][TRIM_WIDTH-1:0]    trim;
+  logic [CHANNELS-1:0][INTEGRAL_WIDTH-1:0] integral;
+  logic [CHANNELS-1:0][ERROR_SUM_WIDTH-1:0] error_sum;
+  logic [CHANNELS-1:0][3:0]               error_count;
+  logic [CHANNELS-1:0][7:0]               windows;
+  logic [CHANNELS-1:0]                    at_bound;
+
+  logic [CHANNELS-1:0]                    measure_hit;
+  logic [CHANNELS-1:0]                    start_hit;
+  logic [CHANNELS-1:0]                    sum_hit;
+  logic [CHANNELS-1:0]                    trim_hit;
+  logic [CHANNELS-1:0]                    record_hit;
+
+  logic                                   lag_valid;
+  logic                                   lag_live;
+  logic [3:0]                             lag_count;
+  logic [TRIGGER_WIDTH-1:0]               lag_distance;
+  logic [9:0]                             progress_rate;
+  logic [17:0]                            progress_product;
+  logic [5:0]                             lag_progress;
+  logic signed [LAG_WIDTH-1:0]            lag_value;
+  logic signed [LAG_WIDTH-1:0]            lag_target;
+  logic signed [LAG_WIDTH-1:0]            lag_error;
+  logic signed [ERROR_SUM_WIDTH-1:0]      error_total;
+  logic                                   loop_valid;
+  logic signed [LAG_WIDTH-1:0]            loop_error;
+  logic signed [INTEGRAL_WIDTH-1:0]       loop_integral;
+  logic signed [LOOP_WIDTH-1:0]           loop_value;
+  logic                                   loop_in_range;
+  logic [TRIM_WIDTH-1:0]                  trim_next;
+
   // decimator writes
   assign write_enable = dec_valid && chan_enable[dec_channel] && (channel_state[dec_channel] != STATE_OFF);
 
   always_ff @(posedge core_gclk) begin
     if (write_enable) begin
       buffer[{dec_channel, dec_index[2:0]}] <= {dec_q, dec_i};
+      newest_trigger[dec_channel] <= dec_trigger;
     end
   end
 
@@ -204,7 +266,7 @@ module src_resampler
       job_channel <= pick_channel;
       job_start <= pending_start[pick_channel];
       job_mu <= mu[pick_channel];
-      job_step <= step[STEP_WIDTH*pick_channel +: STEP_WIDTH];
+      job_step <= effective_step[pick_channel];
       job_base <= base[pick_channel];
     end
   end
@@ -501,6 +563,167 @@ module src_resampler
     end
   end
 
+  // Trimmed step, loaded in every cycle. The trim is left out while a STEP
+  // write pulse is high, because the write clears it, so that no update
+  // adds the new step with the old trim.
+  always_ff @(posedge core_gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      effective_step <= {CHANNELS{STEP_RESET}};
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        effective_step[c] <= step[STEP_WIDTH*c +: STEP_WIDTH] + (step_write[c] ? '0 : STEP_WIDTH'($signed(trim[c])));
+      end
+    end
+  end
+
+  // lag measurement
+  assign tracking = chan_enable & track;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      measure_hit[c] = update_hit[c] && tracking[c] && !job_start && !step_write[c];
+      start_hit[c] = update_hit[c] && job_start;
+      sum_hit[c] = (phase == PHASE_SUM) && lag_live && (work_channel == 3'(c));
+      trim_hit[c] = (phase == PHASE_TRIM) && lag_live && loop_valid && (work_channel == 3'(c));
+      record_hit[c] = record_valid && (record_channel == 3'(c));
+    end
+  end
+
+  // a STEP write or the end of tracking drops a lag in progress
+  assign lag_live = lag_valid && tracking[work_channel] && !step_write[work_channel];
+
+  always_ff @(posedge core_gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      lag_valid <= 1'b0;
+    end else if (phase == PHASE_UPDATE) begin
+      lag_valid <= |measure_hit;
+    end else begin
+      lag_valid <= lag_live;
+    end
+  end
+
+  // count and input count of the update cycle, the fraction is in work_m
+  always_ff @(posedge core_gclk) begin
+    if (phase == PHASE_UPDATE) begin
+      lag_count <= count_next;
+      lag_distance <= n_in - newest_trigger[job_channel];
+    end
+  end
+
+  // writer progress, at 63 from a distance of 256 at every ratio
+  assign progress_rate = PROGRESS_RATE[dcode[3*work_channel +: 3]];
+  assign progress_product = lag_distance[7:0] * progress_rate;
+
+  always_ff @(posedge core_gclk) begin
+    if (phase == PHASE_PROGRESS) begin
+      if ((|lag_distance[TRIGGER_WIDTH-1:8]) || (|progress_product[17:14])) begin
+        lag_progress <= 6'd63;
+      end else begin
+        lag_progress <= progress_product[13:8];
+      end
+    end
+  end
+
+  // lag error against the target
+  assign lag_value = LAG_WIDTH'({lag_count - 4'd2, 6'd0}) - LAG_WIDTH'(work_m[15:10]) + LAG_WIDTH'(lag_progress);
+  assign lag_target = LAG_WIDTH'(LAG_TARGET_BASE) - LAG_WIDTH'(step[STEP_WIDTH*work_channel + 17 +: 7]);
+
+  always_ff @(posedge core_gclk) begin
+    if (phase == PHASE_ERROR) begin
+      lag_error <= lag_value - lag_target;
+    end
+  end
+
+  // window sum
+  assign error_total = error_sum[work_channel] + ERROR_SUM_WIDTH'(lag_error);
+
+  always_ff @(posedge core_gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      loop_valid <= 1'b0;
+    end else if (phase == PHASE_SUM) begin
+      loop_valid <= lag_live && (error_count[work_channel] == 4'd15);
+    end
+  end
+
+  always_ff @(posedge core_gclk) begin
+    if (phase == PHASE_SUM) begin
+      loop_error <= error_total[ERROR_SUM_WIDTH-1:4];
+    end
+  end
+
+  // Loop update. The integral and the loop value are kept in units of 16,
+  // so P = 16 (I / 16 + 33 E) and P is within the bound exactly when the
+  // loop value is within 2047.
+  always_ff @(posedge core_gclk) begin
+    if (phase == PHASE_INTEGRAL) begin
+      loop_integral <= $signed(integral[work_channel]) + INTEGRAL_WIDTH'(loop_error);
+    end
+  end
+
+  assign loop_value = LOOP_WIDTH'(loop_integral) + (LOOP_WIDTH'(loop_error) <<< 5);
+  assign loop_in_range = (loop_value >= -LOOP_WIDTH'(LOOP_LIMIT)) && (loop_value <= LOOP_WIDTH'(LOOP_LIMIT));
+
+  always_comb begin
+    if (loop_in_range) begin
+      trim_next = TRIM_WIDTH'(loop_value <<< 4);
+    end else if (loop_value[LOOP_WIDTH-1]) begin
+      trim_next = TRIM_WIDTH'(-TRIM_LIMIT);
+    end else begin
+      trim_next = TRIM_WIDTH'(TRIM_LIMIT);
+    end
+  end
+
+  // tracking state, 0 and held while the channel does not track
+  always_ff @(posedge core_gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      trim <= '0;
+      integral <= '0;
+      error_sum <= '0;
+      error_count <= '0;
+      windows <= '0;
+      at_bound <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (!tracking[c]) begin
+          trim[c] <= '0;
+          integral[c] <= '0;
+          error_sum[c] <= '0;
+          error_count[c] <= '0;
+          windows[c] <= '0;
+          at_bound[c] <= 1'b0;
+        end else begin
+          if (step_write[c] || start_hit[c]) begin
+            error_sum[c] <= '0;
+            error_count[c] <= '0;
+          end else if (sum_hit[c]) begin
+            error_sum[c] <= (error_count[c] == 4'd15) ? '0 : error_total;
+            error_count[c] <= error_count[c] + 4'd1;
+          end
+
+          if (step_write[c]) begin
+            trim[c] <= '0;
+            integral[c] <= '0;
+          end else if (trim_hit[c]) begin
+            trim[c] <= trim_next;
+            at_bound[c] <= !loop_in_range;
+            if (loop_in_range) begin
+              integral[c] <= loop_integral;
+            end
+          end
+
+          // The window count restarts when the segment count in the same
+          // register steps, at the segment's first take, so that the two
+          // always name one window. No window ends before that take.
+          if (record_hit[c]) begin
+            windows[c] <= '0;
+          end else if (trim_hit[c]) begin
+            windows[c] <= windows[c] + 8'd1;
+          end
+        end
+      end
+    end
+  end
+
   // sticky status, a new event wins over a clear
   always_ff @(posedge core_gclk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -520,13 +743,17 @@ module src_resampler
       resync_count[8*c +: 8] = resyncs[c];
       sync[32*c +: 32] = sync_record[c];
       next_sample[32*c +: 32] = next_word[c];
+      trim_status[32*c +: 32] = {at_bound[c], resyncs[c][6:0], windows[c], trim[c]};
+      step_eff[STEP_WIDTH*c +: STEP_WIDTH] = effective_step[c];
     end
   end
 
   assign next_valid = next_ready;
 
   // every branch-0 use of a running channel finds its next sample ready,
-  // and a result never overwrites one that is still unused
+  // and a result never overwrites one that is still unused. The trim stays
+  // within its bound, a lag is taken with a sample held, and a channel is
+  // not picked again before its own trim is written.
   always @(posedge core_gclk) begin
     if (core_rst_n) begin
       if (job_valid) begin
@@ -537,6 +764,15 @@ module src_resampler
       end
       if (|result_hit) begin
         assert (!(|(result_hit & next_ready)));
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        assert (trim[c] != TRIM_WIDTH'(-TRIM_LIMIT - 1));
+      end
+      if (|measure_hit) begin
+        assert ((count_next != 4'd0) && (count_next <= 4'(DEPTH)));
+      end
+      if (pick && lag_valid) begin
+        assert (pick_channel != work_channel);
       end
     end
   end

@@ -57,12 +57,14 @@ module src_translator
 
   // configuration
   logic [CHANNELS-1:0]            chan_enable;
+  logic [CHANNELS-1:0]            track;
   logic                           clock_force;
   logic [2:0]                     soft_reset;
   logic                           access_pending;
   logic [CHANNELS*32-1:0]         down_fcw;
   logic [CHANNELS*32-1:0]         up_fcw;
   logic [CHANNELS*STEP_WIDTH-1:0] step;
+  logic [CHANNELS-1:0]            step_write;
   logic [CHANNELS*3-1:0]          dcode;
   logic [CHANNELS*3-1:0]          ucode;
 
@@ -113,7 +115,7 @@ module src_translator
   logic [31:0]                    dl_wdata;
   logic                           job_start;
   logic [2:0]                     job_channel;
-  logic [4:0]                     job_word;
+  logic [TRIGGER_WIDTH-1:0]       job_trigger;
   logic [6:0]                     job_fill;
   logic [15:0]                    job_index;
   logic [31:0]                    n_in;
@@ -121,6 +123,7 @@ module src_translator
   logic                           dec_valid;
   logic [2:0]                     dec_channel;
   logic [15:0]                    dec_index;
+  logic [TRIGGER_WIDTH-1:0]       dec_trigger;
   logic [SAMPLE_WIDTH-1:0]        dec_i;
   logic [SAMPLE_WIDTH-1:0]        dec_q;
   logic [CHANNELS*16-1:0]         swap_j;
@@ -141,6 +144,8 @@ module src_translator
   logic [CHANNELS-1:0]            overflow;
   logic [CHANNELS-1:0]            underflow;
   logic [2*CHANNELS-1:0]          sticky_clear;
+  logic [CHANNELS*32-1:0]         trim_status;
+  logic [CHANNELS*STEP_WIDTH-1:0] step_eff;
   logic                           lane_valid;
   logic [2:0]                     lane_channel;
   logic                           lane_active;
@@ -214,12 +219,14 @@ module src_translator
     .gate_en(gate_en),
     .gclk_ticks(gclk_ticks),
     .chan_enable(chan_enable),
+    .track(track),
     .clock_force(clock_force),
     .soft_reset(soft_reset),
     .access_pending(access_pending),
     .down_fcw(down_fcw),
     .up_fcw(up_fcw),
     .step(step),
+    .step_write(step_write),
     .dcode(dcode),
     .ucode(ucode),
     .arm_dec(arm_dec),
@@ -240,6 +247,8 @@ module src_translator
     .overflow(overflow),
     .underflow(underflow),
     .sticky_clear(sticky_clear),
+    .trim_status(trim_status),
+    .step_eff(step_eff),
     .rx_offered(rx_status_axi[31:0]),
     .rx_accepted(rx_status_axi[63:32]),
     .rx_resume(rx_status_axi[95:64]),
@@ -328,7 +337,7 @@ module src_translator
     .dl_wdata(dl_wdata),
     .job_start(job_start),
     .job_channel(job_channel),
-    .job_word(job_word),
+    .job_trigger(job_trigger),
     .job_fill(job_fill),
     .job_index(job_index),
     .n_in(n_in),
@@ -355,12 +364,13 @@ module src_translator
     .dl_wdata(dl_wdata),
     .job_start(job_start),
     .job_channel(job_channel),
-    .job_word(job_word),
+    .job_trigger(job_trigger),
     .job_fill(job_fill),
     .job_index(job_index),
     .dec_valid(dec_valid),
     .dec_channel(dec_channel),
     .dec_index(dec_index),
+    .dec_trigger(dec_trigger),
     .dec_i(dec_i),
     .dec_q(dec_q),
     .swap_j(swap_j),
@@ -380,10 +390,15 @@ module src_translator
     .core_gclk(core_gclk),
     .core_rst_n(core_rst_n_sync[RESET_OUTPUT]),
     .chan_enable(chan_enable),
+    .track(track),
     .step(step),
+    .step_write(step_write),
+    .dcode(dcode),
+    .n_in(n_in[TRIGGER_WIDTH-1:0]),
     .dec_valid(dec_valid),
     .dec_channel(dec_channel),
     .dec_index(dec_index),
+    .dec_trigger(dec_trigger),
     .dec_i(dec_i),
     .dec_q(dec_q),
     .request_valid(request_valid),
@@ -400,7 +415,9 @@ module src_translator
     .sync(sync),
     .overflow(overflow),
     .underflow(underflow),
-    .sticky_clear(sticky_clear)
+    .sticky_clear(sticky_clear),
+    .trim_status(trim_status),
+    .step_eff(step_eff)
   );
 
   src_interpolator u_interpolator (

@@ -88,7 +88,8 @@
       "+test=ratios +seed=5",
       "+test=clockgate +seed=6",
       "+test=rates +seed=7",
-      "+test=idle"
+      "+test=idle",
+      "+test=drift +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -141,3 +141,36 @@ scan-shift-bad: $(DELAYED_CELLS)
 .PHONY: scan-shift-run
 scan-shift-run: $(DELAYED_CELLS)
 	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_OUT),)
+
+# drift run, built with Verilator apart from the sign-off
+# drift-bad runs it with tracking left off, and must see the emptying channels reach their lower limit.
+DRIFT := $(VERIFY)/drift
+DRIFT_RUN := +test=drift +seed=8 +period_ns=$(CORE_PERIOD)
+VERILATOR_FLAGS := --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL
+
+.PHONY: drift drift-bad
+
+$(DRIFT)/obj/bench: $(DESIGN_FILES) $(BENCH_FILES) $(wildcard tb/*.sv) tests/cases/drift/clock_gate.sv
+	@mkdir -p $(DRIFT)
+	@echo "building the bench in $(DRIFT)"
+	@verilator $(VERILATOR_FLAGS) --Mdir $(DRIFT)/obj --top-module $(BENCH_TOP) -o bench -Itb \
+	  $(SRAM_MODELS) tests/cases/drift/clock_gate.sv $(DESIGN_FILES) $(BENCH_FILES) > $(DRIFT)/build.log 2>&1 \
+	  || { tail -n 40 $(DRIFT)/build.log; exit 1; }
+
+drift: $(DRIFT)/obj/bench
+	@$(DRIFT)/obj/bench $(DRIFT_RUN) > $(DRIFT)/run.log 2>&1 || true
+	@grep -E '^(BENCH FAIL|FIGURE)|drift:' $(DRIFT)/run.log || true
+	@grep -v '^- ' $(DRIFT)/run.log | tail -n 1
+	@test "$$(grep -v '^- ' $(DRIFT)/run.log | tail -n 1)" = "BENCH PASS"
+
+# The bench must fail, on the buffer limits, with every line of the expected file in its log.
+drift-bad: $(DRIFT)/obj/bench
+	@$(DRIFT)/obj/bench $(DRIFT_RUN) +track=0 > $(DRIFT)/bad.log 2>&1 || true
+	@grep -E '^(BENCH FAIL|FIGURE)|drift:' $(DRIFT)/bad.log || true
+	@if grep -q '^BENCH PASS' $(DRIFT)/bad.log; then echo "the drift run passed with tracking off"; exit 1; fi
+	@grep -q '^BENCH FAIL: drift: buffer limit reached' $(DRIFT)/bad.log \
+	  || { echo "the drift run failed, but not on a buffer limit"; exit 1; }
+	@while read -r expected; do grep -qF "$$expected" $(DRIFT)/bad.log || { echo "missing: $$expected"; exit 1; }; \
+	  done < tests/cases/drift/expected
+	@echo "the drift run failed with tracking off, as it should"

@@ -9,6 +9,8 @@ package src_model;
   localparam int DECIMATED_CACHE = 1024;
   localparam int MIXED_CACHE = 256;
   localparam int RESAMPLED_CACHE = 8;
+  localparam int TRIM_RECORDS = 64;
+  localparam int TRIM_WINDOWS = 1024;
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
 
   bit trace = 0;
@@ -68,6 +70,15 @@ package src_model;
   longint resampled_i [0:CHANNELS*RESAMPLED_CACHE-1];
   longint resampled_q [0:CHANNELS*RESAMPLED_CACHE-1];
 
+  // trims read back, T(0) to T(known - 1) for each segment of a tracking channel
+  int trim_record_count;
+  int trim_record_channel [0:TRIM_RECORDS-1];
+  longint trim_record_start [0:TRIM_RECORDS-1];
+  int trim_record_known [0:TRIM_RECORDS-1];
+  longint trim_record_value [0:TRIM_RECORDS*TRIM_WINDOWS-1];
+  int walk_trims [0:CHANNELS-1];
+  bit trim_missing;
+
   function automatic longint sat16(input longint value);
     if (value > 32767)
       return 32767;
@@ -107,6 +118,7 @@ package src_model;
     map_count = 0;
     available_slots = 0;
     session_count = 0;
+    trim_record_count = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       walk_session[c] = -1;
       for (int e = 0; e < MIXED_CACHE; e++)
@@ -122,6 +134,7 @@ package src_model;
   function automatic void restart_slots();
     map_count = 0;
     available_slots = 0;
+    trim_record_count = 0;
     for (int c = 0; c < CHANNELS; c++)
       walk_session[c] = -1;
   endfunction
@@ -404,6 +417,44 @@ package src_model;
     return sat16(v0 + ((t1 * m) >>> 17));
   endfunction
 
+  // trims of a segment, T(n) from the end of window n
+  function automatic int open_trims(input int channel, input longint start_slot);
+    int r;
+    r = trim_record_count % TRIM_RECORDS;
+    trim_record_count = trim_record_count + 1;
+    trim_record_channel[r] = channel;
+    trim_record_start[r] = start_slot;
+    trim_record_known[r] = 0;
+    if (walk_session[channel] >= 0 && walk_start_slot[channel] == start_slot)
+      walk_session[channel] = -1;
+    return r;
+  endfunction
+
+  function automatic void set_trim(input int record, input int window, input longint value);
+    if (window != trim_record_known[record] || window >= TRIM_WINDOWS)
+      return;
+    trim_record_value[record*TRIM_WINDOWS+window] = value;
+    trim_record_known[record] = window + 1;
+  endfunction
+
+  function automatic int trims_known(input int record);
+    return trim_record_known[record];
+  endfunction
+
+  // a shifted start slot, as the diagnosis tries, finds the same record
+  function automatic int find_trims(input int channel, input longint start_slot);
+    int first;
+    int r;
+    first = trim_record_count > TRIM_RECORDS ? trim_record_count - TRIM_RECORDS : 0;
+    for (int n = trim_record_count - 1; n >= first; n--) begin
+      r = n % TRIM_RECORDS;
+      if (trim_record_channel[r] == channel && trim_record_start[r] - start_slot <= 1
+          && start_slot - trim_record_start[r] <= 1)
+        return r;
+    end
+    return -1;
+  endfunction
+
   // read position of resampled sample k of a segment
   task automatic select_walk(input int s, input longint start_slot, input longint start_index);
     int c;
@@ -418,12 +469,17 @@ package src_model;
     walk_mu[c] = 0;
     walk_previous_index[c] = start_index;
     walk_previous_mu[c] = 0;
+    walk_trims[c] = find_trims(c, start_slot);
     for (int e = 0; e < RESAMPLED_CACHE; e++)
       resampled_tag[c*RESAMPLED_CACHE+e] = -1;
   endtask
 
-  task automatic walk_to(input int c, input longint k, output longint index, output longint mu);
+  // update k (from 1) adds STEP + T((k - 1) / 16), and stops where that trim is not known yet
+  task automatic walk_to(input int c, input longint k, output bit known, output longint index, output longint mu);
     longint sum;
+    longint trim;
+    int r;
+    known = 1;
     if (k == walk_k[c] - 1) begin
       index = walk_previous_index[c];
       mu = walk_previous_mu[c];
@@ -434,10 +490,20 @@ package src_model;
       walk_index[c] = walk_start_index[c];
       walk_mu[c] = 0;
     end
+    r = walk_trims[c];
     while (walk_k[c] < k) begin
+      trim = 0;
+      if (r >= 0) begin
+        if (walk_k[c] / 16 >= trim_record_known[r]) begin
+          known = 0;
+          trim_missing = 1;
+          return;
+        end
+        trim = trim_record_value[r*TRIM_WINDOWS+int'(walk_k[c]/16)];
+      end
       walk_previous_index[c] = walk_index[c];
       walk_previous_mu[c] = walk_mu[c];
-      sum = walk_mu[c] + session_step[walk_session[c]];
+      sum = walk_mu[c] + session_step[walk_session[c]] + trim;
       walk_index[c] = walk_index[c] + (sum >> 22);
       walk_mu[c] = sum & 64'h3f_ffff;
       walk_k[c] = walk_k[c] + 1;
@@ -469,7 +535,12 @@ package src_model;
       rq = resampled_q[e];
       return;
     end
-    walk_to(c, k, index, mu);
+    walk_to(c, k, known, index, mu);
+    if (!known) begin
+      ri = 0;
+      rq = 0;
+      return;
+    end
     known = decimated_known(s, index + 2) && index >= 1;
     ri = 0;
     rq = 0;

@@ -1,6 +1,9 @@
 namespace eval block {
   # outline
-  variable utilization 0.53
+  # The core was sized at RTL freeze (commit 1f913fe) to 53% of the scan-replaced netlist with the
+  # macros, and stays fixed through later RTL changes.
+  variable core_width 2225.76
+  variable core_height 1485.54
   variable aspect 1.5
   variable margin 10.0
 

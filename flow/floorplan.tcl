@@ -19,27 +19,20 @@ remove_buffers
 scan_replace
 
 # outline
-# The utilization counts the scan-replaced netlist and the macros. The core keeps its 3:2 shape
-# and is never narrower than the south row with its pin gap.
+# The core is the one fixed at RTL freeze. The utilization counts the scan-replaced netlist and
+# the macros.
 set cell_area [cell_area $block]
 set macro_area 0.0
-set south_row 0.0
 foreach {wrapper master edge orient} $block::macros {
   lassign [macro_size $block $master] width height
   set macro_area [expr {$macro_area + $width * $height}]
-  if {$edge eq "south"} {
-    set south_row [expr {$south_row + $width}]
-  }
 }
-set south_row [expr {$south_row + $block::channel + $block::pin_gap}]
-set core_area [expr {($cell_area + $macro_area) / $block::utilization}]
-set core_width [expr {max(sqrt($core_area * $block::aspect), $south_row)}]
 
 set site [find_site $::env(PLACE_SITE)]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set core_width [snap_up $core_width $site_width]
-set core_height [snap_up [expr {$core_width / $block::aspect}] $row_height]
+set core_width [snap_up $block::core_width $site_width]
+set core_height [snap_up $block::core_height $row_height]
 set margin_x [snap_up $block::margin $site_width]
 set margin_y [snap_up $block::margin $row_height]
 set die_width [expr {$core_width + 2 * $margin_x}]

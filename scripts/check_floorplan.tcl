@@ -2,8 +2,8 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $root flow lib.tcl]
 
 # targets
-set target_utilization 0.53
-set utilization_tolerance 0.005
+# the core fixed at RTL freeze, 53% of the frozen netlist with the macros
+set frozen_core {2225.76 1485.54}
 set target_aspect 1.5
 set min_channel 40.0
 set min_pin_gap 250.0
@@ -76,8 +76,9 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
-result settings/utilization [expr {abs($block::utilization - $target_utilization) < 1e-9}] \
-  "the flow sizes the core at [expr {100 * $block::utilization}]% (target [expr {100 * $target_utilization}]%)"
+lassign $frozen_core frozen_width frozen_height
+result settings/outline [expr {$block::core_width == $frozen_width && $block::core_height == $frozen_height}] \
+  "the flow's core is $block::core_width x $block::core_height um (fixed at $frozen_width x $frozen_height)"
 result settings/aspect [expr {abs($block::aspect - $target_aspect) < 1e-9}] \
   "the flow's core ratio is $block::aspect (target $target_aspect)"
 result settings/channel [expr {$block::channel >= $min_channel}] \
@@ -114,16 +115,8 @@ set core_width [expr {$x1 - $x0}]
 set core_height [expr {$y1 - $y0}]
 set used [expr {[cell_area $floorplan] + [macro_area $floorplan]}]
 set utilization [expr {$used / ($core_width * $core_height)}]
-set south_row [expr {3 * 416.64 + $min_channel + $min_pin_gap}]
-set widened [expr {$core_width <= $south_row + 1.0}]
-if {$widened} {
-  set ok [expr {$utilization <= $target_utilization + $utilization_tolerance}]
-  set limit "at most [expr {100 * $target_utilization}]%, the core being widened to the south row"
-} else {
-  set ok [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}]
-  set limit "[expr {100 * $target_utilization}]% within [expr {100 * $utilization_tolerance}] points"
-}
-result utilization $ok "[fmt [expr {100 * $utilization}]]% of [fmt $core_width] x [fmt $core_height] um ($limit)"
+set ok [expr {abs($core_width - $frozen_width) < 0.01 && abs($core_height - $frozen_height) < 0.01}]
+result outline $ok "core [fmt $core_width] x [fmt $core_height] um (fixed at $frozen_width x $frozen_height), utilization [fmt [expr {100 * $utilization}]]% (53% at RTL freeze)"
 set aspect [expr {$core_width / $core_height}]
 result aspect [expr {abs($aspect - $target_aspect) <= 0.01 * $target_aspect}] "core ratio [format %.3f $aspect] (target $target_aspect)"
 

@@ -1,6 +1,7 @@
 namespace eval block {
   # outline
-  variable utilization 0.60
+  variable core_width 2040.0
+  variable core_height 1360.0
   variable aspect 1.5
   variable margin 10.0
 

@@ -1,6 +1,6 @@
 # Bad floorplan
 
-This case must fail the floorplan check. Its settings size the core at 60%, leave 20 um channels, cut rows only 1 um around the macros, let
+This case must fail the floorplan check. Its settings shrink the core below the outline fixed at RTL freeze, leave 20 um channels, cut rows only 1 um around the macros, let
 the back-to-back banks abut,
 turn the up table to R0 and let signals route up to TopMetal2. Its DEF components move the second
 decimator bank to 20 um from the first, turn the up table to R0 at 100 um from that bank, and turn

@@ -94,6 +94,26 @@ icarus-restart-bad:
 	  grep -q "^FOUR STATE FAIL: .*$$expected" $(VERIFY)/icarus_restart_bad/run.log || { echo "missing failure: $$expected"; exit 1; }; done
 	@echo "the unknown-value check failed on the bad case, as it should"
 
+# The model's check of unloaded memories must fail a workload run whose bring-up leaves bank B of one
+# channel's decimator unloaded before the swap to it.
+UNLOADED := $(VERIFY)/unloaded_bank
+
+.PHONY: model-unloaded-bad
+
+model-unloaded-bad:
+	@rm -rf $(UNLOADED) && mkdir -p $(UNLOADED)
+	@cp -r tb model $(UNLOADED)/
+	@patch -s -d $(UNLOADED) -p1 --no-backup-if-mismatch < tests/cases/unloaded_bank/dec_bank_b_skipped.patch \
+	  || { echo "the bad case no longer applies to the bench"; exit 1; }
+	@iverilog -g2012 -DFUNCTIONAL -s $(BENCH_TOP) -I $(UNLOADED)/tb -o $(UNLOADED)/bench.vvp $(DESIGN_FILES) \
+	  $(addprefix $(UNLOADED)/,$(BENCH_FILES)) $(MODELS) > $(UNLOADED)/compile.log 2>&1 || { cat $(UNLOADED)/compile.log; exit 1; }
+	@vvp -n $(UNLOADED)/bench.vvp +test=workload +period_ns=$(CORE_PERIOD) > $(UNLOADED)/run.log 2>&1 || true
+	@grep '^BENCH' $(UNLOADED)/run.log || true
+	@if grep -q '^BENCH PASS' $(UNLOADED)/run.log; then echo "the bench passed a swap to an unloaded bank"; exit 1; fi
+	@grep -q "^BENCH FAIL: $$(cat tests/cases/unloaded_bank/expected)" $(UNLOADED)/run.log \
+	  || { echo "missing failure: $$(cat tests/cases/unloaded_bank/expected)"; exit 1; }
+	@echo "the bench failed on the unloaded bank, as it should"
+
 # scan shift
 # The netlist is written from the database that holds the stitched chains. SCAN_LIST, if given, is the
 # flow's chain list, and each chain it lists must be found in the netlist, in the same order.

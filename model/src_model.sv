@@ -21,6 +21,14 @@ package src_model;
   logic [31:0] snapshot_words [0:SNAPSHOTS*32-1];
   int snapshot_count;
 
+  // words written since the last core reset, which leaves every macro undefined
+  bit down_loaded [0:255];
+  bit up_loaded [0:255];
+  bit dec_loaded [0:511];
+  bit int_loaded [0:511];
+  int unloaded_reads = 0;
+  string unloaded_first = "";
+
   // driven adc samples and the map from input slot index to driven index
   logic [13:0] adc_history [0:HISTORY-1];
   longint adc_driven;
@@ -101,7 +109,40 @@ package src_model;
     return result;
   endfunction
 
+  function automatic void forget_memories();
+    for (int a = 0; a < 256; a++) begin
+      down_loaded[a] = 0;
+      up_loaded[a] = 0;
+    end
+    for (int a = 0; a < 512; a++) begin
+      dec_loaded[a] = 0;
+      int_loaded[a] = 0;
+    end
+  endfunction
+
+  function automatic bit word_loaded(input int region, input int address);
+    case (region)
+      0: return dec_loaded[address];
+      1: return dec_loaded[256+address];
+      2: return int_loaded[address];
+      3: return int_loaded[256+address];
+      4: return down_loaded[address];
+      default: return up_loaded[address];
+    endcase
+  endfunction
+
+  function automatic void expect_loaded(input int region, input int address, input string what);
+    if (word_loaded(region, address))
+      return;
+    if (unloaded_reads == 0)
+      unloaded_first = $sformatf("%s reads word %0d of region %0d, never written since the core reset", what, address,
+                                 region);
+    unloaded_reads++;
+  endfunction
+
   function automatic void reset_model();
+    forget_memories();
+    unloaded_reads = 0;
     snapshot_count = 0;
     adc_driven = 0;
     map_count = 0;
@@ -120,6 +161,7 @@ package src_model;
 
   // slot numbering restarts with a core reset
   function automatic void restart_slots();
+    forget_memories();
     map_count = 0;
     available_slots = 0;
     for (int c = 0; c < CHANNELS; c++)
@@ -129,18 +171,22 @@ package src_model;
   // loaded memories
   function automatic void load_down_table(input int address, input logic [31:0] word);
     down_table[address] = word;
+    down_loaded[address] = 1;
   endfunction
 
   function automatic void load_up_table(input int address, input logic [31:0] word);
     up_table[address] = word;
+    up_loaded[address] = 1;
   endfunction
 
   function automatic void load_dec(input int bank, input int address, input logic [31:0] word);
     dec_memory[bank*256+address] = word;
+    dec_loaded[bank*256+address] = 1;
   endfunction
 
   function automatic void load_int(input int bank, input int address, input logic [31:0] word);
     int_memory[bank*256+address] = word;
+    int_loaded[bank*256+address] = 1;
   endfunction
 
   function automatic logic [31:0] loaded_word(input int region, input int address);
@@ -159,6 +205,7 @@ package src_model;
     id = snapshot_count;
     snapshot_count = (snapshot_count + 1) % SNAPSHOTS;
     for (int w = 0; w < 32; w++) begin
+      expect_loaded((interpolator ? 2 : 0) + bank, 32 * channel + w, "a coefficient set");
       if (interpolator)
         snapshot_words[id*32+w] = int_memory[bank*256+32*channel+w];
       else
@@ -282,6 +329,7 @@ package src_model;
     longint s;
     longint ci;
     longint si;
+    expect_loaded(4, int'(phase[29:22]), "the down mixer");
     word = down_table[phase[29:22]];
     c = low_half(word);
     s = high_half(word);
@@ -535,6 +583,7 @@ package src_model;
     zi = sat16((low_half(word) * r1i + high_half(word) * r2i + 16384) >>> 15);
     zq = sat16((low_half(word) * r1q + high_half(word) * r2q + 16384) >>> 15);
     phase = wrap32(distance * longint'(session_up_fcw[s]));
+    expect_loaded(5, int'(phase[29:22]), "the up mixer");
     word = up_table[phase[29:22]];
     c = low_half(word);
     sn = high_half(word);

@@ -116,4 +116,5 @@ nets routed again on the rest) and the final database with its GDS into `build/f
 a folder keyed on the content of its inputs. `make signoff` adds the full sign-off run and the
 project's own checks of the final layout: `make check-clock-tree check-accumulator-path four-state`,
 the idle power check and `make -f mk/verify.mk icarus-restart icarus-restart-netlist scan-shift`,
-each with a `-bad` target that shows it failing on a bad input.
+each with a `-bad` target that shows it failing on a bad input. `make -f mk/verify.mk model-unloaded-bad`
+shows the reference model failing the bench when a bank is swapped in before it was loaded.

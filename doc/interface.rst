@@ -352,8 +352,9 @@ same cycle. The slave holds ``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` low while axi is in reset, and handshakes from the first
 ``axi_clk`` edge after it leaves reset. The number of cycles between a
 request and its ready or response is not fixed. A register access never
-waits for the core. A memory access waits for its unit, at most 512
-``axi_clk`` cycles.
+waits for the core, except a write to ``STICKY``, whose bits are cleared
+in the core. That write waits for two edges of the gated core clock, and
+a memory access waits for its unit, each at most 512 ``axi_clk`` cycles.
 
 When a complete read and a complete write are presented in the same
 cycle, the write is performed first, so a read of the written address
@@ -375,7 +376,10 @@ SLVERR, and changes nothing, in each of these cases:
 * a table access while any channel is enabled,
 * a memory access while the core is in reset as the AXI domain sees it,
 * a memory access that has not completed within 512 ``axi_clk`` cycles,
-  counted from the cycle in which the slave holds the whole request.
+  counted from the cycle in which the slave holds the whole request,
+* a ``STICKY`` write that the core has not taken within 512 ``axi_clk``
+  cycles, counted in the same way, which happens only while the core
+  clock is stopped.
 
 Byte strobes
 ------------
@@ -801,6 +805,19 @@ both outcomes are correct.
    * - Memory access while the root gate is closed
      - The pending access opens the gate, and the access completes
        normally.
+   * - ``STICKY`` write
+     - The clear is held until the gated core clock has had two edges
+       since the write was taken, so that at least one edge has applied
+       it, and the write then ends with OKAY.
+   * - ``STICKY`` write while the core clock is stopped
+     - SLVERR after 512 ``axi_clk`` cycles, and every bit keeps its
+       value. If the clock resumes within that time, the clear is done
+       and the write ends with OKAY.
+   * - ``STICKY`` write while the root gate is closed
+     - The pending write opens the gate, the clear is done, and the
+       write ends with OKAY.
+   * - ``STICKY`` write while the core is in reset
+     - OKAY. The bits are 0 while the core is in reset.
    * - Read and write presented in the same cycle
      - The write is performed first, and a read of the same address
        returns the new value.

@@ -12,7 +12,10 @@ requirement was eased.
 The last column names the testbench run, assertion or check that covers
 each case. The testbench runs are workload, restart, resets, swap, axi,
 ratios, clockgate and rates. "Planned" marks a directed case or check that is
-not yet part of the run or flow it names.
+not yet part of the run or flow it names. The sign-off testbench is built
+without assertions, so an RTL assertion named here runs only in a
+simulation that enables them, and "open" marks a property that no
+testbench run checks at the ports.
 
 
 First review
@@ -36,8 +39,12 @@ First review
      - The resampler works one sample ahead into a per-channel
        next-sample register, filled in turn during the U slots before
        each wrap.
-     - workload (``FIGURE output_msps``), assertion that each RUN
-       channel's next sample is ready at its branch-0 cycle
+     - workload (``FIGURE output_msps``, every output of eight channels
+       at U = 32 checked against the model). Open: the workload's
+       channels reach branch 0 in eight different slots (modulo 32: 0, 5,
+       8, 12, 16, 20, 24, 28), so no run has all eight wrap in one slot, and the
+       RTL assertion that each RUN channel's next sample is ready at its
+       branch-0 cycle is the only check of that case
    * - R2
      - Jobs that start right after their channel's newest sample are 33
        cycles apart, so eight jobs need 264 cycles of a 256-cycle frame at
@@ -47,8 +54,10 @@ First review
        apart, reads the newest sample last, and keeps K - L within
        [-23, 7].
      - workload (all eight channels at D = 32, each checked against the
-       model), assertion in the delay-line wrapper that the two ports
-       never address one word in one cycle
+       model). Open: the macro model returns the word as it was before a
+       write to it, so a collision of the two ports changes an output
+       only where the job wanted the new word, and the assertion in the
+       delay-line wrapper is the only full check
    * - R3
      - A job in flight must finish on its old bank, so the literal first
        read of a new bank comes 5 to 36 cycles after the strobe, and the
@@ -58,7 +67,10 @@ First review
        (first macro read of the new bank), with pointers on edge 3 and
        the macros' select registers on edge 4.
      - swap (strobe over all 32 job phases and each armed channel, no
-       output mixing two sets), assertion on the pointer latency
+       output mixing two sets, ``SWAP_c`` within the jobs around the
+       strobe). Open: the ports bound j_first only to those jobs, so the
+       5-cycle latency is checked only by the RTL assertion on the
+       pointer latency
    * - R4
      - A shadow write to an armed channel waited for the swap, so with no
        strobe it blocked the single write channel, soft resets included,

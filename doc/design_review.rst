@@ -39,12 +39,10 @@ First review
      - The resampler works one sample ahead into a per-channel
        next-sample register, filled in turn during the U slots before
        each wrap.
-     - workload (``FIGURE output_msps``, every output of eight channels
-       at U = 32 checked against the model). Open: the workload's
-       channels reach branch 0 in eight different slots (modulo 32: 0, 5,
-       8, 12, 16, 20, 24, 28), so no run has all eight wrap in one slot, and the
-       RTL assertion that each RUN channel's next sample is ready at its
-       branch-0 cycle is the only check of that case
+     - workload (``FIGURE output_msps``), rates (all eight channels at
+       U = 32 with branch 0 in one output slot, every output checked
+       against the model for 30 us with no resynchronization, overflow
+       or underflow)
    * - R2
      - Jobs that start right after their channel's newest sample are 33
        cycles apart, so eight jobs need 264 cycles of a 256-cycle frame at

@@ -44,6 +44,14 @@ Runs
      - 
      - 
      - 
+   * - `Mutant survivors and testbench weaknesses <mutants-1.rst>`_
+     - RTL simulation, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - `First routed pass <route-1.rst>`_
      - final database, GDS
      - +0.461

@@ -1,0 +1,119 @@
+Mutant survivors and testbench weaknesses
+=========================================
+
+``signoff run signoff/src_translator.toml --only mutants -j 4`` on commit bb9e177 took 666 s. It
+caught 27 of 30 mutants over all modules (4 others proved equivalent) and 17 of 20 in control logic
+(1 set aside). The survivor numbers below are those of that run, and the same draw gave the same
+numbers on 17dc6cb::
+
+   survivor 1 (all): rtl/src_up_mixer.sv:194: bit 1 of the value after 'end else if (host_delay == 2'd2) begin' inverted
+   survivor 3 (all): rtl/src_interpolator.sv:175: u_interpolator.room is never reset
+   survivor 11 (all): rtl/src_sync.sv:12: u_input_fifo.u_core_reset_sync.q is never reset
+   survivor 96 (control): rtl/src_resampler.sv:340: u_resampler.work_valid is never reset
+   survivor 102 (control): rtl/src_resampler.sv:161: 'channel_state[dec_channel] != STATE_OFF' stuck at 1
+   survivor 103 (control): rtl/src_control.sv:510: u_control.write_sticky inverted as the condition of ... ticks_start
+
+No survivor was answered by a change to the design.
+
+Survivors
+---------
+
+103 is caught now. With the mutant, ``ticks_start`` is loaded by register writes instead of
+``STICKY`` writes, so a ``STICKY`` write compares the gated edge count with a stale start. With the
+core clock stopped the write then ends with OKAY at once, although no edge has applied the clear.
+The axi run now stops the core clock 0 to 3 cycles after a register write and writes ``STICKY``
+each time. It expects SLVERR after 500 to 600 ``axi_clk`` cycles and the bits unchanged, then OKAY
+with the clock running and with the root gate closed, and OKAY while the core is in reset. The
+interface document gives these outcomes (section Requests that meet), and no longer says that
+every register access answers without the core.
+
+1 changes no output. In ``HOST_READ`` the mutant counts 0, 3, 2 instead of 0, 1, 2, and
+``host_delay`` is 0 whenever the state is entered, so the count reaches 2 and the read data is
+taken on the same edge. The counter is not dead code: it holds the capture of ``table_data`` until
+the edge after the macro's output register has taken the host word, and ending the wait one cycle
+earlier returns the previous word. The axi run compares every table word that it reads, so that
+case is caught.
+
+3 changes no output. Without its reset, ``room`` keeps loading at every gated edge of a core
+reset, while the gate is held open. The core's view of tx (``tx_running_core``) is reset to tx in
+reset, so the output FIFO shows full and ``room`` loads 0. A core reset lasts at least 33 core
+cycles and its release passes the reset synchronizer, so ``room`` is 0 at the release, as with its
+reset. Only a reset released with no core edge in it, which the synchronizer rules out outside
+``test_mode``, could leave it stale.
+
+11 changes no output in the functional mode. ``q`` loads ``meta`` at every ``rx_clk`` edge, and
+``meta`` is 0 while rx is in reset. The rx side leaves reset only through its reset synchronizer,
+after at least two ``rx_clk`` edges, so ``q`` is 0 at the release with or without its reset. Only
+``test_mode``, in which the port reset bypasses the synchronizer, could release rx with a stale
+``q``.
+
+96 changes no output. A stale ``work_valid`` reaches ``result_valid`` 6 cycles after the core
+leaves reset, and it is rewritten at the first update phase, 2 cycles after the release. A result
+is used only by a channel in RUN, and after a core reset every channel is OFF, with ``CTRL.enable``
+held at 0 until the AXI domain sees the release.
+
+102 changes no output. ``dec_valid`` for a channel is set only if its enable was 1 in the cycle
+before, and a channel is OFF with its enable at 1 only in the first cycle after the enable rose or
+after a core reset, in which ``dec_valid`` is 0. The term is redundant in ``write_enable``.
+
+Other changes to the testbench
+------------------------------
+
+The reference model keeps a loaded mask for each coefficient bank and table, cleared at a core
+reset, and fails the run when it reads a word that software has not written since then (a
+coefficient set at enable or swap, or a table word in a mixer). ``make -f mk/verify.mk
+model-unloaded-bad`` runs the workload in Icarus with bank B of channel 7's decimator left
+unloaded before the bring-up swap, and the run fails as it should::
+
+   BENCH FAIL: a coefficient set reads word 224 of region 1, never written since the core reset at 94539.2 ns
+
+The AXI protocol checks wait until ``axi_rst_n`` has been seen low, so that a random start is not
+judged before the slave's reset has acted. No other reset clears the slave's handshake.
+
+The rates run now ends with every channel at U = 32 and its branch 0 in one output slot, the
+failing case of review R1. The workload never reaches it, because its channels start their
+segments in eight different slots (0, 5, 8, 12, 16, 20, 24 and 28 modulo 32). With tx at 32/33 of
+the rx period each channel is enabled at a chosen input slot, and one that misses by k slots is
+enabled again k job periods later. Seed 7 needs three correction rounds, after which 30 us of
+outputs are compared with the model, with no resynchronization and no ``STICKY`` bit.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - bb9e177
+     - 17dc6cb
+   * - bench, all nine runs
+     - pass, 29.1 s
+     - pass, 33.6 s
+   * - rates
+     - 1.5 s
+     - 3.9 s
+   * - axi
+     - 3.1 s
+     - 5.0 s
+   * - mutants, all modules
+     - 27 of 30 (90%)
+     - 27 of 30 (90%)
+   * - mutants, control logic
+     - 17 of 20 (85%)
+     - 18 of 20 (90%)
+   * - mutants check
+     - 666 s
+     - 714 s
+
+Bench times are the sums of the runs' own wall times in ``signoff run ... --only design,bench -j 4``
+on a machine shared with other runs, so they vary by a few seconds between runs. Mutant 31 hung in
+the first run and was caught by a failing run in the second.
+
+Open
+----
+
+Two review cases still rest on RTL assertions alone, which the sign-off bench does not compile. The
+ports bound ``SWAP_c`` j_first only to the jobs around a strobe, so the 5-cycle strobe latency of
+R3 is not checked. A collision of the delay line's two ports (R2) returns the old word in the
+macro model and shows at the ports only where the job wanted the new word. The R1 case has not been
+shown to fail on a bad design.

@@ -12,10 +12,10 @@ requirement was eased.
 The last column names the testbench run, assertion or check that covers
 each case. The testbench runs are workload, restart, resets, swap, axi,
 ratios, clockgate and rates. "Planned" marks a directed case or check that is
-not yet part of the run or flow it names. The sign-off testbench is built
-without assertions, so an RTL assertion named here runs only in a
-simulation that enables them, and "open" marks a property that no
-testbench run checks at the ports.
+not yet part of the run or flow it names. The RTL assertions run in every
+testbench run on the RTL. The mutant runs simulate the RTL without its
+assertions, and the gate-level runs have none, so where a case rests on
+an assertion the column also says how much of it the ports show.
 
 
 First review
@@ -52,10 +52,10 @@ First review
        apart, reads the newest sample last, and keeps K - L within
        [-23, 7].
      - workload (all eight channels at D = 32, each checked against the
-       model). Open: the macro model returns the word as it was before a
-       write to it, so a collision of the two ports changes an output
-       only where the job wanted the new word, and the assertion in the
-       delay-line wrapper is the only full check
+       model), assertion in the delay-line wrapper that the two ports
+       never address one word in one cycle. At the ports alone a
+       collision shows only where the job wanted the new word, because
+       the macro model returns the word as it was before the write
    * - R3
      - A job in flight must finish on its old bank, so the literal first
        read of a new bank comes 5 to 36 cycles after the strobe, and the
@@ -66,9 +66,9 @@ First review
        the macros' select registers on edge 4.
      - swap (strobe over all 32 job phases and each armed channel, no
        output mixing two sets, ``SWAP_c`` within the jobs around the
-       strobe). Open: the ports bound j_first only to those jobs, so the
-       5-cycle latency is checked only by the RTL assertion on the
-       pointer latency
+       strobe), assertion that the pointers move exactly at edge 3. At
+       the ports alone j_first is bounded only to the jobs around the
+       strobe, so the 5-cycle latency is not checked there
    * - R4
      - A shadow write to an armed channel waited for the swap, so with no
        strobe it blocked the single write channel, soft resets included,

@@ -114,6 +114,29 @@ model-unloaded-bad:
 	  || { echo "missing failure: $$(cat tests/cases/unloaded_bank/expected)"; exit 1; }
 	@echo "the bench failed on the unloaded bank, as it should"
 
+# With the next sample requested 6 slots ahead instead of 10, the resampler cannot serve eight channels
+# whose branch 0 falls in one slot. The workload, whose channels wrap in different slots, must still pass,
+# and the rates run, which brings every branch 0 into one slot, must fail against the model.
+ALIGNMENT := $(VERIFY)/branch_alignment
+
+.PHONY: branch-alignment-bad
+
+branch-alignment-bad:
+	@rm -rf $(ALIGNMENT) && mkdir -p $(ALIGNMENT)
+	@cp -r rtl $(ALIGNMENT)/
+	@patch -s -d $(ALIGNMENT) -p1 --no-backup-if-mismatch < tests/cases/branch_alignment/request_lead_6.patch \
+	  || { echo "the bad case no longer applies to the RTL"; exit 1; }
+	@iverilog -g2012 -DFUNCTIONAL -s $(BENCH_TOP) -I tb -o $(ALIGNMENT)/bench.vvp $(addprefix $(ALIGNMENT)/,$(DESIGN_FILES)) \
+	  $(BENCH_FILES) $(MODELS) > $(ALIGNMENT)/compile.log 2>&1 || { cat $(ALIGNMENT)/compile.log; exit 1; }
+	@vvp -n $(ALIGNMENT)/bench.vvp +test=workload +period_ns=$(CORE_PERIOD) > $(ALIGNMENT)/workload.log 2>&1 || true
+	@vvp -n $(ALIGNMENT)/bench.vvp +test=rates +seed=7 +period_ns=$(CORE_PERIOD) > $(ALIGNMENT)/rates.log 2>&1 || true
+	@grep -H '^BENCH' $(ALIGNMENT)/workload.log $(ALIGNMENT)/rates.log || true
+	@grep -q '^BENCH PASS' $(ALIGNMENT)/workload.log || { echo "the workload failed on the bad case"; exit 1; }
+	@if grep -q '^BENCH PASS' $(ALIGNMENT)/rates.log; then echo "the rates run passed a resampler that is late at aligned branches"; exit 1; fi
+	@grep -q "^BENCH FAIL: $$(cat tests/cases/branch_alignment/expected)" $(ALIGNMENT)/rates.log \
+	  || { echo "missing failure: $$(cat tests/cases/branch_alignment/expected)"; exit 1; }
+	@echo "the rates run failed on the bad case and the workload passed, as they should"
+
 # scan shift
 # The netlist is written from the database that holds the stitched chains. SCAN_LIST, if given, is the
 # flow's chain list, and each chain it lists must be found in the netlist, in the same order.

@@ -75,7 +75,12 @@ failing case of review R1. The workload never reaches it, because its channels s
 segments in eight different slots (0, 5, 8, 12, 16, 20, 24 and 28 modulo 32). With tx at 32/33 of
 the rx period each channel is enabled at a chosen input slot, and one that misses by k slots is
 enabled again k job periods later. Seed 7 needs three correction rounds, after which 30 us of
-outputs are compared with the model, with no resynchronization and no ``STICKY`` bit.
+outputs are compared with the model, with no resynchronization and no ``STICKY`` bit. In
+``make -f mk/verify.mk branch-alignment-bad`` the next sample is requested 6 slots ahead instead of
+10, and in Icarus the workload passes while the rates run fails (4 min 18 s for both), with no
+assertion firing first::
+
+   BENCH FAIL: output slot 4603 differs from the reference model at 281961.9 ns
 
 Results
 -------
@@ -109,11 +114,23 @@ Bench times are the sums of the runs' own wall times in ``signoff run ... --only
 on a machine shared with other runs, so they vary by a few seconds between runs. Mutant 31 hung in
 the first run and was caught by a failing run in the second.
 
+Assertions
+----------
+
+The RTL assertions run in the sign-off testbench. Verilator 5.046 compiles immediate assertions unless
+``--no-assert`` is given, and the bench's build command has neither that nor ``--assert``. The
+generated model of 17dc6cb holds the checks of rtl/src_resampler.sv lines 533, 536 and 539, and a
+copy of the RTL with the next sample requested 3 slots ahead stops in the rates run with::
+
+   %Error: src_resampler.sv:536: Assertion failed in src_translator_tb.dut.u_resampler: 'assert' failed.
+
+The mutant runs read the RTL without its assertions, and gatesim runs netlists, so there only the
+ports count.
+
 Open
 ----
 
-Two review cases still rest on RTL assertions alone, which the sign-off bench does not compile. The
-ports bound ``SWAP_c`` j_first only to the jobs around a strobe, so the 5-cycle strobe latency of
-R3 is not checked. A collision of the delay line's two ports (R2) returns the old word in the
-macro model and shows at the ports only where the job wanted the new word. The R1 case has not been
-shown to fail on a bad design.
+At the ports alone two review cases are checked in part. ``SWAP_c`` j_first is bounded only to the
+jobs around a strobe, so the 5-cycle strobe latency of R3 rests on the RTL assertion on the pointer
+edge. A collision of the delay line's two ports (R2) returns the old word in the macro model and
+shows at the ports only where the job wanted the new word.

@@ -117,4 +117,6 @@ a folder keyed on the content of its inputs. `make signoff` adds the full sign-o
 project's own checks of the final layout: `make check-clock-tree check-accumulator-path four-state`,
 the idle power check and `make -f mk/verify.mk icarus-restart icarus-restart-netlist scan-shift`,
 each with a `-bad` target that shows it failing on a bad input. `make -f mk/verify.mk model-unloaded-bad`
-shows the reference model failing the bench when a bank is swapped in before it was loaded.
+shows the reference model failing the bench when a bank is swapped in before it was loaded, and
+`make -f mk/verify.mk branch-alignment-bad` the rates run failing a resampler that is late when every
+channel's branch 0 falls in one slot.

@@ -112,7 +112,10 @@ Results
 
 Bench times are the sums of the runs' own wall times in ``signoff run ... --only design,bench -j 4``
 on a machine shared with other runs, so they vary by a few seconds between runs. Mutant 31 hung in
-the first run and was caught by a failing run in the second.
+the first run and was caught by a failing run in the second. ``signoff run ... --only coverage``
+on 64e0e15, whose testbench and RTL are those of 17dc6cb, passes with 100% of lines and branches.
+The Icarus restart run (``make -f mk/verify.mk icarus-restart``) passes on the RTL of 64e0e15 in 32 s.
+Gate-level simulation was not run.
 
 Assertions
 ----------

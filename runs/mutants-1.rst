@@ -59,8 +59,8 @@ after a core reset, in which ``dec_valid`` is 0. The term is redundant in ``writ
 Other changes to the testbench
 ------------------------------
 
-The reference model keeps a loaded mask for each coefficient bank and table, cleared at a core
-reset, and fails the run when it reads a word that software has not written since then (a
+The reference model keeps a loaded mask for each coefficient bank and table, cleared where the
+bench moves the model past a core reset, and fails the run when it reads a word that software has not written since then (a
 coefficient set at enable or swap, or a table word in a mixer). ``make -f mk/verify.mk
 model-unloaded-bad`` runs the workload in Icarus with bank B of channel 7's decimator left
 unloaded before the bring-up swap, and the run fails as it should::

@@ -15,7 +15,10 @@ requirement was eased.
 The last column names the testbench run, assertion or check that covers
 each case. The testbench runs are workload, restart, resets, swap, axi,
 ratios, clockgate, rates and drift. "Planned" marks a directed case or check that is
-not yet part of the run or flow it names.
+not yet part of the run or flow it names. The RTL assertions run in every
+testbench run on the RTL. The mutant runs simulate the RTL without its
+assertions, and the gate-level runs have none, so where a case rests on
+an assertion the column also says how much of it the ports show.
 
 
 First review
@@ -39,8 +42,10 @@ First review
      - The resampler works one sample ahead into a per-channel
        next-sample register, filled in turn during the U slots before
        each wrap.
-     - workload (``FIGURE output_msps``), assertion that each RUN
-       channel's next sample is ready at its branch-0 cycle
+     - workload (``FIGURE output_msps``), rates (all eight channels at
+       U = 32 with branch 0 in one output slot, every output checked
+       against the model for 30 us with no resynchronization, overflow
+       or underflow)
    * - R2
      - Jobs that start right after their channel's newest sample are 33
        cycles apart, so eight jobs need 264 cycles of a 256-cycle frame at
@@ -51,7 +56,9 @@ First review
        [-23, 7].
      - workload (all eight channels at D = 32, each checked against the
        model), assertion in the delay-line wrapper that the two ports
-       never address one word in one cycle
+       never address one word in one cycle. At the ports alone a
+       collision shows only where the job wanted the new word, because
+       the macro model returns the word as it was before the write
    * - R3
      - A job in flight must finish on its old bank, so the literal first
        read of a new bank comes 5 to 36 cycles after the strobe, and the
@@ -61,7 +68,10 @@ First review
        (first macro read of the new bank), with pointers on edge 3 and
        the macros' select registers on edge 4.
      - swap (strobe over all 32 job phases and each armed channel, no
-       output mixing two sets), assertion on the pointer latency
+       output mixing two sets, ``SWAP_c`` within the jobs around the
+       strobe), assertion that the pointers move exactly at edge 3. At
+       the ports alone j_first is bounded only to the jobs around the
+       strobe, so the 5-cycle latency is not checked there
    * - R4
      - A shadow write to an armed channel waited for the swap, so with no
        strobe it blocked the single write channel, soft resets included,

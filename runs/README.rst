@@ -85,10 +85,10 @@ Runs
      - M2.d 74,921, M3.d 8,867, M4.d 3,098, M2.a 2, M2.b 3
      - 1.460
    * - `Repair stage, second form <repair-1.rst>`_
-     - make final after the detailed route of signoff-3; partial sign-off
+     - make final after the detailed route of signoff-3; partial sign-off and DRC
      - +0.122 (sign-off)
      - 0
      - +0.025 (sign-off)
      - 0
-     - not run; router 0
+     - 0 (sign-off DRC)
      - 1.460

@@ -29,3 +29,22 @@ u_swap strobe_capture at 2.270 ns; insertion, rx and tx pass.
 Tried and left out: removing the chains of setup buffers from global route before the repairs
 (remove_buffers on chains of four or more) stopped the global router's incremental update with
 GRT-0703 on this database. The repairs reached the same path by resizing six of its cells instead.
+
+DRC on the same database
+------------------------
+
+``signoff run signoff/src_translator.toml --only drc -j 4`` on the same final database, from a
+checkout of bb9e177 (no flow change against the database): 862 KLayout rules in 5,532 s, and no
+marker.
+
+::
+
+   FAIL  drc          3 of 4 items passed, 5532 s
+           fail pending/*: nothing fails under the pending row src_translator:drc: remove the row
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+
+The minimum-area markers of runs/signoff-3.rst (M2.d 74,921, M3.d 8,867, M4.d 3,098) and the five
+Metal2 width and spacing markers are gone, which confirms their cause: the stage of da7fef0 wrote the
+database after an extraction that had dropped the router's patches. The pending row for DRC is
+removed. Density was not checked by this run (the command's note).
+

@@ -92,3 +92,11 @@ Runs
      - 0
      - 0 (sign-off DRC)
      - 1.460
+   * - `Synthesis with the rate-tracking trim <synthesis-2.rst>`_
+     - floorplan, floorplan check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.352

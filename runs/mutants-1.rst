@@ -137,3 +137,27 @@ At the ports alone two review cases are checked in part. ``SWAP_c`` j_first is b
 jobs around a strobe, so the 5-cycle strobe latency of R3 rests on the RTL assertion on the pointer
 edge. A collision of the delay line's two ports (R2) returns the old word in the macro model and
 shows at the ports only where the job wanted the new word.
+
+With the rate-tracking trim
+---------------------------
+
+``signoff run signoff/src_translator.toml --only design,bench,coverage,mutants -j 4`` on commit
+7361958 (the trim's RTL, the drift run and the changes above) passes: the ten bench runs, lines
+99.44% (1,608 of 1,617) and branches 99.17% (595 of 600), mutants 26 of 30 over all modules
+(86.7%, at least 85) and 18 of 20 in control logic (90%). The new draw keeps survivors 1, 3, 11,
+96 and 102 with the reasons above, and adds one::
+
+   survivor 27 (all): rtl/src_resampler.sv:224: u_resampler.newest_trigger[30] stuck at 1
+
+27 is a miss of the testbench. Bit 6 of channel 2's trigger sample held at 1 adds 64 input samples to
+dn, so phi stays at 63 and the lag reads up to one sample high. The loop then holds the buffer
+lower, and the trims it sets differ, but the bench reads those trims back and the model follows
+them, so every output sample still matches. The drift run checks that no window is missed and that
+nothing re-aligns, not where the lag settles. A better test would hold the mean of ``STATUS_c.fill``
+over the polls of a settled channel to the value that the target implies, with a tolerance derived
+from the lag's resolution, which needs a longer drift run than the testbench's time budget leaves.
+Coverage does not reach lines 669 to 672 of rtl/src_resampler.sv, the clamp of the trim at its
+bound (no run drives a trim to 32767, so the frozen integral of review case T1 is not exercised),
+and two arms at lines 703 and 709 of the window and STEP-write logic, because no run writes
+``STEP_c`` while a channel tracks.
+

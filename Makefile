@@ -227,3 +227,4 @@ ci:
 	scripts/ci.sh
 
 include mk/checks.mk
+include mk/views.mk

@@ -32,7 +32,7 @@ VIEW_STAMPS := $(call stamp,gds,$(GDS_KEY)) $(call stamp,layout,$(LAYOUT_KEY)) $
   $(foreach mode,$(VIEWS_MODES),$(call stamp,sdc-$(mode),$(SDC_KEY)) \
   $(foreach corner,$(VIEWS_CORNERS),$(call stamp,model-$(mode)-$(corner),$(MODEL_KEY))))
 
-.PHONY: views
+.PHONY: views views-check views-check-bad
 
 views: $(VIEW_STAMPS)
 	@echo "views of $(VIEWS_SOURCE) in $(VIEWS)"
@@ -76,3 +76,101 @@ $(call stamp,model-$(1)-$(2),$(MODEL_KEY)): $(call stamp,sdc-$(1),$(SDC_KEY))
 	@$$(call restamp,model-$(1)-$(2),$(MODEL_KEY))
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call model_rule,$(mode),$(corner)))))
+
+# read-back
+# Every part runs to its end, and the target fails if any did. The block's port timing comes from
+# the hand-off netlist, SPEF and constraints, the model's from the Liberty view alone.
+VIEWS_CHECK := $(VIEWS)/check
+VIEWS_COMPARES := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),views-compare-$(mode)-$(corner)))
+VIEWS_LIBERTY_CHECKS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),views-check-liberty-$(mode)-$(corner)))
+VIEWS_CHECK_PARTS := views-check-abstract $(VIEWS_LIBERTY_CHECKS) views-check-netlist views-check-gds \
+  $(addprefix views-check-sdc-,$(VIEWS_MODES)) $(VIEWS_COMPARES)
+
+# The timer's one expected warning: axi_clk is generated from core_clk, which reaches it only
+# outside the block.
+timer_messages = ! grep -E '^(Error|Warning|\[ERROR|\[WARNING)' $(1) | grep -v -e 'Warning 1062: generated clock axi_clk source pin axi_clk' \
+  -e '\[WARNING STA-1062\] generated clock axi_clk source pin axi_clk' -e '\[WARNING ORD-2011\] LEF master .* has no liberty cell' \
+  || { echo "FAIL inputs: $(2) read with the messages above"; exit 1; }
+
+.PHONY: views-check-abstract views-check-netlist views-check-gds $(VIEWS_LIBERTY_CHECKS) $(VIEWS_COMPARES)
+
+views-check: views
+	@rm -rf $(VIEWS_CHECK) && mkdir -p $(VIEWS_CHECK)
+	@$(MAKE) --no-print-directory -k $(VIEWS_CHECK_PARTS)
+	@echo "every view read back and every port figure within its tolerance"
+
+views-check-abstract:
+	@mkdir -p $(VIEWS_CHECK)
+	@echo "== abstract"
+	@status=0; PART=abstract VIEWS=$(VIEWS) DEF=$(VIEWS_FINAL)/results/6_final.def $(VIEWS_OPENROAD) scripts/check_views.tcl \
+	  > $(VIEWS_CHECK)/abstract.log 2>&1 || status=1; grep -E '^(PASS|FAIL|[0-9]+ passed)' $(VIEWS_CHECK)/abstract.log; \
+	  $(call timer_messages,$(VIEWS_CHECK)/abstract.log,the abstract); exit $$status
+
+define liberty_rule
+views-check-liberty-$(1)-$(2):
+	@mkdir -p $(VIEWS_CHECK)
+	@echo "== timing model, $(1) mode at the $(2) corner"
+	@status=0; PART=liberty MODE=$(1) CORNER=$(2) VIEWS=$(VIEWS) DEF=$(VIEWS_FINAL)/results/6_final.def $(VIEWS_OPENROAD) \
+	  scripts/check_views.tcl > $(VIEWS_CHECK)/liberty_$(1)_$(2).log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|[0-9]+ passed)' $(VIEWS_CHECK)/liberty_$(1)_$(2).log; \
+	  $(call timer_messages,$(VIEWS_CHECK)/liberty_$(1)_$(2).log,the $(1) model at $(2)); exit $$$$status
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call liberty_rule,$(mode),$(corner)))))
+
+views-check-netlist:
+	@mkdir -p $(VIEWS_CHECK)
+	@echo "== netlist with supply pins"
+	@status=0; PART=netlist VIEWS=$(VIEWS) DEF=$(VIEWS_FINAL)/results/6_final.def $(VIEWS_OPENROAD) scripts/check_views.tcl \
+	  > $(VIEWS_CHECK)/netlist.log 2>&1 || status=1; grep -E '^(PASS|FAIL|[0-9]+ passed)' $(VIEWS_CHECK)/netlist.log; \
+	  $(call timer_messages,$(VIEWS_CHECK)/netlist.log,the netlist); exit $$status
+
+# a pattern rule, so not phony
+views-check-sdc-%:
+	@mkdir -p $(VIEWS_CHECK)
+	@echo "== $* constraints on the netlist"
+	@status=0; VIEWS=$(VIEWS) MODE=$* $(VIEWS_STA) scripts/read_sdc_view.tcl > $(VIEWS_CHECK)/sdc_$*.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $(VIEWS_CHECK)/sdc_$*.log; $(call timer_messages,$(VIEWS_CHECK)/sdc_$*.log,the $* constraints); \
+	  exit $$status
+
+views-check-gds:
+	@mkdir -p $(VIEWS_CHECK)
+	@echo "== layout"
+	@$(VIEWS_PYTHON) scripts/check_views_gds.py $(VIEWS)/src_translator.gds $(VIEWS_FINAL)/results/6_final.def \
+	  > $(VIEWS_CHECK)/gds.log 2>&1 || { cat $(VIEWS_CHECK)/gds.log; exit 1; }; cat $(VIEWS_CHECK)/gds.log
+
+define port_timing
+	VIEWS=$(VIEWS) MODE=$(1) CORNER=$(2) SIDE=$(3) FIGURES=$(4) $(5) $(VIEWS_STA) scripts/port_timing.tcl > $(basename $(4)).log 2>&1 \
+	  || { cat $(basename $(4)).log; echo "FAIL inputs: the $(3) timing of $(1) at $(2) did not finish"; exit 1; }
+	@$(call timer_messages,$(basename $(4)).log,the $(3) timing of $(1) at $(2))
+endef
+
+define compare_rule
+views-compare-$(1)-$(2):
+	@mkdir -p $(VIEWS_CHECK)
+	@echo "== port timing, $(1) mode at the $(2) corner"
+	@$(call port_timing,$(1),$(2),block,$(VIEWS_CHECK)/$(1)_$(2)_block.tsv,)
+	@$(call port_timing,$(1),$(2),model,$(VIEWS_CHECK)/$(1)_$(2)_model.tsv,)
+	@status=0; tclsh scripts/compare_ports.tcl $(VIEWS_CHECK)/$(1)_$(2)_block.tsv $(VIEWS_CHECK)/$(1)_$(2)_model.tsv \
+	  $(VIEWS)/src_translator_$(1)_$(2).lib $(VIEWS)/model/$(1)_$(2).sdc > $(VIEWS_CHECK)/$(1)_$(2).log 2>&1 || status=1; \
+	  grep -v '^PASS' $(VIEWS_CHECK)/$(1)_$(2).log; exit $$$$status
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call compare_rule,$(mode),$(corner)))))
+
+# The bad case shifts one arc of a model by 10 ps, and the comparison must fail on it alone.
+VIEWS_BAD := $(VIEWS_CHECK)/bad
+VIEWS_BAD_CASE := tests/cases/views_compare
+
+views-check-bad: views
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	tclsh $(VIEWS_BAD_CASE)/shift_arc.tcl $(VIEWS)/src_translator_func_slow.lib $(VIEWS_BAD)/shifted.lib
+	@$(call port_timing,func,slow,block,$(VIEWS_BAD)/block.tsv,)
+	@$(call port_timing,func,slow,model,$(VIEWS_BAD)/model.tsv,MODEL_LIB=$(VIEWS_BAD)/shifted.lib)
+	@if tclsh scripts/compare_ports.tcl $(VIEWS_BAD)/block.tsv $(VIEWS_BAD)/model.tsv $(VIEWS_BAD)/shifted.lib \
+	  $(VIEWS)/model/func_slow.sdc > $(VIEWS_BAD)/compare.log 2>&1; then \
+	  cat $(VIEWS_BAD)/compare.log; echo "the port timing comparison passed a shifted arc"; exit 1; fi
+	@grep -v '^PASS' $(VIEWS_BAD)/compare.log
+	@while read -r expected; do grep -qF "FAIL $$expected" $(VIEWS_BAD)/compare.log \
+	  || { echo "missing failure: $$expected"; exit 1; }; done < $(VIEWS_BAD_CASE)/expected
+	@test $$(grep -c '^FAIL' $(VIEWS_BAD)/compare.log) -eq $$(wc -l < $(VIEWS_BAD_CASE)/expected) \
+	  || { echo "the comparison failed on more than the shifted arc"; exit 1; }
+	@echo "the port timing comparison failed on the bad case, as it should"

@@ -119,3 +119,16 @@ a folder keyed on the content of its inputs. `make signoff` adds the full sign-o
 project's own checks of the final layout: `make check-clock-tree check-accumulator-path four-state`,
 the idle power check and `make -f mk/verify.mk icarus-restart icarus-restart-netlist scan-shift`,
 each with a `-bad` target that shows it failing on a bad input.
+
+## Hand-off views
+
+`make views` writes the views for the chip team from the final database that `build/flow/final`
+names into `build/views/`: the GDS with the SRAM macros merged, an abstract LEF (pins on their edges
+and layers, Metal1 to Metal5 and TopMetal1 obstructed, TopMetal2 free), Liberty timing models for
+both modes at the slow, typical and fast corners, each written in its own OpenROAD session with that
+corner's parasitics, the netlist with and without supply pins, SPEF for each corner and the
+constraints of both modes resolved against the routed trees. Each step reruns only when its scripts
+or the database change. `make views-check` reads every view back in OpenROAD, OpenSTA and KLayout
+and compares each model's port timing with the full block's, read from the netlist, SPEF and
+constraints. `make views-check-bad` shows that comparison failing on a model with one shifted arc.
+doc/integration.rst gives the results and what the chip must provide.

@@ -86,8 +86,8 @@ VIEWS_LIBERTY_CHECKS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_C
 VIEWS_CHECK_PARTS := views-check-abstract $(VIEWS_LIBERTY_CHECKS) views-check-netlist views-check-gds \
   $(addprefix views-check-sdc-,$(VIEWS_MODES)) $(VIEWS_COMPARES)
 
-# The timer's one expected warning: axi_clk is generated from core_clk, which reaches it only
-# outside the block.
+# Any other message of the tools fails the part. Two are expected: axi_clk is generated from
+# core_clk, which reaches it only outside the block, and the netlist session reads no Liberty.
 timer_messages = ! grep -E '^(Error|Warning|\[ERROR|\[WARNING)' $(1) | grep -v -e 'Warning 1062: generated clock axi_clk source pin axi_clk' \
   -e '\[WARNING STA-1062\] generated clock axi_clk source pin axi_clk' -e '\[WARNING ORD-2011\] LEF master .* has no liberty cell' \
   || { echo "FAIL inputs: $(2) read with the messages above"; exit 1; }

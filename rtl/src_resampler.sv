@@ -56,7 +56,7 @@ module src_resampler
   localparam int LAG_TARGET_BASE = 262;
 
   // writer progress per input sample, 2^14 / D rounded
-  localparam logic [7:0][9:0] PROGRESS_RATE = {10'd64, 10'd73, 10'd85, 10'd102, 10'd128, 10'd171, 10'd256, 10'd512};
+  localparam logic [79:0] PROGRESS_RATE = {10'd64, 10'd73, 10'd85, 10'd102, 10'd128, 10'd171, 10'd256, 10'd512};
 
   localparam logic [1:0] STATE_OFF = 2'd0;
   localparam logic [1:0] STATE_FILL = 2'd1;
@@ -611,7 +611,7 @@ module src_resampler
   end
 
   // writer progress, at 63 from a distance of 256 at every ratio
-  assign progress_rate = PROGRESS_RATE[dcode[3*work_channel +: 3]];
+  assign progress_rate = PROGRESS_RATE[10 * dcode[3*work_channel +: 3] +: 10];
   assign progress_product = lag_distance[7:0] * progress_rate;
 
   always_ff @(posedge core_gclk) begin
@@ -743,7 +743,7 @@ module src_resampler
       resync_count[8*c +: 8] = resyncs[c];
       sync[32*c +: 32] = sync_record[c];
       next_sample[32*c +: 32] = next_word[c];
-      trim_status[32*c +: 32] = {at_bound[c], resyncs[c][6:0], windows[c], trim[c]};
+      trim_status[32*c +: 32] = {at_bound[c], 7'(resyncs[c]), windows[c], trim[c]};
       step_eff[STEP_WIDTH*c +: STEP_WIDTH] = effective_step[c];
     end
   end

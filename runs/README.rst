@@ -100,3 +100,11 @@ Runs
      - 
      - 
      - 1.352
+   * - `Restart run with a line per stop <restart-1.rst>`_
+     - RTL simulation (Verilator), Icarus restart run on a rewritten copy
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -107,4 +107,12 @@ Runs
      - 
      - 
      - 
+     -
+   * - `Testbench speed-up <bench-3.rst>`_
+     - RTL simulation, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
      - 

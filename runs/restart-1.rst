@@ -422,3 +422,13 @@ Not covered
 - After a short core stop the two reads of ``RX_OFFERED`` are 58 ns apart, so its count of 3 shows
   little. The bench checks rx progress only for long core stops, and the other domains' progress
   during rx and tx stops only when the requested length is over 400 ns.
+
+After the testbench speed-up
+----------------------------
+
+The testbench change of runs/bench-3.rst shortens the bring-up and moves the randomly placed stops
+by a few cycles, so the tables above are those of the bench before it. On the bench after it
+(``signoff run ... --only design,bench,coverage`` of that record) the restart run passes with
+15,164 core cycles and the largest match figures rx 6.3, tx 0.0 and core 4.8 channel samples, and
+``make -f mk/verify.mk icarus-restart`` passes both checks.
+

@@ -4,24 +4,28 @@
 # the file's capacitance unit.
 set ::eco_spef_scales {slow 1.12 typ 1.0 fast 0.88}
 
+proc eco_scale_spef {source target scale} {
+  set in [open $source]
+  set out [open $target w]
+  set scaled 0
+  while {[gets $in line] >= 0} {
+    if {!$scaled && [regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)\s*$} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * $scale}] $unit"
+      set scaled 1
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {!$scaled} {
+    error "eco: no capacitance unit in $source"
+  }
+}
+
 proc eco_write_spefs {prefix} {
   write_spef $prefix.spef
   dict for {corner scale} $::eco_spef_scales {
-    set in [open $prefix.spef]
-    set out [open ${prefix}_$corner.spef w]
-    set scaled 0
-    while {[gets $in line] >= 0} {
-      if {!$scaled && [regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)\s*$} $line -> value unit]} {
-        set line "*C_UNIT [expr {$value * $scale}] $unit"
-        set scaled 1
-      }
-      puts $out $line
-    }
-    close $in
-    close $out
-    if {!$scaled} {
-      error "eco: no capacitance unit in $prefix.spef"
-    }
+    eco_scale_spef $prefix.spef ${prefix}_$corner.spef $scale
   }
   file delete $prefix.spef
 }

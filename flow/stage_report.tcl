@@ -6,10 +6,16 @@ set_propagated_clock [all_clocks]
 set reports $::env(REPORTS_DIR)
 
 # parasitics
-# The routed database is read with its extracted parasitics, which serve every corner, and the
-# globally routed one with the router's estimate.
+# The routed database is read with its extracted parasitics, scaled for each corner as in the
+# repair stage, and the globally routed one with the router's estimate.
 if {[info exists ::env(REPORT_SPEF)]} {
-  read_spef $::env(REPORT_SPEF)
+  source [file join $::env(PROJECT_FLOW) eco_spef.tcl]
+  foreach corner $::env(CORNERS) {
+    set scaled $::env(RESULTS_DIR)/report_$corner.spef
+    eco_scale_spef $::env(REPORT_SPEF) $scaled [dict get $::eco_spef_scales $corner]
+    read_spef -corner $corner $scaled
+    file delete $scaled
+  }
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {

@@ -1120,6 +1120,16 @@ replacement of 10,148 flops set the count. The size limit is twice the
 corrected plan, 158,000 cells, and the die is held to the outline
 declared at RTL freeze (2,245.92 x 1,508.22 um, 3,387,342 um2 at most).
 
+Placement spreads the cells over the rows at the density that they reach
+once the clock tree and the repairs are in. The rows cover 2,777,900 um2,
+which is the core of 3,306,500 um2 less the macros with their 5 um halos.
+The scan-replaced netlist takes 1,260,800 um2 at the floorplan, and the
+tree, the repair and the hold buffers added 15.7% by global route (runs,
+The new floorplan with the repair stage), which gives 1,458,700 um2 or
+52.5% of the rows. The placement density is therefore 0.53. A higher
+density packs the logic toward the middle of the core and leaves long
+wires to the macros at its edges.
+
 Macros
 ------
 
@@ -1149,6 +1159,12 @@ long edge. Every macro faces its pins to the logic that uses it.
    * - west edge, centre
      - down table ``u_down_table``
      - R0 or MX, pins facing the mixer
+
+The flops that drive a macro's address, data, mask and enable pins and
+the flops that capture its read data are placed in a strip along its pin
+edge, as long as the pin row. Flops shared by two macros, such as the
+write data of a pair of coefficient banks, may stand in the strip of
+either one.
 
 Channels between macros are at least 40 um wide and carry soft placement
 blockages. The sizes against the estimated outline are as follows.

@@ -3,6 +3,7 @@ source [file join $::env(PROJECT_FLOW) lib.tcl]
 load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement
 set reports $::env(REPORTS_DIR)
+source [file join $::env(PROJECT_FLOW) interface_report.tcl]
 
 # slack by clock at the slow corner
 set summary [open $reports/timing.txt w]

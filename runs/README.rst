@@ -121,3 +121,11 @@ Runs
      - 
      - 
      - 
+   * - `Placement density and macro interface regions <placement-2.rst>`_
+     - detailed placement
+     - -0.669
+     - -6.617
+     - -0.236 (ideal clocks)
+     - not routed
+     - not run
+     - 1.340

@@ -1,0 +1,2 @@
+global_connect
+source [file join $::env(PROJECT_FLOW) interface_report.tcl]

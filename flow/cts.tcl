@@ -231,8 +231,9 @@ foreach wide $wide_nets {
 
 # ungated leaves padded to the latest
 # Even with repeaters, the ungated leaves far from the tree's branch points come several tenths
-# of a nanosecond after the near ones, so delay buffers in front of the early leaves bring them
-# to the latest.
+# of a nanosecond after the near ones, so delay buffers bring the early registers to the latest.
+# The delay goes in front of each net's register pins and not in front of its driver, because a
+# buffer that drives registers and further buffers would delay the registers below twice.
 set leaf_times {}
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -241,32 +242,37 @@ foreach net [$block getNets] {
   if {$output eq "NULL" || ![is_buffer [$output getInst]] || [behind_gate $net] || [clock_root $output] ne "core_clk"} {
     continue
   }
-  set register ""
+  set registers {}
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "CLK" && [is_scan_flop [$iterm getInst]]} {
-      set register [$iterm getInst]
+      lappend registers "[[$iterm getInst] getName]/CLK"
     }
   }
-  if {$register ne ""} {
-    lappend leaf_times [list [$output getInst] [late_arrival [get_pins "[$register getName]/CLK"]]]
+  if {[llength $registers]} {
+    set time [tcl::mathfunc::max {*}[lmap pin $registers {late_arrival [get_pins $pin]}]]
+    lappend leaf_times [list [$output getInst] $registers $time]
   }
 }
-set latest [tcl::mathfunc::max {*}[lmap entry $leaf_times {lindex $entry 1}]]
+set latest [tcl::mathfunc::max {*}[lmap entry $leaf_times {lindex $entry 2}]]
 set pads 0
 foreach entry $leaf_times {
-  lassign $entry leaf time
+  lassign $entry leaf registers time
   set count [expr {int(round(($latest - $time) / $::env(CLOCK_DELAY_STAGE)))}]
   lassign [inst_box $leaf] lx ly
-  set load_pin "[$leaf getName]/A"
+  # get_pins misses escaped names given as one list, so each is looked up alone.
+  set load_pins {}
+  foreach pin $registers {
+    lappend load_pins {*}[get_pins $pin]
+  }
   for {set i 0} {$i < $count} {incr i} {
-    set buffer [insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins [get_pins $load_pin] \
+    set buffer [insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins $load_pins \
       -location [list [expr {$lx - 10.0 * ($i + 1)}] $ly] -buffer_name leaf_pad -net_name leaf_pad_net]
-    set load_pin "[get_full_name $buffer]/A"
+    set load_pins [get_pins "[get_full_name $buffer]/A"]
     incr pads
   }
 }
 detailed_placement
-puts "[llength $leaf_times] ungated leaves from [format %.3f [tcl::mathfunc::min {*}[lmap entry $leaf_times {lindex $entry 1}]]] to [format %.3f $latest] ns, $pads pad buffers"
+puts "[llength $leaf_times] ungated leaves from [format %.3f [tcl::mathfunc::min {*}[lmap entry $leaf_times {lindex $entry 2}]]] to [format %.3f $latest] ns, $pads pad buffers"
 
 # ungated branch against the gated one
 # The branch point is the last net that the gate's clock and an ungated register share, and the

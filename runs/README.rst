@@ -129,3 +129,11 @@ Runs
      - not routed
      - not run
      - 1.340
+   * - `Clock tree: ungated leaves padded once <cts-1.rst>`_
+     - clock trees; own clock-tree check
+     - -0.042
+     - 
+     - +0.050 (repair)
+     - not routed
+     - not run
+     - 

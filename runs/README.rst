@@ -137,3 +137,11 @@ Runs
      - not routed
      - not run
      - 
+   * - `Global route: setup repair without the buffering move <route-2.rst>`_
+     - global route
+     - -0.442
+     - -22.435
+     - +0.050 (fast, core)
+     - 0
+     - not run
+     - 1.472

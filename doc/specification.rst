@@ -1123,10 +1123,11 @@ declared at RTL freeze (2,245.92 x 1,508.22 um, 3,387,342 um2 at most).
 Placement spreads the cells over the rows at the density that they reach
 once the clock tree and the repairs are in. The rows cover 2,777,900 um2,
 which is the core of 3,306,500 um2 less the macros with their 5 um halos.
-The scan-replaced netlist takes 1,260,800 um2 at the floorplan, and the
-tree, the repair and the hold buffers added 15.7% by global route (runs,
-The new floorplan with the repair stage), which gives 1,458,700 um2 or
-52.5% of the rows. The placement density is therefore 0.53. A higher
+The scan-replaced netlist with the rate-tracking trim takes 1,351,700
+um2 at the floorplan, and on the frozen netlist the tree, the repair and
+the hold buffers added 15.7% by global route (runs, The new floorplan
+with the repair stage), which gives 1,563,900 um2 or 56.3% of the rows.
+The placement density is therefore 0.57. A higher
 density packs the logic toward the middle of the core and leaves long
 wires to the macros at its edges.
 

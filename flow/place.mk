@@ -4,7 +4,7 @@ export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 # The density spreads the netlist over the free core at the area it reaches after the tree and
 # the repairs, as derived in the specification (Outline).
-export PLACE_DENSITY = 0.53
+export PLACE_DENSITY = 0.57
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1

@@ -68,11 +68,19 @@ load-power-run:
 idle-power-run:
 	$(call power_run,idle,idle,idle_from_ns idle_to_ns)
 
+# The cells are grouped by clock branch on the final database, which must be the one that both runs
+# measured.
 check-idle-power:
+	@mkdir -p $(CHECKS)/idle_power
+	@rm -f $(CHECKS)/idle_power/groups.tsv
+	@DATABASE=$(FINAL_DB) OUTPUT=$(CHECKS)/idle_power/groups.tsv $(CHECK_OPENROAD) scripts/power_groups.tcl \
+	  > $(CHECKS)/idle_power/groups.log 2>&1 || cat $(CHECKS)/idle_power/groups.log
 	python3 scripts/check_idle_power.py
 
 check-idle-power-bad:
 	@if LOAD_REPORT=tests/cases/check_idle_power/load.json IDLE_REPORT=tests/cases/check_idle_power/idle.json \
+	  CELL_GROUPS=tests/cases/check_idle_power/groups.tsv IDLE_INSTANCES=tests/cases/check_idle_power/idle_instances.tsv \
+	  LOAD_INSTANCES=tests/cases/check_idle_power/load_instances.tsv \
 	  python3 scripts/check_idle_power.py > $(CHECKS)/idle_power_bad.log 2>&1; then \
 	  cat $(CHECKS)/idle_power_bad.log; echo "check_idle_power passed an idle power above the limit"; exit 1; fi
 	@cat $(CHECKS)/idle_power_bad.log

@@ -145,3 +145,11 @@ Runs
      - 0
      - not run
      - 1.472
+   * - `Flow run of the RTL with the rate-tracking trim <trim-flow-1.rst>`_
+     - make final on 296046c's RTL; partial sign-off
+     - -0.354 (sign-off)
+     - -2.301
+     - +0.052 (fast, sign-off)
+     - 0
+     - not run; router 0
+     - 1.566

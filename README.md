@@ -10,77 +10,79 @@ SRAM macros.
 
 <img src="runs/routed.png" width="450" alt="routed layout">
 
-The routed layout of commit da7fef0 (runs/signoff-3.rst): delay lines on the north edge, the
-decimator coefficient banks in the south-west and the up table in the south-east corner with the
-AXI, clock, reset and scan pins in the gap between them, the down table on the west edge and the
-interpolator banks on the east edge, 7.56 um apart, with rows cut 5 um around every macro.
+The routed layout of the RTL with the rate-tracking trim (runs/trim-flow-1.rst): delay lines on the
+north edge, the decimator coefficient banks in the south-west and the up table in the south-east
+corner with the AXI, clock, reset and scan pins in the gap between them, the down table on the west
+edge and the interpolator banks on the east edge, with rows cut 5 um around every macro.
 
-The design is not signed off. The layout and sign-off figures below come from the recorded full
-run `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit da7fef0 (runs/signoff-3.rst,
-runs/signoff.csv): the floorplan and scan of a0bc291 with a repair stage on the routed database.
-The repair stage's second form, committed after that run, was built on the same detailed route and
-checked by a partial sign-off run (slack, electrical, clocks, routing, antenna, LVS; no DRC):
-runs/repair-1.rst. Each row names its run.
+The design is not signed off. Its RTL now carries a per-channel rate-tracking trim (specification,
+section Rate tracking), which closes the converter-drift fault, and the last recorded full sign-off
+run (runs/signoff-3.rst, runs/signoff.csv, commit da7fef0) is from before it. The rows below name
+the run that gave each figure. Figures of the RTL with the trim come from the flow run of commit
+296046c's RTL with the flow settings of that commit, through the repair stage and the final
+database, and a partial sign-off run on it (runs/trim-flow-1.rst); the flow settings committed after
+it (placement density, macro interface regions, the clock tree's padding, global route's repair)
+have been judged at placement, clock tree and global route only.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| input rate, all eight channels at D = U = 32 | 17.0 Msps or more | 17.007 Msps | bench workload |
-| output rate, same run | 17.0 Msps or more | 17.007 Msps | bench workload |
-| bench runs on the RTL | all pass | 9 of 9 pass | CI dry run of b75223b |
-| mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 17 of 20 | runs/bench-2.rst |
-| line and branch coverage | 90% each | 100% of 1,504 lines, 99.64% of 552 branches | `signoff --only coverage` |
-| restart run in Icarus, RTL and netlists | passes, no unknown output | RTL, synthesized and final netlist pass | runs/signoff-1.rst, runs/signoff-3.rst |
-| planned size | about 79,000 cells (corrected from 32,000; limit 158,000) | 79,092 cells (73,842 without ties), 10,151 flops | runs/signoff-1.rst |
-| utilization at the floorplan | 53% | 52.93% | runs/signoff-1.rst |
-| core and AXI insertion delay and skew, with the macros | 2.7 ns and 0.6 ns or less | 2.278 ns and 0.646 ns, one register (u_swap strobe_capture) at 2.278 ns against a mean of 1.800 (extracted, slow corner) | runs/signoff-3.rst |
-| rx and tx insertion delay and skew | 2.7 ns and 0.5 ns or less | rx 0.932 and 0.266 ns, tx 0.433 and 0.021 ns | runs/signoff-3.rst |
-| Farrow accumulator update | one cycle, no exception | single-cycle, +0.509 ns from the job registers, no exception on it | runs/signoff-3.rst |
-| bench runs on both netlists from random starts | all pass | 9 of 9 pass on both netlists from three random starts and all ones | runs/signoff-1.rst |
-| frame strobe to first read of the new bank | 5 core cycles or less | 5 by construction, RTL assertion, swap run passes | bench swap |
-| setup and hold, both modes, slow and fast corners | no violation | setup +0.122 ns, hold +0.025 ns (partial run); the full run of da7fef0 had setup -0.058 ns on one interpolator path | runs/repair-1.rst, runs/signoff-3.rst |
-| static IR drop | 3% or less per rail | VSS 0.106%, VDD 0.108% (static, fed at every TopMetal1 pin shape of the block) | runs/signoff-3.rst |
-| DRC and LVS | clean | LVS passes; the NW.b1 and NBL markers of runs/signoff-2.rst are gone; minimum-area markers (M2.d 74,921, M3.d 8,867, M4.d 3,098) and M2.a 2, M2.b 3 from the repair stage | runs/signoff-3.rst |
-| idle standard-cell power | 15% of full load or less | 9.72% (13.43 mW against 138.2 mW, typical corner) | runs/signoff-3.rst |
+| input and output rate, all eight channels at D = U = 32 | 17.0 Msps or more | 17.007 Msps each | bench workload |
+| bench runs on the RTL | all pass | 10 of 10 pass in 10.1 s | runs/bench-3.rst, CI dry run of 1641ae0 |
+| mutants caught | 85% over all modules, 70% in control | 26 of 30 (86.7%), 18 of 20 (90%) | runs/mutants-1.rst |
+| line and branch coverage | 90% each | 99.44% of 1,617 lines, 99.17% of 600 branches | runs/mutants-1.rst |
+| buffer held between its limits at a converter offset of 0.1% or more, both directions | no re-alignment after lock | drift run passes at offsets of -1.0% to +0.5%, no re-alignment, every sample checked; fails with tracking off | bench drift, runs/restart-1.rst |
+| restart, 18 stops, match within eight channel samples, 50,000 core cycles | passes, no unknown output | rx 6.3, tx 0.0, core 4.8 channel samples, 15,164 cycles (Verilator); Icarus passes on the RTL; final netlist passed before the trim (da7fef0) | runs/restart-1.rst, runs/signoff-3.rst |
+| planned size | about 79,000 cells (corrected from 32,000; limit 158,000) | 83,493 cells, 11,005 flops | runs/synthesis-2.rst |
+| outline | fixed at RTL freeze, die area 3,387,342 um2 at most | core 2,225.76 x 1,485.54 um, die 3,387,341 um2, 55.68% utilization with the trim (53% at freeze) | runs/synthesis-2.rst |
+| core and AXI insertion delay and skew, with the macros | 2.7 ns and 0.6 ns or less | 2.316 ns and 0.806 ns (u_swap swapped_dec[0] late; extracted, slow corner); the padding fix committed after the run gives 0.310 ns on the frozen netlist's tree | runs/trim-flow-1.rst, runs/cts-1.rst |
+| rx and tx insertion delay and skew | 2.7 ns and 0.5 ns or less | rx 1.004 and 0.141 ns, tx 0.427 and 0.016 ns | runs/trim-flow-1.rst, runs/cts-1.rst |
+| Farrow accumulator update | one cycle, no exception | single-cycle, +0.438 ns from the job registers, no exception on it | runs/trim-flow-1.rst |
+| frame strobe to first read of the new bank | 5 core cycles or less | 5 by construction, RTL assertion in the bench, swap run passes | bench swap, runs/mutants-1.rst |
+| setup and hold, both modes, slow and fast corners | no violation | setup -0.354 ns on 15 interpolator endpoints, hold +0.052 ns; before the trim +0.122 and +0.025 ns (runs/repair-1.rst) | runs/trim-flow-1.rst |
+| electrical (slew, capacitance, fanout) | no violation | 2 macro input slews (worst 0.6605 ns against 0.5952) and 1 capacitance (314.4 fF against 300) | runs/trim-flow-1.rst |
+| static IR drop | 3% or less per rail | VSS 0.106%, VDD 0.108% before the trim | runs/signoff-3.rst |
+| DRC and LVS | clean | DRC: no marker on the repair stage's second form before the trim; LVS passes on the run with the trim | runs/repair-1.rst, runs/trim-flow-1.rst |
+| idle standard-cell power | 15% of full load or less | 9.72% (13.43 mW against 138.2 mW, typical corner), before the trim | doc/integration.rst |
 
 ## RTL freeze
 
-The RTL is frozen at commit 1f913fe (unchanged since e29053b). On the frozen netlist, 53% starting
-utilization as the specification defines it gives a core of 2,225.76 x 1,485.54 um and a die of
-2,245.92 x 1,508.22 um, a die area of 3,387,341 um2. A later RTL change needs a reason from a
-report, a review or a failing test. The open review case on converter drift is such a reason.
+The RTL was frozen at commit 1f913fe. On that netlist, 53% starting utilization as the
+specification defines it gave a core of 2,225.76 x 1,485.54 um and a die of 2,245.92 x 1,508.22 um
+(3,387,341 um2), and the outline stays fixed. The rate-tracking trim is the one change since, for
+review case S3 (converter drift), reviewed before its RTL was written (doc/design_review.rst,
+Rate-tracking review).
 
 ## Status
 
-Closed at this commit: the specification, the interface document and the review table; the RTL of
-every unit, with the slot accounting around the root gate and the tx reset fixed; the reference
-model and the self-checking testbench, whose eight runs pass; coverage and mutants, which are part
-of CI; the constraints of both modes; the flow from RTL to GDS through make, with scan stitching in
-20 chains by clock domain, clock trees, routing and a repair stage on the routed database; the
-floorplan and scan check, the own checks for the clock tree, the accumulator path, idle power and
-four-state outputs, the Icarus restart run and the scan shift simulation, each seen to fail on its
-bad case. The Icarus restart run passes on the final netlist of da7fef0. Setup and hold pass at
-every corner in both modes, and the routing check passes, on the database of the repair stage's
-second form (partial run, runs/repair-1.rst).
+Closed: the specification, the interface document and the review table, with the rate-tracking trim
+and its review; the RTL of every unit; the reference model, which follows the trims read back and
+fails on a read of a memory word never loaded; the self-checking testbench, whose ten runs pass in
+10 s with coverage and mutants in CI; the constraints of both modes; the flow from RTL to GDS
+through make on the fixed outline, with scan in 20 chains, clock trees, routing, a repair stage on
+the routed database and a final report that reads the parasitics per corner; the floorplan and scan
+check, the own checks for the clock tree, the accumulator path, idle power (now by clock branch) and
+four-state outputs, the Icarus restart run, the scan shift simulation and the drift run's bad case,
+each seen to fail on its bad case; the hand-off views with their read-back; DRC of the repair stage's
+second form (no marker).
 
-Open, each listed in signoff/pending with its figure:
+Open, each listed in signoff/pending with its figure where it is a sign-off miss:
 
-- The repair stage's second form has no full sign-off run yet; runs/signoff.csv still holds the
-  figures of da7fef0, so the next full run renews it with `SIGNOFF_FLAGS=--record`.
-- Electrical: 7 macro input pins over the slow-corner slew limit (worst 0.6606 ns against 0.5952)
-  and one fanout buffer at 359.1 fF against 300 (partial run). The full run of da7fef0 had 21 slew
-  and 6 capacitance misses.
-- DRC: minimum-area markers on Metal2 to Metal4 (M2.d 74,921, M3.d 8,867, M4.d 3,098) and five
-  Metal2 width and spacing markers in the run of da7fef0, whose repair stage wrote the database
-  after an extraction, which drops the router's patches. The second form writes it first, and the
-  routing check passes on its output; DRC has not run on it. The NW.b1 and NBL markers of earlier
-  runs are gone with the floorplan of a0bc291.
-- The own clock-tree check: core skew 0.634 ns against 0.6 (0.646 ns in the run of da7fef0), from
-  one register (u_swap strobe_capture) clocked about 0.47 ns after the mean.
-
-- A fixed resampling step between asynchronous converters drifts until a buffer overflows or
-  underflows. A rate-tracking trim is not specified yet.
+- No full sign-off run of the RTL with the trim. The next `make signoff SIGNOFF_FLAGS=--record` on a
+  clean clone renews runs/signoff.csv.
+- Setup: -0.354 ns at the slow corner on 15 interpolator endpoints of the run with the trim, through a weak cell that drives a long wire and a chain of five repair buffers (runs/trim-flow-1.rst).
+- Electrical: 2 macro input pins over the slow-corner slew limit (worst 0.6605 ns against 0.5952) and one register output at 314.4 fF against 300, on the run with the trim.
+- Clock trees: the own check's core skew is 0.806 ns against 0.6 on the run with the trim. The padding fix committed after it gives 0.310 ns on the frozen netlist's tree.
+- The flow settings committed after the flow run above are judged at global route only: the macro
+  interface regions and the lower density lengthen the wires by 16%, and global route's setup
+  repair without the buffering move leaves -0.425 ns there (runs/placement-2.rst, runs/route-2.rst).
+- The idle-power breakdown, the IR drop and the Icarus run on the final netlist are from databases
+  before the trim.
+- Listed test weaknesses: mutant survivors 1, 3, 11, 27, 96 and 102 with their reasons
+  (runs/mutants-1.rst); the drift run's filling channels do not overflow within the run with tracking
+  off, and no run drives a trim to its bound or writes `STEP_c` while a channel tracks; the frame
+  strobe latency and the delay line's port clash are checked only in part at the ports.
 
 ## Documents
 

@@ -132,6 +132,97 @@ dict for {name net} $long_nets {
 puts "eco: [dict size $long_nets] nets over a limit after the design repair, $wire_buffers long wires split, $upsized buffers upsized"
 
 repair_timing -hold -hold_margin [eco_margin ECO_HOLD_MARGIN 0.05] -verbose
+
+# weak drivers on failing setup paths
+# The setup repair below can only resize here: its buffering move needs estimated parasitics for
+# the nets it builds and fails on every net of the extracted database (RSZ-0075), and on the
+# extracted wires it resized 6 gates and left setup at -0.353 ns. The worst stages of the failing
+# paths are gates that the kit has in one size (xor2_1, o21ai_1, nand3_1) or in their smallest size,
+# driving 20 to 130 fF of wire with an edge of 0.4 to 1.7 ns. Each such stage on a path within the
+# margin gets the next size up where the kit has one, and otherwise a buffer beside the gate that
+# takes over its loads, so that the gate drives only the buffer's input.
+set slack_margin [eco_margin ECO_WIRE_SLACK 0.05]
+set slow_edge [eco_margin ECO_WIRE_SLEW 0.35]
+set path_file $reports/eco_weak_paths.txt
+report_checks -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+  -slack_max $slack_margin -fields {capacitance slew fanout} -format full -digits 3 > $path_file
+set weak [dict create]
+set handle [open $path_file]
+foreach line [split [read $handle] \n] {
+  if {![regexp {^\s+(\d+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+[v^]\s+(\S+)/([^/\s]+)\s+\((\S+)\)\s*$} \
+    $line -> fanout load slew delay time inst_name term_name master_name]} {
+    continue
+  }
+  if {$slew > $slow_edge} {
+    dict set weak "$inst_name/$term_name" [list $inst_name $term_name $master_name $fanout $load $slew]
+  }
+}
+close $handle
+set bigger {buf_1 buf_4 buf_2 buf_4 inv_1 inv_4 inv_2 inv_4}
+set wider 0
+set weak_buffers 0
+set weak_skipped 0
+dict for {pin fields} $weak {
+  lassign $fields inst_name term_name master_name fanout load slew
+  set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $inst_name in the database"
+  }
+  set iterm [$inst findITerm $term_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: no pin $term_name on $inst_name"
+  }
+  set net [$iterm getNet]
+  set master [$inst getMaster]
+  if {[llength [$net getBTerms]] > 0 || [$net getSigType] eq "CLOCK" || [$master isBlock]
+    || [string match *dlygate* $master_name] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+    incr weak_skipped
+    continue
+  }
+
+  # next size up, where the kit has one
+  set base [string range $master_name 0 [string last _ $master_name]]
+  set size [string range $master_name [expr {[string last _ $master_name] + 1}] end]
+  set short [string range $master_name [string length sg13g2_] end]
+  if {[dict exists $bigger $short]} {
+    set target sg13g2_[dict get $bigger $short]
+  } elseif {[string is integer -strict $size]} {
+    set target $base[expr {$size * 2}]
+  } else {
+    set target ""
+  }
+  set target_master NULL
+  if {$target ne ""} {
+    set target_master [[ord::get_db] findMaster $target]
+  }
+  if {[string is integer -strict $size] && $size < 4 && $target_master ne "NULL"} {
+    $inst swapMaster $target_master
+    incr wider
+    continue
+  }
+
+  # otherwise a buffer beside the gate
+  set loads {}
+  foreach load [$net getITerms] {
+    if {$load ne $iterm} {
+      lappend loads $load
+    }
+  }
+  incr weak_buffers
+  set buffer [odb::dbInst_create $block $buffer_master eco_weak_buf_$weak_buffers]
+  set out [odb::dbNet_create $block eco_weak_net_$weak_buffers]
+  foreach load $loads {
+    $load disconnect
+    $load connect $out
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  lassign [$iterm getAvgXY] ok dx dy
+  $buffer setLocation [expr {int($dx)}] [expr {int($dy)}]
+  $buffer setPlacementStatus PLACED
+}
+puts "eco: [dict size $weak] slow stages on paths within $slack_margin ns, $wider sized up, $weak_buffers buffered, $weak_skipped left"
+
 # Pin swaps and buffer removal would change nets of cells that keep their place and master, whose
 # wires stay, so the setup repair leaves both out.
 repair_timing -setup -setup_margin [eco_margin ECO_SETUP_MARGIN 0.03] -skip_pin_swap -skip_buffer_removal -verbose

@@ -84,6 +84,9 @@ package src_model;
   longint trim_record_start [0:TRIM_RECORDS-1];
   int trim_record_known [0:TRIM_RECORDS-1];
   longint trim_record_value [0:TRIM_RECORDS*TRIM_WINDOWS-1];
+  longint trim_record_change [0:TRIM_RECORDS-1];
+  longint trim_record_step [0:TRIM_RECORDS-1];
+  int trim_record_next [0:TRIM_RECORDS-1];
   int walk_trims [0:CHANNELS-1];
   bit trim_missing;
 
@@ -473,6 +476,8 @@ package src_model;
     trim_record_channel[r] = channel;
     trim_record_start[r] = start_slot;
     trim_record_known[r] = 0;
+    trim_record_change[r] = NEVER;
+    trim_record_next[r] = -1;
     if (walk_session[channel] >= 0 && walk_start_slot[channel] == start_slot)
       walk_session[channel] = -1;
     return r;
@@ -483,6 +488,19 @@ package src_model;
       return;
     trim_record_value[record*TRIM_WINDOWS+window] = value;
     trim_record_known[record] = window + 1;
+  endfunction
+
+  // A STEP write between updates k and k + 1 of a segment clears the trim and restarts the windows, so
+  // update j > k adds the new step and T'((j - k - 1) / 16), from a record of its own.
+  function automatic int change_step(input int channel, input int record, input longint k, input longint step);
+    int next;
+    next = open_trims(channel, trim_record_start[record]);
+    trim_record_channel[next] = -1;
+    trim_record_change[record] = k;
+    trim_record_step[record] = step;
+    trim_record_next[record] = next;
+    walk_session[channel] = -1;
+    return next;
   endfunction
 
   function automatic int trims_known(input int record);
@@ -526,6 +544,9 @@ package src_model;
   task automatic walk_to(input int c, input longint k, output bit known, output longint index, output longint mu);
     longint sum;
     longint trim;
+    longint step;
+    longint window;
+    int record;
     int r;
     known = 1;
     if (k == walk_k[c] - 1) begin
@@ -541,17 +562,25 @@ package src_model;
     r = walk_trims[c];
     while (walk_k[c] < k) begin
       trim = 0;
-      if (r >= 0) begin
-        if (walk_k[c] / 16 >= trim_record_known[r]) begin
+      step = session_step[walk_session[c]];
+      window = walk_k[c] / 16;
+      record = r;
+      if (r >= 0 && walk_k[c] >= trim_record_change[r]) begin
+        step = trim_record_step[r];
+        window = (walk_k[c] - trim_record_change[r]) / 16;
+        record = trim_record_next[r];
+      end
+      if (record >= 0) begin
+        if (window >= trim_record_known[record]) begin
           known = 0;
           trim_missing = 1;
           return;
         end
-        trim = trim_record_value[r*TRIM_WINDOWS+int'(walk_k[c]/16)];
+        trim = trim_record_value[record*TRIM_WINDOWS+int'(window)];
       end
       walk_previous_index[c] = walk_index[c];
       walk_previous_mu[c] = walk_mu[c];
-      sum = walk_mu[c] + session_step[walk_session[c]] + trim;
+      sum = walk_mu[c] + step + trim;
       walk_index[c] = walk_index[c] + (sum >> 22);
       walk_mu[c] = sum & 64'h3f_ffff;
       walk_k[c] = walk_k[c] + 1;

@@ -491,7 +491,8 @@ package src_model;
   endfunction
 
   // A STEP write between updates k and k + 1 of a segment clears the trim and restarts the windows, so
-  // update j > k adds the new step and T'((j - k - 1) / 16), from a record of its own.
+  // update j > k adds the new step and T'((j - k - 1) / 16), from a record of its own. A later write
+  // changes that record in turn.
   function automatic int change_step(input int channel, input int record, input longint k, input longint step);
     int next;
     next = open_trims(channel, trim_record_start[record]);
@@ -565,10 +566,10 @@ package src_model;
       step = session_step[walk_session[c]];
       window = walk_k[c] / 16;
       record = r;
-      if (r >= 0 && walk_k[c] >= trim_record_change[r]) begin
-        step = trim_record_step[r];
-        window = (walk_k[c] - trim_record_change[r]) / 16;
-        record = trim_record_next[r];
+      while (record >= 0 && walk_k[c] >= trim_record_change[record]) begin
+        step = trim_record_step[record];
+        window = (walk_k[c] - trim_record_change[record]) / 16;
+        record = trim_record_next[record];
       end
       if (record >= 0) begin
         if (window >= trim_record_known[record]) begin

@@ -603,15 +603,16 @@ output sample is then checked exactly, with no tolerance. A run that
 misses some window's trim fails.
 
 Each trim read is also held to the loop rule. An unclamped trim is a
-multiple of 16, and a clamped one reads 32767 or -32767 with the flag
-set. I is 0 after the enable and after a ``STEP_c`` write, and the
-testbench follows it from the trims of each later window. An unclamped
-trim must differ from I by a multiple of 528 (P - I = 528 E), after which
-I is I + 16 E, and a clamped trim leaves I unchanged. An integral that was
-not frozen in a clamped window therefore fails at the first unclamped
-trim after it. After a re-alignment I is no longer followed, because the
-window that ends at the update that overflows or underflows can pass
-unread.
+multiple of 16, and a clamped one reads 32767 or -32767 with the flag set.
+The flag is read with another trim only as a ``STEP_c`` write leaves it,
+with a trim of 0 until the next window ends. I is 0 after the enable and
+after a ``STEP_c`` write, and the testbench follows it from the trims of
+each later window. An unclamped trim must differ from I by a multiple of
+528 (P - I = 528 E), after which I is I + 16 E, and a clamped trim leaves
+I unchanged. An integral that was not frozen in a clamped window therefore
+fails at the first unclamped trim after it. After a re-alignment I is no
+longer followed, because the window that ends at the update that overflows
+or underflows can pass unread.
 
 Which update a ``STEP_c`` write precedes is not recorded, so the drift run
 writes it only while ``N_OUT`` shows branch 1 to 6 of the channel's
@@ -621,8 +622,8 @@ model adds the old step and trims up to update k and, for update j > k,
 the new step and T'((j - k - 1) / 16), where T'(0) is 0 and T'(n) is the
 trim that the n-th window after the write sets. This holds while the
 next sample is requested fewer than U/2 slots ahead. Right after the
-write, ``TRIM_c`` must read a trim of 0 with W and the segment unchanged,
-and ``STEP_EFF_c`` the new step.
+write, ``TRIM_c`` must read a trim of 0 with W, the segment and the flag
+unchanged, and ``STEP_EFF_c`` the new step.
 
 
 Interpolator, up NCO and summer

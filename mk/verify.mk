@@ -186,13 +186,14 @@ scan-shift-run: $(DELAYED_CELLS)
 	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_OUT),)
 
 # drift run, built with Verilator apart from the sign-off
-# drift-bad runs it with tracking left off, and must see the emptying channels reach their lower limit.
+# drift-bad runs it with tracking left off, and must see a filling channel reach its upper limit and the
+# emptying channels their lower one.
 DRIFT := $(VERIFY)/drift
 DRIFT_RUN := +test=drift +seed=8 +period_ns=$(CORE_PERIOD)
 VERILATOR_FLAGS := --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL
 
-.PHONY: drift drift-bad
+.PHONY: drift drift-bad drift-integral-bad
 
 $(DRIFT)/obj/bench: $(DESIGN_FILES) $(BENCH_FILES) $(wildcard tb/*.sv) tests/cases/drift/clock_gate.sv
 	@mkdir -p $(DRIFT)
@@ -217,3 +218,28 @@ drift-bad: $(DRIFT)/obj/bench
 	@while read -r expected; do grep -qF "$$expected" $(DRIFT)/bad.log || { echo "missing: $$expected"; exit 1; }; \
 	  done < tests/cases/drift/expected
 	@echo "the drift run failed with tracking off, as it should"
+
+# Two copies of the RTL with a fault in the loop that leaves every output sample matched, because the model
+# follows the trims that the design sets. Each must fail the drift run on the line of its expected file.
+# wound_up updates the integral also while the trim is clamped, so the trim stays at channel 0's bound after
+# the ratio returns. gain_doubled adds 2 E to the integral, so a trim is no longer I + 528 E.
+define drift_bad_rtl
+	@rm -rf $(VERIFY)/drift_$(1) && mkdir -p $(VERIFY)/drift_$(1)
+	@cp -r rtl $(VERIFY)/drift_$(1)/
+	@patch -s -d $(VERIFY)/drift_$(1) -p1 --no-backup-if-mismatch < tests/cases/drift/integral_$(1).patch \
+	  || { echo "the bad case no longer applies to the RTL"; exit 1; }
+	@echo "building the bench on the RTL of integral_$(1).patch in $(VERIFY)/drift_$(1)"
+	@verilator $(VERILATOR_FLAGS) --Mdir $(VERIFY)/drift_$(1)/obj --top-module $(BENCH_TOP) -o bench -Itb \
+	  $(SRAM_MODELS) tests/cases/drift/clock_gate.sv $(addprefix $(VERIFY)/drift_$(1)/,$(DESIGN_FILES)) \
+	  $(BENCH_FILES) > $(VERIFY)/drift_$(1)/build.log 2>&1 || { tail -n 40 $(VERIFY)/drift_$(1)/build.log; exit 1; }
+	@$(VERIFY)/drift_$(1)/obj/bench $(DRIFT_RUN) > $(VERIFY)/drift_$(1)/run.log 2>&1 || true
+	@grep -E '^BENCH|drift:|at_bound' $(VERIFY)/drift_$(1)/run.log || true
+	@if grep -q '^BENCH PASS' $(VERIFY)/drift_$(1)/run.log; then echo "the drift run passed a faulty loop"; exit 1; fi
+	@grep -qE "^BENCH FAIL: $$(cat tests/cases/drift/integral_$(1).expected)" $(VERIFY)/drift_$(1)/run.log \
+	  || { echo "missing failure: $$(cat tests/cases/drift/integral_$(1).expected)"; exit 1; }
+	@echo "the drift run failed on integral_$(1).patch, as it should"
+endef
+
+drift-integral-bad:
+	$(call drift_bad_rtl,wound_up)
+	$(call drift_bad_rtl,gain_doubled)

@@ -156,8 +156,12 @@ them, so every output sample still matches. The drift run checks that no window 
 nothing re-aligns, not where the lag settles. A better test would hold the mean of ``STATUS_c.fill``
 over the polls of a settled channel to the value that the target implies, with a tolerance derived
 from the lag's resolution, which needs a longer drift run than the testbench's time budget leaves.
-Coverage does not reach lines 669 to 672 of rtl/src_resampler.sv, the clamp of the trim at its
-bound (no run drives a trim to 32767, so the frozen integral of review case T1 is not exercised),
-and two arms at lines 703 and 709 of the window and STEP-write logic, because no run writes
-``STEP_c`` while a channel tracks.
+On 7361958 coverage did not reach lines 669 to 672 of rtl/src_resampler.sv, the clamp of the trim
+at its bound, nor the arms at lines 703 and 709 of the STEP-write and frozen-integral logic. The
+drift run now holds channel 0 at the lower bound and channel 1 at the upper one, and writes
+``STEP_1`` while it tracks (run record Rate-tracking trim tests). On 12507af lines are 99.88% (1,615
+of 1,617) and branches 99.83% (599 of 600), with every one of those lines covered. Only line 774 is
+missed, the arm of the assertion for a pick while a lag is live, which the old drift run reached by
+chance. The mutants check gives the same 26 of 30 and 18 of 20, and survivor 27 stays a miss for the
+reason above.
 

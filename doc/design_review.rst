@@ -267,7 +267,10 @@ classes: ordinary operation, limits and mode changes, and budgets.
      - Fixed. The integral is frozen in a window whose trim is clamped,
        and the target sits in the middle of the band.
      - drift (a channel at s near 2 with an offset, no second
-       re-alignment)
+       re-alignment; channel 0 held at the lower bound for 12 windows and
+       channel 1 at the upper bound, with the integral followed from the
+       trims), and the bad cases of ``make -f mk/verify.mk
+       drift-integral-bad``
    * - T2
      - The lower limit of 2.2 samples was read as too strict, on the
        assumption that v(i+2) is needed only one update period after

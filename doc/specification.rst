@@ -549,7 +549,8 @@ offset exceeds the trim range.
      - measured like any other, so it can end a window, and the trim it
        sets is T(0) of the next segment
    * - write to ``STEP_c``
-     - I, trim, window sum and window position are cleared, W is kept. A
+     - I, trim, window sum and window position are cleared, W and the
+       at-bound flag are kept until the next window ends. A
        lag still in the pipeline and an update in the cycle of the write
        are not measured, and no update adds the new step with the old
        trim

@@ -46,7 +46,8 @@ ROUTE_KEY := $(call key,$(ROUTE_INPUTS),$(GRT_KEY))
 ROUTE_DIR := $(BUILD)/route-$(ROUTE_KEY)
 
 ECO_INPUTS := flow/eco_spef.tcl flow/eco_extract.tcl flow/eco.tcl
-ECO_KEY := $(call key,$(ECO_INPUTS),$(ROUTE_KEY))
+ECO_ROUNDS := 3
+ECO_KEY := $(call key,$(ECO_INPUTS),$(ROUTE_KEY) $(ECO_ROUNDS))
 ECO_DIR := $(BUILD)/eco-$(ECO_KEY)
 
 FINAL_INPUTS := flow/stage_report.tcl flow/scan_list.tcl
@@ -150,8 +151,11 @@ $(ECO_DIR)/done: | $(ROUTE_DIR)/done
 	cp $(ROUTE_DIR)/results/5_route.odb $(ROUTE_DIR)/results/5_route.sdc $(ECO_DIR)/results/
 	$(call orfs,$(ECO_DIR)) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_extract \
 	  > $(ECO_DIR)/logs/extract.log 2>&1
-	$(call orfs,$(ECO_DIR)) CORNERS="slow typ fast" run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-	  > $(ECO_DIR)/logs/make.log 2>&1
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  ECO_ROUND=$$round $(call orfs,$(ECO_DIR)) CORNERS="slow typ fast" run RUN_SCRIPT=$(abspath flow/eco.tcl) \
+	    RUN_LOG_NAME_STEM=5_4_eco_$$round > $(ECO_DIR)/logs/make_$$round.log 2>&1; \
+	  if [ -e $(ECO_DIR)/results/eco_met ]; then break; fi; \
+	done
 	$(call finish,$(ECO_DIR),eco)
 
 # final database, extraction and GDS

@@ -153,3 +153,35 @@ Runs
      - 0
      - not run; router 0
      - 1.566
+   * - `Rate-tracking trim tests <trim-tests-1.rst>`_
+     - RTL simulation, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `Sign-off 4: the RTL with the rate-tracking trim <signoff-4.rst>`_
+     - full sign-off, recorded, commit d64b525
+     - -0.169 (sign-off)
+     - -0.204
+     - +0.054 (sign-off)
+     - 0
+     - no marker
+     - 1.568
+   * - `Restart run on the RTL and the final netlist <restart-2.rst>`_
+     - RTL and final netlist simulation, same database
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `Repair stage: slow stages, later capture and rounds <repair-2.rst>`_
+     - repair stage
+     - -0.169 (one round)
+     -
+     -
+     -
+     -
+     -

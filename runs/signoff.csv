@@ -1,22 +1,46 @@
 name,figure,value
-src_translator,bench_cycles,20600
-src_translator,bench_idle_from_ns,96435.1
-src_translator,bench_idle_to_ns,136435
+src_translator,bench_cycles,18554
+src_translator,bench_drift_bound_longest_0,12
+src_translator,bench_drift_bound_longest_1,6
+src_translator,bench_drift_bound_windows_0,21
+src_translator,bench_drift_bound_windows_1,6
+src_translator,bench_drift_bound_windows_2,0
+src_translator,bench_drift_bound_windows_3,0
+src_translator,bench_drift_cycles,262648
+src_translator,bench_drift_expected_trim_0,-25381
+src_translator,bench_drift_expected_trim_1,12577
+src_translator,bench_drift_expected_trim_2,20972
+src_translator,bench_drift_expected_trim_3,-21236
+src_translator,bench_drift_run_ns,1.89505e+06
+src_translator,bench_drift_trim_0,-27376
+src_translator,bench_drift_trim_1,25904
+src_translator,bench_drift_trim_2,22672
+src_translator,bench_drift_trim_3,-21648
+src_translator,bench_drift_trim_poll_gap_cycles,308
+src_translator,bench_drift_windows_0,63
+src_translator,bench_drift_windows_1,62
+src_translator,bench_drift_windows_2,31
+src_translator,bench_drift_windows_3,63
+src_translator,bench_idle_from_ns,7117.9
+src_translator,bench_idle_to_ns,47117.9
 src_translator,bench_input_msps,17.007
-src_translator,bench_load_from_ns,107137
-src_translator,bench_load_to_ns,147180
+src_translator,bench_load_from_ns,92260.3
+src_translator,bench_load_to_ns,132303
 src_translator,bench_output_msps,17.007
-src_translator,bench_restart_cycles,15264
-src_translator,cell_area_um2,1.45974e+06
+src_translator,bench_restart_cycles,15164
+src_translator,bench_restart_match_core,4.8
+src_translator,bench_restart_match_rx,6.3
+src_translator,bench_restart_match_tx,0
+src_translator,cell_area_um2,1.56819e+06
 src_translator,core_area_um2,3.30646e+06
 src_translator,die_area_um2,3.38734e+06
-src_translator,excepted_endpoints,12926
+src_translator,excepted_endpoints,14354
 src_translator,exceptions,24
-src_translator,hold_slack_ns,0.037593
+src_translator,hold_slack_ns,0.054192
 src_translator,max_delays_ns,27.2727
 src_translator,period_ns,7.2727
-src_translator,power_mw,127.527
-src_translator,setup_slack_ns,-0.058446
-src_translator,synth_cells,79460
-src_translator,timed_endpoints,53680
-src_translator,wire_length_um,4.15485e+06
+src_translator,power_mw,141.421
+src_translator,setup_slack_ns,-0.169342
+src_translator,synth_cells,90479
+src_translator,timed_endpoints,58511
+src_translator,wire_length_um,5.09063e+06

@@ -185,3 +185,11 @@ Runs
      -
      -
      -
+   * - `Release 1.0 <release-1.rst>`_
+     - release run on the database of signoff-4
+     - -0.169 (sign-off)
+     - -0.204
+     - +0.054 (sign-off)
+     - 0
+     - no marker
+     - 1.568

@@ -52,3 +52,51 @@ each on the database and extracted parasitics that the one before left, until se
 corner. Cell and net names carry the round. Nets over a slew or capacitance limit after the design
 repair that are not long two-pin wires now have their driver sized up where the kit has a larger
 size, which covers the fanout buffer at 333.7 fF that the design repair added without a wire.
+
+First run of the rounds
+-----------------------
+
+``make final THREADS=8`` with the stage of commit 939be0f, on the same routed database
+(``eco-54ed16c8787e``). Figures are the stage's own closing extraction, slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Edits
+     - Core setup after the round
+     - Recovery (asynchronous group) after the round
+     - Electrical after the round
+   * - 1
+     - 12 wires split, 6 drivers sized up, 23 stages sized up, 14 buffered, ``step_eff[190]``
+       clocked later by one buffer
+     - -0.170 ns (``step_eff[191]``), -0.031 ns (``step_eff[119]``)
+     - +0.291 ns
+     - 2 macro slews (0.61 and 0.60 ns), 1 capacitance (330 fF)
+   * - 2
+     - 2 wires split, 1 driver sized up, 6 stages sized up, 4 buffered, ``step_eff[191]`` clocked
+       later by two buffers (its hold room at the fast corner allowed two)
+     - +0.002 ns
+     - -0.784 ns (``read_channel[1]``), -0.152 ns on the reset input's path delay
+     - none over a limit
+   * - 3
+     - 4 stages sized up (the reset tree's ``buf_1`` cells), ``step_eff[191]`` left (hold room
+       0.088 ns)
+     - +0.001 ns (``step_eff[191]``), and setup met at every corner
+     - +0.524 ns, path delay of the reset input +1.015 ns
+     - none over a slew or capacitance limit; one fanout buffer at 9 loads against 8
+
+Round 2 closed core setup and the electrical misses, but broke the recovery paths of the core reset.
+The design repair at the start of each round, which runs on the extracted parasitics with no
+estimate for the nets it builds, inserted 5 buffers in 28 nets in round 2, and the reset tree then
+held three ``buf_1`` cells driving 190 to 259 fF with edges of 1.2 to 1.6 ns on the path from
+``soft_reset`` to ``read_channel[1]``. The design repair judges such a buffer's net without its
+wire, the same cause as the fanout buffer at 333.7 fF in runs/signoff-4.rst. Round 3 sized up the
+four slow stages it found. Round 3 ended with setup met at every corner (worst +0.001 ns), recovery
++0.524 ns, hold +0.053 ns at the fast corner and no pin over a slew or capacitance limit, so the
+stage wrote its flag and stopped. The stage took three rounds of about 25 minutes each beside other
+runs. These figures come from the stage's own extraction with the corner scaling of the repair
+stage; the final stage and a sign-off run of this database had not finished when this record was
+written, and the margin of 1 ps leaves no room for a difference between the two. The design
+repair's buffers built without a wire estimate remain the weak point of the stage: each round
+must find and size them again.

@@ -74,8 +74,11 @@ Open, each listed in signoff/pending with its figure where it is a sign-off miss
 - Electrical: two input pins of one interpolator coefficient macro at 0.6046 and 0.6039 ns against
   0.5952, and one fanout buffer at 333.7 fF against 300 (runs/signoff-4.rst).
 - The repair stage committed after that run (rounds, later capture for paths without a slow stage,
-  drivers of nets over a limit sized up, runs/repair-2.rst) answers both and has not yet been
-  through a full sign-off run.
+  drivers of nets over a limit sized up, runs/repair-2.rst) closed core setup (+0.002 ns) and the
+  electrical misses in its second round, by its own extraction, but that round's design repair
+  left `buf_1` cells with 190 to 259 fF in the core reset tree and the recovery paths at -0.784 ns.
+  Its third round sized those up and ended with setup met at every corner (worst +0.001 ns),
+  recovery +0.524 ns and no slew or capacitance miss. No sign-off run has been made of it yet.
 - Listed test weaknesses: mutant survivors 1, 3, 11, 27, 96 and 102 with their reasons
   (runs/mutants-1.rst); survivor 27 needs a check of where a channel's lag settles, which the bench
   does not make; the drift run writes `STEP_c` only in branches 1 to 6 of the channel's period and

@@ -66,19 +66,13 @@ simulation and the drift run's bad cases, each seen to fail on its bad case; the
 their read-back; a recorded full sign-off run of the RTL with the trim, in which DRC, LVS, IR drop,
 power, equivalence and the gate-level runs pass, with every own check passing.
 
-Open, each listed in signoff/pending with its figure where it is a sign-off miss:
+Open:
 
-- Setup: -0.169 ns at the slow corner on two endpoints, the top bits of `STEP_EFF` for channels 7
-  and 4, through a ripple of one-size gates from the AXI-side `STEP_c` register, with the two clock
-  trees costing the path 0.333 ns (runs/signoff-4.rst).
-- Electrical: two input pins of one interpolator coefficient macro at 0.6046 and 0.6039 ns against
-  0.5952, and one fanout buffer at 333.7 fF against 300 (runs/signoff-4.rst).
-- The repair stage committed after that run (rounds, later capture for paths without a slow stage,
-  drivers of nets over a limit sized up, runs/repair-2.rst) closed core setup (+0.002 ns) and the
-  electrical misses in its second round, by its own extraction, but that round's design repair
-  left `buf_1` cells with 190 to 259 fF in the core reset tree and the recovery paths at -0.784 ns.
-  Its third round sized those up and ended with setup met at every corner (worst +0.001 ns),
-  recovery +0.524 ns and no slew or capacitance miss. No sign-off run has been made of it yet.
+- The full recorded sign-off run of the database that the repair stage's rounds now give
+  (runs/repair-2.rst). Its slack and electrical checks, run on that database from a clean clone of
+  commit b52471c, found nothing failing under the two rows that signoff/pending held, setup and
+  electrical, so both rows are removed and signoff/pending with them. The run of commit d64b525
+  (runs/signoff-4.rst) remains the last complete record until the new one is made.
 - Listed test weaknesses: mutant survivors 1, 3, 11, 27, 96 and 102 with their reasons
   (runs/mutants-1.rst); survivor 27 needs a check of where a channel's lag settles, which the bench
   does not make; the drift run writes `STEP_c` only in branches 1 to 6 of the channel's period and

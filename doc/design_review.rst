@@ -294,7 +294,9 @@ classes: ordinary operation, limits and mode changes, and budgets.
        stated.
      - low
      - Fixed. The target is 262 - STEP[23:17] (4.09 - s/2 samples).
-     - drift
+     - drift (each tracking channel's mean fill held to the lag that its
+       trims report against 262 - STEP[23:17]; fails on
+       ``make -f mk/verify.mk lag-settle-bad``)
    * - T5
      - W restarts at each segment start, so two reads that both show
        W = 1 cannot be told apart without a separate, racing read of the

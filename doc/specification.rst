@@ -615,6 +615,42 @@ fails at the first unclamped trim after it. After a re-alignment I is no
 longer followed, because the window that ends at the update that overflows
 or underflows can pass unread.
 
+The trims do not show whether the lag is measured correctly, because the
+model follows whatever trims the design sets. A lag that reads b units high
+holds the buffer b/64 samples lower, so the drift run also holds the fill
+of each tracking channel to the lag that its trims report. In a window with
+I followed and the trim unclamped, the mean of the 16 lags lies in
+[lambda_T + E, lambda_T + E + 1). Between updates
+
+::
+
+   fill = lambda(t)/64 + 2 + mu - w(t)
+
+where lambda(t) rises by 64 s from its value at the update to the next
+update, and w, the writer's progress from the trigger sample of the newest
+held sample, rises from A/D to 1 + A/D between two writes. A is the time
+from a trigger sample to the write of its decimated sample into the
+buffer, in input slots, and A/D is at most 0.2 samples (see Range and
+settling). Each ``STATUS_c`` read of a RUN channel in such a window gives
+x = fill - mu - s/2, with mu the fraction after the update in use, taken
+from the reference model, and s the trimmed step. Over reads at times
+independent of the slots, the mean of x is (lambda_T + E)/64 + 3/2 - A/D
+within 1/128 sample. A read falls anywhere in a rise of s samples and in a
+writer period, so its deviation has a standard deviation of at most
+sqrt((s^2 + 1)/12). Over N reads of a channel, the mean offset of x from
+(lambda_T + E)/64 + 3/2 must lie between -0.2 - t and t, with
+
+::
+
+   t = 1/128 + 4 sqrt((s^2 + 1) / (12 N))
+
+The reads are compared with the lag that the trims report rather than
+with lambda_T, because a channel comes within 1/16 sample of its target
+only about 900 updates after an offset step and 1,400 after a segment
+start (5.3 ms at s = 2 and U = 64), longer than the run. Clamped windows, a
+window that a ``STEP_c`` write cuts short and the time before the first
+window ends are left out.
+
 Which update a ``STEP_c`` write precedes is not recorded, so the drift run
 writes it only while ``N_OUT`` shows branch 1 to 6 of the channel's
 period, and fails unless ``N_OUT`` still shows the first half of the same

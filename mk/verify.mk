@@ -243,3 +243,26 @@ endef
 drift-integral-bad:
 	$(call drift_bad_rtl,wound_up)
 	$(call drift_bad_rtl,gain_doubled)
+
+# A copy of the RTL with bit 6 of channel 2's newest trigger held at 1, so that its lag reads up to one sample
+# high while every output sample still matches the model. The drift run must fail on where channel 2's buffer
+# sits, with the line of the expected file.
+LAG_SETTLE := $(VERIFY)/lag_settle
+
+.PHONY: lag-settle-bad
+
+lag-settle-bad:
+	@rm -rf $(LAG_SETTLE) && mkdir -p $(LAG_SETTLE)
+	@cp -r rtl $(LAG_SETTLE)/
+	@patch -s -d $(LAG_SETTLE) -p1 --no-backup-if-mismatch < tests/cases/lag_settle/trigger_bit_stuck.patch \
+	  || { echo "the bad case no longer applies to the RTL"; exit 1; }
+	@echo "building the bench on the RTL of trigger_bit_stuck.patch in $(LAG_SETTLE)"
+	@verilator $(VERILATOR_FLAGS) --Mdir $(LAG_SETTLE)/obj --top-module $(BENCH_TOP) -o bench -Itb \
+	  $(SRAM_MODELS) tests/cases/drift/clock_gate.sv $(addprefix $(LAG_SETTLE)/,$(DESIGN_FILES)) \
+	  $(BENCH_FILES) > $(LAG_SETTLE)/build.log 2>&1 || { tail -n 40 $(LAG_SETTLE)/build.log; exit 1; }
+	@$(LAG_SETTLE)/obj/bench $(DRIFT_RUN) > $(LAG_SETTLE)/run.log 2>&1 || true
+	@grep -E '^BENCH|drift_settle' $(LAG_SETTLE)/run.log || true
+	@if grep -q '^BENCH PASS' $(LAG_SETTLE)/run.log; then echo "the drift run passed a lag that reads high"; exit 1; fi
+	@grep -qE "^BENCH FAIL: $$(cat tests/cases/lag_settle/expected)" $(LAG_SETTLE)/run.log \
+	  || { echo "missing failure: $$(cat tests/cases/lag_settle/expected)"; exit 1; }
+	@echo "the drift run failed on trigger_bit_stuck.patch, as it should"

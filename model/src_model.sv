@@ -90,6 +90,11 @@ package src_model;
   int walk_trims [0:CHANNELS-1];
   bit trim_missing;
 
+  // fraction after update k, walked apart from the outputs for the lag check
+  int point_record [0:CHANNELS-1];
+  longint point_k [0:CHANNELS-1];
+  longint point_mu [0:CHANNELS-1];
+
   function automatic longint sat16(input longint value);
     if (value > 32767)
       return 32767;
@@ -165,6 +170,7 @@ package src_model;
     trim_record_count = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       walk_session[c] = -1;
+      point_record[c] = -1;
       for (int e = 0; e < MIXED_CACHE; e++)
         mixed_session[c*MIXED_CACHE+e] = -1;
       for (int e = 0; e < DECIMATED_CACHE; e++)
@@ -501,6 +507,7 @@ package src_model;
     trim_record_step[record] = step;
     trim_record_next[record] = next;
     walk_session[channel] = -1;
+    point_record[channel] = -1;
     return next;
   endfunction
 
@@ -589,6 +596,39 @@ package src_model;
     index = walk_index[c];
     mu = walk_mu[c];
   endtask
+
+  // Fraction after update k of the segment whose trims are in record, from the step the segment started on.
+  // Unlike walk_to it leaves the output walk alone, and it returns -1 while a trim it needs is not read yet.
+  function automatic longint read_fraction(input int c, input int record, input longint start_step, input longint k);
+    longint step;
+    longint window;
+    longint trim;
+    int r;
+    if (point_record[c] != record || k < point_k[c]) begin
+      point_record[c] = record;
+      point_k[c] = 0;
+      point_mu[c] = 0;
+    end
+    while (point_k[c] < k) begin
+      step = start_step;
+      window = point_k[c] / 16;
+      r = record;
+      while (r >= 0 && point_k[c] >= trim_record_change[r]) begin
+        step = trim_record_step[r];
+        window = (point_k[c] - trim_record_change[r]) / 16;
+        r = trim_record_next[r];
+      end
+      trim = 0;
+      if (r >= 0) begin
+        if (window >= trim_record_known[r])
+          return -1;
+        trim = trim_record_value[r*TRIM_WINDOWS+int'(window)];
+      end
+      point_mu[c] = (point_mu[c] + step + trim) & 64'h3f_ffff;
+      point_k[c] = point_k[c] + 1;
+    end
+    return point_mu[c];
+  endfunction
 
   task automatic resampled(input int s, input longint start_slot, input longint start_index, input longint k,
                            output bit known, output longint ri, output longint rq);

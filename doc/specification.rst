@@ -635,10 +635,15 @@ settling). Each ``STATUS_c`` read of a RUN channel in such a window gives
 x = fill - mu - s/2, with mu the fraction after the update in use, taken
 from the reference model, and s the trimmed step. Over reads at times
 independent of the slots, the mean of x is (lambda_T + E)/64 + 3/2 - A/D
-within 1/128 sample. A read falls anywhere in a rise of s samples and in a
-writer period, so its deviation has a standard deviation of at most
-sqrt((s^2 + 1)/12). Over N reads of a channel, the mean offset of x from
-(lambda_T + E)/64 + 3/2 must lie between -0.2 - t and t, with
+within 1/128 sample, except that phi is held at 63 in an update made
+between a trigger sample and its write, where the writer's progress is up
+to 1 + A/D. Such updates read the lag low and raise the mean of x by up
+to A/D, which it reaches when every update of a window falls there. The
+mean offset of x from (lambda_T + E)/64 + 3/2 therefore lies between -A/D
+and 0. A read falls anywhere in a rise of s samples and in a writer
+period, so its deviation has a standard deviation of at most
+sqrt((s^2 + 1)/12). Over N reads of a channel the mean offset must lie
+between -0.2 - t and t, with
 
 ::
 

@@ -193,3 +193,11 @@ Runs
      - 0
      - no marker
      - 1.568
+   * - `Lag settle check <trim-tests-2.rst>`_
+     - RTL simulation, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -

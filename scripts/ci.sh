@@ -4,25 +4,42 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 groups="lock,design,bench,coverage,mutants"
+logs=build/ci-logs
+rm -rf "$logs"
+mkdir -p "$logs"
+
+# The function checks and the flow to global placement share no files, so they run side by side
+# to keep a landing near 20 minutes. Each writes its own log, printed when both have ended.
+run() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo pass > "$logs/$name.status"
+  else
+    echo FAIL > "$logs/$name.status"
+  fi
+  echo $((SECONDS - start)) > "$logs/$name.seconds"
+}
+
+run function signoff run signoff/src_translator.toml --only "$groups" --out build/signoff/ci-function &
+run placement make ci-place &
+wait
+run early make early
 
 passed=0
 failed=0
-step() {
-  local name=$1
-  shift
+for name in function placement early; do
   echo "== $name"
-  if "$@"; then
+  cat "$logs/$name.log"
+  status=$(cat "$logs/$name.status" 2>/dev/null || echo missing)
+  echo "== $name: $status in $(cat "$logs/$name.seconds" 2>/dev/null || echo ?) s"
+  if [ "$status" = pass ]; then
     passed=$((passed + 1))
-    echo "== $name: pass"
   else
     failed=$((failed + 1))
-    echo "== $name: FAIL"
   fi
-}
-
-step function signoff run signoff/src_translator.toml --only "$groups" --out build/signoff/ci-function
-step placement make ci-place
-step early make early
+done
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -101,9 +101,9 @@ The checks of every landing run with
 
     make ci
 
-which runs `signoff run signoff/src_translator.toml --only lock,design,bench,coverage,mutants`, the
-flow through global placement with the floorplan and scan check and its bad case, and
-`signoff run --early` on the placed database.
+which runs `signoff run signoff/src_translator.toml --only lock,design,bench,coverage,mutants` and,
+beside it, the flow through global placement with the floorplan and scan check and its bad case,
+then `signoff run --early` on the placed database. Each part writes its log to `build/ci-logs/`.
 
 ## Build
 

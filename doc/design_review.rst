@@ -144,10 +144,11 @@ First review
      - The macros are on the balanced tree with no offset, and their
        input hold is met by delay cells.
      - the project's skew script with the macro clock pins (0.344 ns on
-       the final database of 1f913fe; on that of da7fef0 the macros'
-       spread is 0.171 ns, and the core group's 0.646 ns comes from one
-       register, open), sign-off timing with hold at every corner (passes
-       on the final database of da7fef0, runs/signoff-3.rst)
+       the final database of 1f913fe; on that of 491e29d the core group
+       with the macros reads 0.415 ns and the macros' spread 0.061 ns),
+       sign-off timing with hold at every corner and the macro input
+       slews (pass on the final database of 491e29d, hold +0.053 ns,
+       worst slew 2.2 ps under its limit, runs/signoff-5.rst)
 
 The first review found these sound: the 8-cycle slot (17.19 against 17.0
 Msps), the multiplier counts, one table word per NCO per cycle, the

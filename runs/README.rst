@@ -201,3 +201,11 @@ Runs
      -
      -
      -
+   * - `Sign-off 5: the database of the repair stage's rounds <signoff-5.rst>`_
+     - full sign-off, recorded, commit 491e29d, SIGNOFF PASS
+     - +0.001 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - 0
+     - no marker
+     - 1.568

@@ -100,3 +100,11 @@ stage; the final stage and a sign-off run of this database had not finished when
 written, and the margin of 1 ps leaves no room for a difference between the two. The design
 repair's buffers built without a wire estimate remain the weak point of the stage: each round
 must find and size them again.
+
+The final stage of this database took 885 s, and the full sign-off run of commit 491e29d on it gave
+SIGNOFF PASS (runs/signoff-5.rst), with setup +0.0012 ns at the slow corner on ``step_eff[191]``,
+hold +0.053 ns at the fast corner and every slew and capacitance within its limit. The stage's
+extraction and sign-off's therefore agree to within a picosecond on this path. The "fanout buffer at
+9 loads against 8" of round 3 is ``fanout40635``, whose net holds eight registers of the core reset
+tree and one antenna diode that the round's routing added. Sign-off counts antenna diodes as
+capacitance and not as fanout, and passes it.

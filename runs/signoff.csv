@@ -31,16 +31,16 @@ src_translator,bench_restart_cycles,15164
 src_translator,bench_restart_match_core,4.8
 src_translator,bench_restart_match_rx,6.3
 src_translator,bench_restart_match_tx,0
-src_translator,cell_area_um2,1.56819e+06
+src_translator,cell_area_um2,1.56844e+06
 src_translator,core_area_um2,3.30646e+06
 src_translator,die_area_um2,3.38734e+06
-src_translator,excepted_endpoints,14354
+src_translator,excepted_endpoints,14358
 src_translator,exceptions,24
-src_translator,hold_slack_ns,0.054192
+src_translator,hold_slack_ns,0.053035
 src_translator,max_delays_ns,27.2727
 src_translator,period_ns,7.2727
-src_translator,power_mw,141.421
-src_translator,setup_slack_ns,-0.169342
+src_translator,power_mw,141.433
+src_translator,setup_slack_ns,0.001151
 src_translator,synth_cells,90479
-src_translator,timed_endpoints,58511
-src_translator,wire_length_um,5.09063e+06
+src_translator,timed_endpoints,58513
+src_translator,wire_length_um,5.09197e+06

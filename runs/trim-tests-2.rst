@@ -141,8 +141,9 @@ uncovered there, and the drift run's stimulus is unchanged, so the rates run's t
 ``make -f mk/verify.mk drift drift-bad drift-integral-bad`` behaves as before, the integral cases with
 the same failure lines (10 min 9 s for both).
 
-``make -f mk/verify.mk model-unloaded-bad`` still fails at once because its patch does not apply, as the
-Rate-tracking trim tests record. Other disables in the testbench leave the polling running. Only a
+``make -f mk/verify.mk model-unloaded-bad`` on the testbench of this change fails the bench on the
+unloaded bank, as it should (``BENCH FAIL: a coefficient set reads word 224 of region 1, never written
+since the core reset``), since its patch was renewed after the Rate-tracking trim tests record. Other disables in the testbench leave the polling running. Only a
 tracking channel can race in this way, and no other run disables one while it polls.
 
 Window offsets

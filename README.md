@@ -10,38 +10,39 @@ SRAM macros.
 
 <img src="runs/routed.png" width="450" alt="routed layout">
 
-The routed layout of the recorded full sign-off run (runs/signoff-4.rst, commit d64b525): delay lines
+The routed layout of the recorded full sign-off run (runs/signoff-5.rst, commit 491e29d): delay lines
 on the north edge, the decimator coefficient banks in the south-west and the up table in the
 south-east corner with the AXI, clock, reset and scan pins in the gap between them, the down table
 on the west edge and the interpolator banks on the east edge, with rows cut 5 um around every macro.
 
-The design is not signed off. The recorded full sign-off run of commit d64b525 (runs/signoff-4.rst,
-runs/signoff.csv) passed 27 checks, DRC, LVS, IR drop, power, equivalence and the gate-level runs
-among them, and every own check, and left two open: setup (-0.169 ns on two endpoints) and
-electrical (two macro input slews within 10 ps of their limit and one buffer at 333.7 fF). The rows
-below name the run that gave each figure. Release 1.0 is made from that database (runs/release-1.rst).
+The design is signed off. The recorded full sign-off run of commit 491e29d (runs/signoff-5.rst,
+runs/signoff.csv) gave SIGNOFF PASS with 29 checks passing, DRC, LVS, IR drop, power, equivalence
+and the gate-level runs among them, and every own check passed on the same database. Its margins
+are thin: setup +0.0012 ns at the slow corner and one macro input slew 2.2 ps under its limit. The
+rows below name the run that gave each figure; the testbench figures come from the lag settle check
+that landed after that run (runs/trim-tests-2.rst).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| input and output rate, all eight channels at D = U = 32 | 17.0 Msps or more | 17.007 Msps each | runs/signoff-4.rst (bench workload) |
-| bench runs on the RTL | all pass | 10 of 10 pass in 12.3 s | runs/trim-tests-1.rst, runs/signoff-4.rst |
-| mutants caught | 85% over all modules, 70% in control | 26 of 30 (86.7%), 18 of 20 (90%) | runs/mutants-1.rst, runs/signoff-4.rst |
-| line and branch coverage | 90% each | 99.88% of 1,617 lines, 99.83% of 600 branches | runs/trim-tests-1.rst |
-| buffer held between its limits at a converter offset of 0.1% or more, both directions | no re-alignment after lock | drift run passes at channel offsets from -1.0% to +0.5% with no re-alignment and every sample checked, and reaches both trim bounds in phases whose offsets lie beyond the trim range; fails with tracking off on an overflow and two underflows | runs/trim-tests-1.rst, runs/restart-2.rst |
-| restart, 18 stops, match within eight channel samples, 50,000 core cycles | passes, no unknown output | Verilator on the RTL and both netlists: rx 6.3, tx 0.0, core 4.8 channel samples, 15,164 cycles; Icarus on the RTL and the final netlist: 6.2, 3.8, 4.9, 19,342 cycles | runs/restart-2.rst |
-| planned size | about 79,000 cells (corrected from 32,000; limit 158,000) | 83,493 cells, 11,005 flops at synthesis; 78,163 counted by sign-off's size check | runs/synthesis-2.rst, runs/signoff-4.rst |
-| outline | fixed at RTL freeze, die area 3,387,342 um2 at most | core 2,225.76 x 1,485.54 um, die 3,387,341 um2, 62.23% utilization after routing | runs/signoff-4.rst |
-| core and AXI insertion delay and skew, with the macros | 2.7 ns and 0.6 ns or less | 2.062 ns and 0.397 ns (extracted, slow corner) | runs/signoff-4.rst |
-| rx and tx insertion delay and skew | 2.7 ns and 0.5 ns or less | rx 1.063 and 0.132 ns, tx 0.422 and 0.015 ns | runs/signoff-4.rst |
-| Farrow accumulator update | one cycle, no exception | single-cycle, +0.376 ns from the job registers, no exception on it | runs/signoff-4.rst |
+| input and output rate, all eight channels at D = U = 32 | 17.0 Msps or more | 17.007 Msps each | runs/signoff-5.rst (bench workload) |
+| bench runs on the RTL | all pass | 10 of 10 pass in 12.4 s | runs/trim-tests-2.rst, runs/signoff-5.rst |
+| mutants caught | 85% over all modules, 70% in control | 27 of 30 (90%), 18 of 20 (90%); 26 of 30 on the testbench of 491e29d | runs/trim-tests-2.rst, runs/signoff-5.rst |
+| line and branch coverage | 90% each | 100% of 1,617 lines, 100% of 600 branches | runs/trim-tests-2.rst |
+| buffer held between its limits at a converter offset of 0.1% or more, both directions | no re-alignment after lock | drift run passes at channel offsets from -1.0% to +0.5% with no re-alignment and every sample checked, and reaches both trim bounds in phases whose offsets lie beyond the trim range; fails with tracking off on an overflow and two underflows; each tracking channel's buffer sits where its trims put it | runs/trim-tests-1.rst, runs/trim-tests-2.rst, runs/restart-2.rst |
+| restart, 18 stops, match within eight channel samples, 50,000 core cycles | passes, no unknown output | Verilator on the RTL and both netlists: rx 6.3, tx 0.0, core 4.8 channel samples, 15,164 cycles; Icarus on the RTL and the final netlist: 6.2, 3.8, 4.9, 19,342 cycles | runs/restart-2.rst, runs/signoff-5.rst |
+| planned size | about 79,000 cells (corrected from 32,000; limit 158,000) | 83,493 cells, 11,005 flops at synthesis; 78,163 counted by sign-off's size check | runs/synthesis-2.rst, runs/signoff-5.rst |
+| outline | fixed at RTL freeze, die area 3,387,342 um2 at most | core 2,225.76 x 1,485.54 um, die 3,387,341 um2, 62.24% utilization after routing | runs/signoff-5.rst |
+| core and AXI insertion delay and skew, with the macros | 2.7 ns and 0.6 ns or less | 2.081 ns and 0.415 ns (extracted, slow corner) | runs/signoff-5.rst |
+| rx and tx insertion delay and skew | 2.7 ns and 0.5 ns or less | rx 1.063 and 0.132 ns, tx 0.420 and 0.015 ns | runs/signoff-5.rst |
+| Farrow accumulator update | one cycle, no exception | single-cycle, +0.375 ns from the job registers, no exception on it | runs/signoff-5.rst |
 | frame strobe to first read of the new bank | 5 core cycles or less | 5 by construction, RTL assertion in the bench, swap run passes | bench swap, runs/mutants-1.rst |
-| setup and hold, both modes, slow and fast corners | no violation | setup -0.169 ns on 2 endpoints (``STEP_EFF`` top bits of channels 7 and 4), hold +0.054 ns | runs/signoff-4.rst |
-| electrical (slew, capacitance, fanout) | no violation | 2 macro input slews (0.6046 and 0.6039 ns against 0.5952) and 1 capacitance (333.7 fF against 300) | runs/signoff-4.rst |
-| static IR drop | 3% or less per rail | VDD 0.159%, VSS 0.139% | runs/signoff-4.rst |
-| DRC and LVS | clean | no DRC marker, LVS passes | runs/signoff-4.rst |
-| idle standard-cell power | 15% of full load or less | 9.45% (14.23 mW against 150.6 mW, typical corner) | runs/signoff-4.rst, doc/integration.rst |
+| setup and hold, both modes, slow and fast corners | no violation | setup +0.0012 ns (slow, ``step_eff[191]``), hold +0.053 ns (fast) | runs/signoff-5.rst |
+| electrical (slew, capacitance, fanout) | no violation | none; worst macro input slew 0.5930 ns against 0.5952 | runs/signoff-5.rst |
+| static IR drop | 3% or less per rail | VDD 0.159%, VSS 0.139% | runs/signoff-5.rst |
+| DRC and LVS | clean | no DRC marker, LVS passes | runs/signoff-5.rst |
+| idle standard-cell power | 15% of full load or less | 9.45% (14.23 mW against 150.6 mW, typical corner) | runs/signoff-5.rst, doc/integration.rst |
 
 ## RTL freeze
 
@@ -56,30 +57,35 @@ Rate-tracking review).
 Closed: the specification, the interface document and the review table, with the rate-tracking trim
 and its review; the RTL of every unit; the reference model, which follows the trims read back and
 fails on a read of a memory word never loaded; the self-checking testbench, whose ten runs pass in
-12 s with coverage and mutants in CI, and whose drift run drives both trim bounds and writes
-`STEP_c` while a channel tracks; the constraints of both modes; the flow from RTL to GDS through
-make on the fixed outline, with scan in 20 chains, clock trees, routing, a repair stage on the
-routed database and a final report that reads the parasitics per corner; the floorplan and scan
-check, the own checks for the clock tree, the accumulator path, idle power by clock branch and
-four-state outputs, the Icarus restart run on the RTL and the final netlist, the scan shift
-simulation and the drift run's bad cases, each seen to fail on its bad case; the hand-off views with
-their read-back; a recorded full sign-off run of the RTL with the trim, in which DRC, LVS, IR drop,
-power, equivalence and the gate-level runs pass, with every own check passing.
+12 s with coverage and mutants in CI, and whose drift run drives both trim bounds, writes `STEP_c`
+while a channel tracks and holds each tracking channel's buffer fill to the lag that its trims
+report; the constraints of both modes; the flow from RTL to GDS through make on the fixed outline,
+with scan in 20 chains, clock trees, routing, a repair stage on the routed database that runs in
+rounds, and a final report that reads the parasitics per corner; the floorplan and scan check, the
+own checks for the clock tree, the accumulator path, idle power by clock branch and four-state
+outputs, the Icarus restart run on the RTL and the final netlist, the scan shift simulation and the
+bad cases of the drift run and the lag settle check, each seen to fail on its bad case; the
+hand-off views with their read-back; the recorded full sign-off run of commit 491e29d, SIGNOFF PASS
+with every own check passing (runs/signoff-5.rst).
 
-Open:
+Open and noted:
 
-- The full recorded sign-off run of the database that the repair stage's rounds now give
-  (runs/repair-2.rst). Its slack and electrical checks, run on that database from a clean clone of
-  commit b52471c, found nothing failing under the two rows that signoff/pending held, setup and
-  electrical, so both rows are removed and signoff/pending with them. The run of commit d64b525
-  (runs/signoff-4.rst) remains the last complete record until the new one is made.
-- Listed test weaknesses: mutant survivors 1, 3, 11, 27, 96 and 102 with their reasons
-  (runs/mutants-1.rst); survivor 27 needs a check of where a channel's lag settles, which the bench
-  does not make; the drift run writes `STEP_c` only in branches 1 to 6 of the channel's period and
-  at U = 32; line 774 of the resampler (an assertion arm) is no longer reached; the frame strobe
-  latency and the delay line's port clash are checked only in part at the ports
-  (runs/trim-tests-1.rst).
+- The margins of the signed-off database are thin: setup +0.0012 ns on `step_eff[191]`, whose
+  register the repair stage already clocks as late as its hold at the fast corner allows, and the
+  `A_DIN[29]` slew of one interpolator coefficient macro 2.2 ps under its limit. Every stage
+  repeats exactly at its pinned thread count, but any change upstream will move both.
+- The repair stage stops once setup is met and does not read its own electrical report, so a slew,
+  capacitance or fanout miss that sign-off counts could pass through it unseen (runs/signoff-5.rst).
+- Listed test weaknesses: mutant survivors 1, 3, 11, 96 and 102 with their reasons
+  (runs/mutants-1.rst); the lag settle check allows the specification's 0.2 samples of
+  trigger-to-write time at every D, so it catches a lag that reads high from about 0.06 samples but
+  one that reads low only from 0.12 to 0.23, and it runs in the drift run only
+  (runs/trim-tests-2.rst); the drift run writes `STEP_c` only in branches 1 to 6 of the channel's
+  period and at U = 32; the frame strobe latency and the delay line's port clash are checked only
+  in part at the ports (runs/trim-tests-1.rst).
 - Sign-off's power check runs at the typical corner only, and the SRAM power figures are estimates.
+- CI aims at 20 minutes and took 25 to 30 with its parts one after the other; they now run side by
+  side.
 
 ## Documents
 
@@ -137,6 +143,6 @@ doc/integration.rst gives the results and what the chip must provide.
 
 ## Release
 
-Release 1.0 is made from the database of the recorded full run of commit d64b525, which is not
-signed off; runs/release-1.rst gives the release run's verdict, the own checks, the views and every
-open item.
+Release 1.0 was made from the database of the recorded full run of commit d64b525, which is not
+signed off (runs/release-1.rst). Release 1.1 is made from the signed-off database of the recorded
+run of commit 491e29d; its release run is recorded in runs/release-2.rst once it has been made.

@@ -66,6 +66,12 @@ items passed, and the largest difference between a timing model and the block's 
 -3.5 ps against a tolerance of 24.6 to 30.1 ps (doc/integration.rst, Views). The pin table is
 unchanged from that of runs/signoff-4.rst.
 
+The flow's final report, which reads the final SPEF scaled for each corner, gives core setup
++0.001 ns and hold +0.053 ns, as sign-off does (+0.0012 and +0.0530 ns). Its asynchronous group
+reads +0.524 ns at ``u_decimator/read_word[0]``, through the soft reset of ``CTRL``, where
+sign-off's worst recovery check reads +1.287 ns at the same pin from the core reset synchronizer.
+The two were not compared further.
+
 Margins
 -------
 

@@ -84,8 +84,9 @@ Open and noted:
   period and at U = 32; the frame strobe latency and the delay line's port clash are checked only
   in part at the ports (runs/trim-tests-1.rst).
 - Sign-off's power check runs at the typical corner only, and the SRAM power figures are estimates.
-- CI aims at 20 minutes and took 25 to 30 with its parts one after the other; they now run side by
-  side.
+- CI aims at 20 minutes and took 25 to 30 with its parts one after the other. They now run side by
+  side, and a dry run of commit 2776e11 on a clean clone took 1,251 s (function checks 299 s, flow to
+  global placement 1,090 s, early run 159 s), still a little over.
 
 ## Documents
 

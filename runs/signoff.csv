@@ -12,6 +12,18 @@ src_translator,bench_drift_expected_trim_1,12577
 src_translator,bench_drift_expected_trim_2,20972
 src_translator,bench_drift_expected_trim_3,-21236
 src_translator,bench_drift_run_ns,1.89505e+06
+src_translator,bench_drift_settle_offset_0,-0.185
+src_translator,bench_drift_settle_offset_1,-0.1754
+src_translator,bench_drift_settle_offset_2,-0.1731
+src_translator,bench_drift_settle_offset_3,-0.0887
+src_translator,bench_drift_settle_reads_0,1696
+src_translator,bench_drift_settle_reads_1,2258
+src_translator,bench_drift_settle_reads_2,2501
+src_translator,bench_drift_settle_reads_3,2530
+src_translator,bench_drift_settle_tolerance_0,0.0476
+src_translator,bench_drift_settle_tolerance_1,0.0422
+src_translator,bench_drift_settle_tolerance_2,0.0594
+src_translator,bench_drift_settle_tolerance_3,0.0335
 src_translator,bench_drift_trim_0,-27376
 src_translator,bench_drift_trim_1,25904
 src_translator,bench_drift_trim_2,22672

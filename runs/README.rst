@@ -202,7 +202,15 @@ Runs
      -
      -
    * - `Sign-off 5: the database of the repair stage's rounds <signoff-5.rst>`_
-     - full sign-off, recorded, commit 491e29d, SIGNOFF PASS
+     - full sign-off, recorded, commits 491e29d and ff22ab2, SIGNOFF PASS
+     - +0.001 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - 0
+     - no marker
+     - 1.568
+   * - `Release 1.1 <release-2.rst>`_
+     - release runs on the database of signoff-5; SIGNOFF PASS on ac2d8f1
      - +0.001 (sign-off)
      - 0
      - +0.053 (sign-off)

@@ -144,7 +144,7 @@ The lag settle check of the testbench (runs/trim-tests-2.rst) landed after this 
 run writes twelve figures that the record above lacks, so a release run of a later commit failed
 its record check (runs/release-2.rst). ``make signoff SIGNOFF_FLAGS="--record -j 6"`` was therefore
 run again on a clean clone of commit ff22ab2, on the same database, beside a release run. It gave
-``SIGNOFF PASS src_translator: 29 passed`` in 4,886 s of DRC, with the same slack, hold, electrical,
+``SIGNOFF PASS src_translator: 29 passed``, its DRC taking 4,886 s, with the same slack, hold, electrical,
 IR and DRC figures as above, mutants 27 of 30 and 18 of 20, and every own check passing with the same
 figures (core skew 0.415 ns, accumulator +0.375 ns, idle 9.45%, Icarus restart 6.2, 3.8 and 4.9
 channel samples, scan shift of 20 chains). It renewed runs/signoff.csv with 57 figures, the twelve of

@@ -18,9 +18,11 @@ on the west edge and the interpolator banks on the east edge, with rows cut 5 um
 The design is signed off. The recorded full sign-off run of commit 491e29d (runs/signoff-5.rst,
 runs/signoff.csv) gave SIGNOFF PASS with 29 checks passing, DRC, LVS, IR drop, power, equivalence
 and the gate-level runs among them, and every own check passed on the same database. Its margins
-are thin: setup +0.0012 ns at the slow corner and one macro input slew 2.2 ps under its limit. The
-rows below name the run that gave each figure; the testbench figures come from the lag settle check
-that landed after that run (runs/trim-tests-2.rst).
+are thin: setup +0.0012 ns at the slow corner and one macro input slew 2.2 ps under its limit. A
+second recorded run of commit ff22ab2, which adds the lag settle check to the testbench
+(runs/trim-tests-2.rst), passed on the same database with the same figures and wrote the current
+runs/signoff.csv (runs/signoff-5.rst, Second record). The rows below name the run that gave each
+figure.
 
 ## Targets and results
 
@@ -28,7 +30,7 @@ that landed after that run (runs/trim-tests-2.rst).
 |---|---|---|---|
 | input and output rate, all eight channels at D = U = 32 | 17.0 Msps or more | 17.007 Msps each | runs/signoff-5.rst (bench workload) |
 | bench runs on the RTL | all pass | 10 of 10 pass in 12.4 s | runs/trim-tests-2.rst, runs/signoff-5.rst |
-| mutants caught | 85% over all modules, 70% in control | 27 of 30 (90%), 18 of 20 (90%); 26 of 30 on the testbench of 491e29d | runs/trim-tests-2.rst, runs/signoff-5.rst |
+| mutants caught | 85% over all modules, 70% in control | 27 of 30 (90%), 18 of 20 (90%) | runs/trim-tests-2.rst, runs/signoff-5.rst (Second record) |
 | line and branch coverage | 90% each | 100% of 1,617 lines, 100% of 600 branches | runs/trim-tests-2.rst |
 | buffer held between its limits at a converter offset of 0.1% or more, both directions | no re-alignment after lock | drift run passes at channel offsets from -1.0% to +0.5% with no re-alignment and every sample checked, and reaches both trim bounds in phases whose offsets lie beyond the trim range; fails with tracking off on an overflow and two underflows; each tracking channel's buffer sits where its trims put it | runs/trim-tests-1.rst, runs/trim-tests-2.rst, runs/restart-2.rst |
 | restart, 18 stops, match within eight channel samples, 50,000 core cycles | passes, no unknown output | Verilator on the RTL and both netlists: rx 6.3, tx 0.0, core 4.8 channel samples, 15,164 cycles; Icarus on the RTL and the final netlist: 6.2, 3.8, 4.9, 19,342 cycles | runs/restart-2.rst, runs/signoff-5.rst |
@@ -65,8 +67,8 @@ rounds, and a final report that reads the parasitics per corner; the floorplan a
 own checks for the clock tree, the accumulator path, idle power by clock branch and four-state
 outputs, the Icarus restart run on the RTL and the final netlist, the scan shift simulation and the
 bad cases of the drift run and the lag settle check, each seen to fail on its bad case; the
-hand-off views with their read-back; the recorded full sign-off run of commit 491e29d, SIGNOFF PASS
-with every own check passing (runs/signoff-5.rst).
+hand-off views with their read-back; the recorded full sign-off runs of commits 491e29d and ff22ab2,
+SIGNOFF PASS with every own check passing (runs/signoff-5.rst).
 
 Open and noted:
 
@@ -144,6 +146,8 @@ doc/integration.rst gives the results and what the chip must provide.
 
 ## Release
 
-Release 1.0 was made from the database of the recorded full run of commit d64b525, which is not
-signed off (runs/release-1.rst). Release 1.1 is made from the signed-off database of the recorded
-run of commit 491e29d; its release run is recorded in runs/release-2.rst once it has been made.
+Release 1.1 is commit ac2d8f1, tagged `v1.1`, with the signed-off database of runs/signoff-5.rst.
+Its release run (`signoff run signoff/src_translator.toml --release`) on a clean clone gave SIGNOFF
+PASS with 30 checks passing and the record check finding all 57 recorded figures
+(runs/release-2.rst). Release 1.0, from the database of commit d64b525, was not signed off
+(runs/release-1.rst).

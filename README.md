@@ -87,8 +87,9 @@ Open and noted:
   in part at the ports (runs/trim-tests-1.rst).
 - Sign-off's power check runs at the typical corner only, and the SRAM power figures are estimates.
 - CI aims at 20 minutes and took 25 to 30 with its parts one after the other. They now run side by
-  side, and a dry run of commit 2776e11 on a clean clone took 1,251 s (function checks 299 s, flow to
-  global placement 1,090 s, early run 159 s), still a little over.
+  side. Dry runs on clean clones took 1,251 s for commit 2776e11 beside sign-off runs and 959 s for
+  commit 18cc1d5 alone (function checks 233 s, flow to global placement 860 s, early run 97 s), so a
+  landing beside long runs can still go over.
 
 ## Documents
 

@@ -47,6 +47,8 @@ module src_resampler
 
   localparam logic [STEP_WIDTH-1:0] STEP_RESET = 24'h40_0000;
   localparam int TRIM_WIDTH = 16;
+  localparam int STEP_BLOCK = 6;
+  localparam int STEP_BLOCKS = STEP_WIDTH / STEP_BLOCK;
   localparam int TRIM_LIMIT = 32767;
   localparam int LAG_WIDTH = 10;
   localparam int ERROR_SUM_WIDTH = 14;
@@ -186,6 +188,11 @@ module src_resampler
 
   logic [CHANNELS-1:0]                    tracking;
   logic [CHANNELS-1:0][STEP_WIDTH-1:0]    effective_step;
+  logic [CHANNELS-1:0][STEP_WIDTH-1:0]    trim_addend;
+  logic [CHANNELS-1:0][STEP_WIDTH-1:0]    trimmed_step;
+  logic [CHANNELS-1:0][STEP_BLOCKS:0]     step_carry;
+  logic [CHANNELS-1:0][STEP_BLOCKS-1:0][STEP_BLOCK:0] step_low;
+  logic [CHANNELS-1:0][STEP_BLOCKS-1:0][STEP_BLOCK:0] step_high;
   logic [CHANNELS-1:0][TRIGGER_WIDTH-1:0] newest_trigger;
   logic [CHANNELS-1:0][TRIM_WIDTH-1:0]    trim;
   logic [CHANNELS-1:0][INTEGRAL_WIDTH-1:0] integral;
@@ -563,15 +570,32 @@ module src_resampler
     end
   end
 
-  // Trimmed step, loaded in every cycle. The trim is left out while a STEP
-  // write pulse is high, because the write clears it, so that no update
-  // adds the new step with the old trim.
+  // Trimmed step, loaded in every cycle. STEP and its write pulse come from
+  // the AXI clock, one core cycle ahead of this register. The add therefore
+  // runs in blocks of six bits, each summed for both carries in, so that the
+  // carry crosses the word in four selects instead of a ripple.
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      trim_addend[c] = STEP_WIDTH'($signed(trim[c]));
+      step_carry[c][0] = 1'b0;
+      for (int b = 0; b < STEP_BLOCKS; b++) begin
+        step_low[c][b] = {1'b0, step[STEP_WIDTH*c + STEP_BLOCK*b +: STEP_BLOCK]} + {1'b0, trim_addend[c][STEP_BLOCK*b +: STEP_BLOCK]};
+        step_high[c][b] = {1'b0, step[STEP_WIDTH*c + STEP_BLOCK*b +: STEP_BLOCK]} + {1'b0, trim_addend[c][STEP_BLOCK*b +: STEP_BLOCK]} + (STEP_BLOCK+1)'(1);
+        trimmed_step[c][STEP_BLOCK*b +: STEP_BLOCK] = step_carry[c][b] ? step_high[c][b][STEP_BLOCK-1:0] : step_low[c][b][STEP_BLOCK-1:0];
+        step_carry[c][b+1] = step_carry[c][b] ? step_high[c][b][STEP_BLOCK] : step_low[c][b][STEP_BLOCK];
+      end
+    end
+  end
+
+  // The trim is left out while a STEP write pulse is high, because the
+  // write clears it, so that no update adds the new step with the old trim.
+  // The pulse selects after the add, not ahead of it.
   always_ff @(posedge core_gclk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       effective_step <= {CHANNELS{STEP_RESET}};
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        effective_step[c] <= step[STEP_WIDTH*c +: STEP_WIDTH] + (step_write[c] ? '0 : STEP_WIDTH'($signed(trim[c])));
+        effective_step[c] <= step_write[c] ? step[STEP_WIDTH*c +: STEP_WIDTH] : trimmed_step[c];
       end
     end
   end

@@ -119,3 +119,35 @@ four-state-bad:
 	@for expected in $$(cat tests/cases/four_state/expected); do \
 	  grep -q "FOUR STATE FAIL: .*$$expected" $(CHECKS)/four_state_bad/run.log || { echo "missing failure: $$expected"; exit 1; }; done
 	@echo "the four-state simulation failed on the bad case, as it should"
+
+# decap capacitance
+DECAP_CDL := $(FLOW_HOME)/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl
+DECAP_BAD := $(CHECKS)/decap_bad
+decap_run = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) $(1) python3 scripts/decap_capacitance.py
+
+.PHONY: decap-capacitance decap-capacitance-bad
+
+decap-capacitance:
+	@mkdir -p $(CHECKS)
+	@status=0; $(call decap_run) --work build/decap > $(CHECKS)/decap_capacitance.log 2>&1 || status=$$?; \
+	  cat $(CHECKS)/decap_capacitance.log; exit $$status
+
+# Each bad case must stop the script with its own message: a decap_4 gate moved off the rail, a
+# models folder that does not exist, and PSP modules that ngspice cannot load.
+define decap_bad_case
+	@if $(2) > $(DECAP_BAD)/$(1).log 2>&1; then cat $(DECAP_BAD)/$(1).log; \
+	  echo "decap_capacitance passed the bad case $(1)"; exit 1; fi
+	@cat $(DECAP_BAD)/$(1).log
+	@grep -q "^FAIL $(3)" $(DECAP_BAD)/$(1).log || { echo "missing failure: $(3)"; exit 1; }
+endef
+
+decap-capacitance-bad:
+	@rm -rf $(DECAP_BAD) && mkdir -p $(DECAP_BAD)/work $(DECAP_BAD)/broken/osdi
+	@sed '/^\.SUBCKT sg13g2_decap_4 /,/^\.ENDS/ s/^MX1 VSS VDD /MX1 VSS GATE /' $(DECAP_CDL) > $(DECAP_BAD)/gate_open.cdl
+	@! cmp -s $(DECAP_CDL) $(DECAP_BAD)/gate_open.cdl || { echo "the gate_open case no longer applies to the CDL"; exit 1; }
+	$(call decap_bad_case,gate_open,$(call decap_run) --cdl $(DECAP_BAD)/gate_open.cdl --work $(DECAP_BAD)/work,gate of MX1 in sg13g2_decap_4 is not tied)
+	$(call decap_bad_case,no_models,$(call decap_run,PDK_ROOT=$(DECAP_BAD)/no_pdk) --work $(DECAP_BAD)/work,ngspice models not found)
+	@ln -s $(abspath $(PDK_ROOT))/ihp-sg13g2/libs.tech/ngspice/models $(DECAP_BAD)/broken/models
+	@touch $(DECAP_BAD)/broken/osdi/psp103.osdi $(DECAP_BAD)/broken/osdi/psp103_nqs.osdi
+	$(call decap_bad_case,broken_osdi,$(call decap_run) --models $(DECAP_BAD)/broken --work $(DECAP_BAD)/work,simulation of)
+	@echo "decap_capacitance failed on every bad case, as it should"

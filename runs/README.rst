@@ -220,3 +220,11 @@ Runs
      - 0
      - no marker
      - 1.568
+   * - `Decap cell capacitance <decap-1.rst>`_
+     - ngspice AC analysis of the decap cells, typical and slow corners
+     -
+     -
+     -
+     -
+     -
+     -

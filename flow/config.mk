@@ -26,3 +26,4 @@ include $(PROJECT_FLOW)/floorplan.mk
 include $(PROJECT_FLOW)/place.mk
 include $(PROJECT_FLOW)/cts.mk
 include $(PROJECT_FLOW)/route.mk
+include $(PROJECT_FLOW)/detail.mk

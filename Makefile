@@ -41,11 +41,11 @@ GRT_INPUTS := flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl flow/stage_report
 GRT_KEY := $(call key,$(GRT_INPUTS),$(CTS_KEY))
 GRT_DIR := $(BUILD)/grt-$(GRT_KEY)
 
-ROUTE_INPUTS := flow/route.mk
+ROUTE_INPUTS := flow/detail.mk flow/route_pre.tcl
 ROUTE_KEY := $(call key,$(ROUTE_INPUTS),$(GRT_KEY))
 ROUTE_DIR := $(BUILD)/route-$(ROUTE_KEY)
 
-ECO_INPUTS := flow/eco_spef.tcl flow/eco_extract.tcl flow/eco.tcl
+ECO_INPUTS := flow/eco_spef.tcl flow/eco_extract.tcl flow/eco.tcl flow/electrical.tcl
 ECO_ROUNDS := 3
 ECO_KEY := $(call key,$(ECO_INPUTS),$(ROUTE_KEY) $(ECO_ROUNDS))
 ECO_DIR := $(BUILD)/eco-$(ECO_KEY)

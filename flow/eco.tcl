@@ -3,14 +3,16 @@
 # (extracted in a session of their own by flow/eco_extract.tcl, scaled for each corner by
 # flow/eco_spef.tcl), times them at the slow, typical and fast corners, and repairs what they
 # miss: design rules (slew, capacitance, fanout), then the long wires that the design repair
-# leaves over a limit, then hold, then setup. Only new and
+# leaves over a limit, then hold, then setup, then design rules once more. Only new and
 # resized cells move: every cell that was there before is locked through legalization. The nets
 # whose pins changed or moved lose their wires and get new global routes, and the detailed router
 # routes them on the routed rest. The stage runs in rounds, each a session of its own on the
-# database and parasitics that the round before left, until setup is met or the rounds run out.
+# database and parasitics that the round before left, until setup, hold and the electrical
+# margins are all met or the rounds run out.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join $::env(PROJECT_FLOW) lib.tcl]
 source [file join $::env(PROJECT_FLOW) eco_spef.tcl]
+source [file join $::env(PROJECT_FLOW) electrical.tcl]
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set reports $::env(REPORTS_DIR)
@@ -55,7 +57,16 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
-remove_fillers
+# Plain fill goes, and the decap cells that went in ahead of routing stay where they are.
+set fill_masters $::env(FILL_CELLS)
+set removed_fill 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_masters} {
+    odb::dbInst_destroy $inst
+    incr removed_fill
+  }
+}
+puts "eco: $removed_fill fill cells removed"
 global_route -start_incremental
 
 # repairs, design rules first
@@ -154,35 +165,20 @@ repair_timing -hold -hold_margin [eco_margin ECO_HOLD_MARGIN 0.05] -verbose
 # driving 20 to 130 fF of wire with an edge of 0.4 to 1.7 ns. Each such stage on a path within the
 # margin gets the next size up where the kit has one, and otherwise a buffer beside the gate that
 # takes over its loads, so that the gate drives only the buffer's input.
-set slack_margin [eco_margin ECO_WIRE_SLACK 0.05]
+set slack_margin [eco_margin ECO_WIRE_SLACK 0.08]
 set slow_edge [eco_margin ECO_WIRE_SLEW 0.35]
 set path_file $reports/eco_weak_paths_$round.txt
 report_checks -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
   -slack_max $slack_margin -fields {capacitance slew fanout} -format full -digits 3 > $path_file
 set weak [dict create]
-set deep [dict create]
-set endpoint ""
-set slow_stages 0
 set handle [open $path_file]
 foreach line [split [read $handle] \n] {
-  if {[regexp {^Endpoint: (\S+)} $line -> endpoint]} {
-    set slow_stages 0
-    continue
-  }
-  if {[regexp {^\s+(-?[0-9.]+)\s+slack \(} $line -> path_slack]} {
-    if {$slow_stages == 0 && $endpoint ne ""} {
-      dict set deep $endpoint $path_slack
-    }
-    set endpoint ""
-    continue
-  }
   if {![regexp {^\s+(\d+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+[v^]\s+(\S+)/([^/\s]+)\s+\((\S+)\)\s*$} \
     $line -> fanout load slew delay time inst_name term_name master_name]} {
     continue
   }
   if {$slew > $slow_edge} {
     dict set weak "$inst_name/$term_name" [list $inst_name $term_name $master_name $fanout $load $slew]
-    incr slow_stages
   }
 }
 close $handle
@@ -237,63 +233,14 @@ dict for {pin fields} $weak {
 }
 puts "eco: [dict size $weak] slow stages on paths within $slack_margin ns, $wider sized up, $weak_buffers buffered, $weak_skipped left"
 
-# later capture for paths without a slow stage
-# A failing path whose stages are all of ordinary speed (a ripple of one-size gates) cannot be
-# mended by sizing. Its capture register gets its clock later by a short chain of buffers beside it,
-# as many as the path needs to reach the margin and as the register's own launch paths (0.2 ns kept)
-# and its hold at the fast corner (0.05 ns kept) leave room for, at most four. Each buffer adds
-# about 0.1 ns at the slow corner and 0.06 ns at the fast one, driving one clock pin.
-set skew_master [[ord::get_db] findMaster sg13g2_buf_2]
-set skew_buffers 0
-set skewed 0
-set skew_left 0
-dict for {name path_slack} $deep {
-  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-  if {$inst eq "NULL" || ![string match sg13g2_*df* [[$inst getMaster] getName]]} {
-    incr skew_left
-    continue
-  }
-  set launch_slack 1e9
-  foreach end [find_timing_paths -from [get_cells $name] -path_delay max -group_path_count 1 -endpoint_path_count 1] {
-    set launch_slack [sta::time_sta_ui [$end slack]]
-  }
-  set hold_slack 1e9
-  foreach end [find_timing_paths -to [get_cells $name] -path_delay min -corner fast -group_path_count 1 -endpoint_path_count 1] {
-    set hold_slack [sta::time_sta_ui [$end slack]]
-  }
-  set wanted [expr {int(ceil(($slack_margin - $path_slack) / 0.1 - 1e-6))}]
-  set launch_room [expr {int(floor(($launch_slack - 0.2) / 0.1))}]
-  set hold_room [expr {int(floor(($hold_slack - 0.05) / 0.06))}]
-  set count [tcl::mathfunc::min $wanted $launch_room $hold_room 4]
-  if {$count < 1} {
-    puts "eco: $name left, launch slack [format %.3f $launch_slack], hold slack [format %.3f $hold_slack]"
-    incr skew_left
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set net [$clock_pin getNet]
-  lassign [$clock_pin getAvgXY] ok px py
-  $clock_pin disconnect
-  for {set i 0} {$i < $count} {incr i} {
-    incr skew_buffers
-    set buffer [odb::dbInst_create $block $skew_master eco_skew_buf_${round}_$skew_buffers]
-    set out [odb::dbNet_create $block eco_skew_net_${round}_$skew_buffers]
-    $out setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $out
-    $buffer setLocation [expr {int($px)}] [expr {int($py)}]
-    $buffer setPlacementStatus PLACED
-    set net $out
-  }
-  $clock_pin connect $net
-  incr skewed
-  puts "eco: $name clocked later by $count buffers, path slack [format %.3f $path_slack], launch slack [format %.3f $launch_slack], hold slack [format %.3f $hold_slack]"
-}
-puts "eco: [dict size $deep] paths within $slack_margin ns without a slow stage, $skewed registers clocked later by $skew_buffers buffers, $skew_left left"
-
 # Pin swaps and buffer removal would change nets of cells that keep their place and master, whose
 # wires stay, so the setup repair leaves both out.
-repair_timing -setup -setup_margin [eco_margin ECO_SETUP_MARGIN 0.03] -skip_pin_swap -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin [eco_margin ECO_SETUP_MARGIN 0.08] -skip_pin_swap -skip_buffer_removal -verbose
+
+# design rules once more
+# The hold buffers and the setup repair come after the first design repair, and delay cells ahead
+# of a macro input left edges within 1% of the macro's limit, so the design repair runs again.
+repair_design -slew_margin [eco_margin ECO_SLEW_MARGIN 10] -cap_margin [eco_margin ECO_CAP_MARGIN 10] -verbose
 
 # legalization of the new and resized cells only
 set kept {}
@@ -369,12 +316,21 @@ eco_summary $reports/eco_after_$round.txt
 eco_delete_spefs $::env(RESULTS_DIR)/eco_routed
 
 # next round
-# The extracted parasitics of this round's database serve the next round, unless setup is met.
+# The extracted parasitics of this round's database serve the next round, unless every target is
+# met: setup and hold with their margins, and no slew or capacitance over its share of the limit
+# and no fanout over the limit, at every corner.
+set setup_target [eco_margin ECO_SETUP_TARGET 0.06]
+set hold_target [eco_margin ECO_HOLD_TARGET 0.03]
+set electrical_share [eco_margin ECO_ELECTRICAL_SHARE 0.96]
 set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-puts "eco: round $round ends with worst setup slack [format %.3f $worst] ns"
-if {$worst >= 0.0} {
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set electrical [electrical_margin $electrical_share $reports/eco_electrical_$round.txt]
+set verdict [format "round %d: setup %.3f ns (target %.3f), hold %.3f ns (target %.3f), %d electrical misses at %.0f%%" \
+  $round $worst $setup_target $worst_hold $hold_target $electrical [expr {100.0 * $electrical_share}]]
+puts "eco: $verdict"
+if {$worst >= $setup_target && $worst_hold >= $hold_target && $electrical == 0} {
   set flag [open $::env(RESULTS_DIR)/eco_met w]
-  puts $flag "round $round worst setup slack [format %.3f $worst] ns"
+  puts $flag $verdict
   close $flag
   eco_delete_spefs $::env(RESULTS_DIR)/eco_final
 } else {

@@ -32,6 +32,7 @@ proc optional_file {name} {
 set corners {
   slow {cells sg13g2_stdcell_slow_1p08V_125C macros slow_1p08V_125C label "slow, 1.08 V, 125 C"}
   typ  {cells sg13g2_stdcell_typ_1p20V_25C   macros typ_1p20V_25C   label "typical, 1.20 V, 25 C"}
+  fast {cells sg13g2_stdcell_fast_1p32V_m40C macros fast_1p32V_m55C label "fast, 1.32 V, -40 C"}
 }
 if {![dict exists $corners $corner]} {
   stop inputs "no corner $corner"

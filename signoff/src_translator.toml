@@ -81,3 +81,11 @@ reason = "the slave answers only OKAY and SLVERR, whose low response bit is 0"
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register and memory word is 32 bits wide and word aligned, so the byte offset bits are not decoded"
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.05
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.02

@@ -472,6 +472,17 @@ register loaded in every core cycle from the two, so the trim adds nothing
 to the one-cycle accumulator update. ``TRIM_c`` is a signed count of
 2^-22 steps, bounded to -32767 to 32767.
 
+``STEP_c`` and its write pulse come from the AXI clock and reach this
+register one core cycle after an AXI edge. Its 24-bit add is therefore
+built as four blocks of six bits, each summed for both carries in, so
+that the carry crosses the word through four selects instead of a ripple.
+The write pulse selects the untrimmed step after the add and not ahead of
+it. This form came after the RTL freeze, because the ripple of one-size
+gates behind the pulse, launched by an AXI clock that arrives 0.333 ns
+after the core clock, was the worst path of the signed-off database
+(runs/signoff-5.rst, +0.001 ns). ``STEP_EFF_c`` holds the same value in
+every cycle as before.
+
 *Lag.* At every accumulator update of a tracking channel in RUN, except
 the one that starts a segment, the lag is taken as a signed number in
 units of 1/64 decimated sample:

@@ -1286,14 +1286,15 @@ at its root to the core tree's mean arrival. The macros are clocked on the
 balanced tree with no offset, because an early macro clock would use up
 the skew limit between core and AXI.
 
-Figures marked estimate rest on estimated cell counts or on the kit's
-Liberty views of the SRAM macros, and none has been measured on this
-design yet. The core period less the 0.22 ns setup uncertainty leaves
-7.05 ns for a core path.
+Each figure is measured on the release 1.1 database at the slow corner,
+unless its row names another corner, and names the run that gave it. The
+SRAM rows rest on the kit's Liberty views of the macros, which are models
+and not measurements of this design, so they remain estimates. The core
+period less the 0.22 ns setup uncertainty leaves 7.05 ns for a core path.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 52 24
+   :widths: 24 46 30
 
    * - Budget
      - Derivation
@@ -1301,40 +1302,47 @@ design yet. The core period less the 0.22 ns setup uncertainty leaves
    * - SRAM read path
      - 7.27 ns less 5.6 ns clock to output (slow corner with the 5%
        derate) less 0.22 ns uncertainty less up to 0.6 ns skew, for the
-       wire to the capturing register and its setup
-     - 0.85 ns, estimate
+       wire to the capturing register and its setup, 0.85 ns
+     - met by +0.923 ns after 5.56 ns clock to output (``B_DOUT[31]`` of
+       ``u_dly_odd``), estimate (runs/async-1.rst)
    * - SRAM input hold
      - address and data pins need about 1.0 ns of hold at the slow corner,
        given by delay cells, as their setup is negative
-     - 1.0 ns, estimate
+     - 0.75 ns of hold at the slow corner and 0.30 ns at the fast corner
+       (``A_DIN[28]`` of ``u_int_coef_b``), met by +0.127 and +0.053 ns,
+       estimate (runs/signoff-5.rst)
    * - core insertion
      - root gate plus tree, against the specification's 2.7 ns
-     - 2.2 to 2.5 ns, estimate
+     - 2.081 ns (runs/signoff-5.rst)
    * - core and AXI skew
      - every core and AXI sink, macro clock pins included, against the
        specification's 0.6 ns
-     - measured by the skew script
+     - 0.415 ns (runs/signoff-5.rst)
    * - rx and tx
      - insertion 2.7 ns and skew 0.5 ns, the specification's limits
-     - measured by the skew script
+     - rx 1.063 and 0.132 ns, tx 0.420 and 0.015 ns (runs/signoff-5.rst)
    * - core reset release
      - recovery of every core flop and macro enable from the third-stage
        copies within 7.05 ns
-     - about 3.5 ns, estimate
+     - 5.02 ns from the copy's clock pin to
+       ``u_decimator/read_word[0]``, recovery met by +1.287 ns
+       (runs/signoff-5.rst)
    * - resampler update
      - 24-bit add, carry and window select in one cycle of 7.05 ns
-     - about 5.1 ns, estimate
+     - 6.35 ns from ``job_step`` to ``base``, met by +0.192 ns
+       (runs/async-1.rst)
    * - frame strobe input
      - 7.27 ns less 3.3 ns input delay less 0.22 ns uncertainty, from the
-       west pin to the edge-0 register
-     - 3.75 ns
+       west pin to the edge-0 register, 3.75 ns
+     - 0.63 ns from the pin, met by +2.320 ns (runs/async-1.rst)
    * - frame strobe fan-out
-     - each stage has one cycle for at most the core width, about 1.9 mm,
-       and stage 2 drives the pointers and the select registers of one
-       filter
-     - 7.05 ns per stage
+     - each stage has one cycle of 7.05 ns for at most the core width,
+       about 1.9 mm, and stage 2 drives the pointers and the select
+       registers of one filter
+     - 5.20 ns from stage 2 to ``coef_address_b[1]`` of the
+       interpolator, met by +1.295 ns (runs/async-1.rst)
 
 The macro clock to output is 5.1 to 5.4 ns in the kit's slow Liberty
-views at typical clock slew and load, and about 5.6 ns with the derate.
-The read data is registered in the cycle it appears, with no logic ahead
-of the register.
+views at typical clock slew and load, and 5.56 ns with the derate on the
+worst read path of the release 1.1 database. The read data is registered
+in the cycle it appears, with no logic ahead of the register.

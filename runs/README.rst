@@ -217,3 +217,11 @@ Runs
      - 0
      - no marker
      - 1.568
+   * - `Soft reset and the core reset release <async-1.rst>`_
+     - timing reading of the release 1.1 database, no constraint changed
+     -
+     -
+     -
+     -
+     -
+     -

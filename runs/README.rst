@@ -113,6 +113,9 @@ Runs
      - 
      - 
      - 
+     -
+     -
+     -
    * - `Final report with parasitics for each corner <report-1.rst>`_
      - final stage report only, on the final database of repair-1
      - +0.122 (report)

@@ -113,9 +113,9 @@ Runs
      - 
      - 
      - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
    * - `Final report with parasitics for each corner <report-1.rst>`_
      - final stage report only, on the final database of repair-1
      - +0.122 (report)
@@ -222,6 +222,14 @@ Runs
      - 1.568
    * - `Decap cell capacitance <decap-1.rst>`_
      - ngspice AC analysis of the decap cells, typical and slow corners
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `Soft reset and the core reset release <async-1.rst>`_
+     - timing reading of the release 1.1 database, no constraint changed
      -
      -
      -

@@ -16,11 +16,12 @@ show_log = grep -v '^\[WARNING STA-' $(1)
 expect_failures = for expected in $$(cat $(2)); do \
   grep -q "FAIL $$expected" $(1) || { echo "missing failure: $$expected"; exit 1; }; done
 
+.PHONY: check-electrical-margin check-electrical-margin-bad electrical-margin-half
 .PHONY: own-checks own-checks-bad check-clock-tree check-clock-tree-bad check-accumulator-path check-accumulator-path-bad \
   check-idle-power check-idle-power-bad load-power-run idle-power-run four-state four-state-bad
 
-own-checks: check-clock-tree check-accumulator-path check-idle-power four-state
-own-checks-bad: check-clock-tree-bad check-accumulator-path-bad check-idle-power-bad four-state-bad
+own-checks: check-clock-tree check-accumulator-path check-idle-power four-state check-electrical-margin
+own-checks-bad: check-clock-tree-bad check-accumulator-path-bad check-idle-power-bad four-state-bad check-electrical-margin-bad
 
 # clock tree
 check-clock-tree:
@@ -51,6 +52,33 @@ check-accumulator-path-bad:
 	@$(call show_log,$(CHECKS)/accumulator_bad.log)
 	@$(call expect_failures,$(CHECKS)/accumulator_bad.log,tests/cases/check_accumulator_path/expected)
 	@echo "check_accumulator_path failed on the bad case, as it should"
+
+# electrical margin
+# Slews and capacitances within 97% of their limits, and fanout within its limit, at the slow and
+# fast corners of the final database.
+ELECTRICAL_SPEF ?= $(CHECK_FLOW)/final/results/6_final.spef
+
+define electrical_run
+	@mkdir -p $(CHECKS)
+	@status=0; CORNER=$(1) FRACTION=$(2) REPORT=$(CHECKS)/electrical_$(3).txt DATABASE=$(FINAL_DB) SPEF=$(ELECTRICAL_SPEF) SCALE_SPEF=1 \
+	  $(CHECK_OPENROAD) scripts/check_electrical_margin.tcl > $(CHECKS)/electrical_$(3).log 2>&1 || status=$$?; \
+	  $(call show_log,$(CHECKS)/electrical_$(3).log); exit $$status
+endef
+
+check-electrical-margin:
+	$(call electrical_run,slow,0.97,slow)
+	$(call electrical_run,fast,0.97,fast)
+
+# The bad case holds the same database to a share of 50%, which the kit's delay cells alone exceed.
+check-electrical-margin-bad:
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) electrical-margin-half > /dev/null 2>&1; then \
+	  cat $(CHECKS)/electrical_half.log; echo "check_electrical_margin passed slews at half their limits"; exit 1; fi
+	@$(call show_log,$(CHECKS)/electrical_half.log) | tail -5
+	@grep -q "FAIL electrical_margin" $(CHECKS)/electrical_half.log || { echo "missing failure: electrical_margin"; exit 1; }
+	@echo "check_electrical_margin failed on the bad case, as it should"
+
+electrical-margin-half:
+	$(call electrical_run,slow,0.50,half)
 
 # idle power
 # Each run is measured by the sign-off power check on the final netlist, over the window that the

@@ -6,7 +6,17 @@ source [file join $root flow electrical.tcl]
 set fraction [expr {[info exists ::env(FRACTION)] ? $::env(FRACTION) : 0.97}]
 set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "electrical_margin.txt"}]
 
+# The flow's final SPEF holds one extraction, read at each corner with the repair stage's scale.
+if {[info exists ::env(SCALE_SPEF)] && $::env(SCALE_SPEF) eq "1"} {
+  source [file join $root flow eco_spef.tcl]
+  set scaled [file join [file dirname [file normalize $report]] electrical_$corner.spef]
+  eco_scale_spef [input_file SPEF] $scaled [dict get $::eco_spef_scales $corner]
+  set ::env(SPEF) $scaled
+}
 puts "parasitics [load_parasitics]"
+if {[info exists scaled]} {
+  file delete $scaled
+}
 load_constraints
 
 if {[catch {electrical_margin $fraction $report} over]} {

@@ -14,3 +14,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_FLOW)/cts.tcl
 export PROJECT_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
+# The placement estimate follows the routed extraction (flow/rc.tcl) only on average, so the
+# repair after the tree aims further over zero than the one at global route.
+export SETUP_SLACK_MARGIN = 0.1

@@ -1,14 +1,13 @@
 # timing repair
-# The global routes read setup about 0.4 ns worse than the extracted wires do, so the setup repair
-# here works on endpoints that it cannot clear. Its buffering move then put one more buffer in
-# front of the side load of the same gate, one that the kit has in a single size (o21ai_1,
-# nand3b_1), on each try, and chains of 26 to 39 buffers grew, one of which failed setup at
-# sign-off. Limiting the passes for each endpoint did not stop it, so the setup repair here leaves
-# the buffering move out, and the repair stage after routing, on extracted wires, repairs setup
-# with it.
+# With the platform's wire values the global routes read setup about 0.4 ns worse than the
+# extracted wires did, and the setup repair's buffering move, working on endpoints that it could
+# not clear, put one more buffer in front of the side load of the same one-size gate (o21ai_1,
+# nand3b_1) on each try, in chains of 26 to 39 buffers. The move stays out. The estimates now
+# follow the routed extraction (flow/rc.tcl), so the repair aims at the margin that sign-off's
+# setup goal needs, and the repair stage after routing has little left to do.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence unbuffer,sizeup,swap,clone,split -verbose
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -sequence unbuffer,sizeup,swap,clone,split -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # design rules once more

@@ -58,27 +58,28 @@ check-accumulator-path-bad:
 # fast corners of the final database.
 ELECTRICAL_SPEF ?= $(CHECK_FLOW)/final/results/6_final.spef
 
+# Each corner runs to its end, and the target fails if either failed.
 define electrical_run
 	@mkdir -p $(CHECKS)
-	@status=0; CORNER=$(1) FRACTION=$(2) REPORT=$(CHECKS)/electrical_$(3).txt DATABASE=$(FINAL_DB) SPEF=$(ELECTRICAL_SPEF) SCALE_SPEF=1 \
-	  $(CHECK_OPENROAD) scripts/check_electrical_margin.tcl > $(CHECKS)/electrical_$(3).log 2>&1 || status=$$?; \
-	  $(call show_log,$(CHECKS)/electrical_$(3).log); exit $$status
+	@status=0; for corner in $(1); do \
+	  CORNER=$$corner FRACTION=$(2) REPORT=$(CHECKS)/electrical_$(3)$$corner.txt DATABASE=$(FINAL_DB) SPEF=$(ELECTRICAL_SPEF) \
+	    SCALE_SPEF=1 $(CHECK_OPENROAD) scripts/check_electrical_margin.tcl > $(CHECKS)/electrical_$(3)$$corner.log 2>&1 || status=1; \
+	  $(call show_log,$(CHECKS)/electrical_$(3)$$corner.log); done; exit $$status
 endef
 
 check-electrical-margin:
-	$(call electrical_run,slow,0.97,slow)
-	$(call electrical_run,fast,0.97,fast)
+	$(call electrical_run,slow fast,0.97,)
 
-# The bad case holds the same database to a share of 50%, which the kit's delay cells alone exceed.
+# The bad case holds the same database to a share of 50%, which 1,524 pins of release 1.1 exceed.
 check-electrical-margin-bad:
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) electrical-margin-half > /dev/null 2>&1; then \
-	  cat $(CHECKS)/electrical_half.log; echo "check_electrical_margin passed slews at half their limits"; exit 1; fi
-	@$(call show_log,$(CHECKS)/electrical_half.log) | tail -5
-	@grep -q "FAIL electrical_margin" $(CHECKS)/electrical_half.log || { echo "missing failure: electrical_margin"; exit 1; }
+	  cat $(CHECKS)/electrical_half_slow.log; echo "check_electrical_margin passed slews at half their limits"; exit 1; fi
+	@$(call show_log,$(CHECKS)/electrical_half_slow.log) | tail -5
+	@grep -q "FAIL electrical_margin" $(CHECKS)/electrical_half_slow.log || { echo "missing failure: electrical_margin"; exit 1; }
 	@echo "check_electrical_margin failed on the bad case, as it should"
 
 electrical-margin-half:
-	$(call electrical_run,slow,0.50,half)
+	$(call electrical_run,slow,0.50,half_)
 
 # idle power
 # Each run is measured by the sign-off power check on the final netlist, over the window that the

@@ -32,6 +32,7 @@ proc optional_file {name} {
 set corners {
   slow {cells sg13g2_stdcell_slow_1p08V_125C macros slow_1p08V_125C label "slow, 1.08 V, 125 C"}
   typ  {cells sg13g2_stdcell_typ_1p20V_25C   macros typ_1p20V_25C   label "typical, 1.20 V, 25 C"}
+  fast {cells sg13g2_stdcell_fast_1p32V_m40C macros fast_1p32V_m55C label "fast, 1.32 V, -40 C"}
 }
 if {![dict exists $corners $corner]} {
   stop inputs "no corner $corner"
@@ -89,7 +90,11 @@ proc routed {block} {
 proc load_parasitics {} {
   set spef [optional_file SPEF]
   if {$spef ne ""} {
+    # sign-off's own extraction writes | as the hierarchy divider
+    set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+    sta::set_path_divider $divider
     read_spef $spef
+    sta::set_path_divider /
     return "read from $spef"
   }
   if {[routed $::block]} {

@@ -1282,9 +1282,19 @@ Clocking and timing budgets
 
 The core tree has the root gate at its root near the south edge, so the
 gate's delay counts against the insertion limit. The AXI tree is delayed
-at its root to the core tree's mean arrival. The macros are clocked on the
-balanced tree with no offset, because an early macro clock would use up
-the skew limit between core and AXI.
+at its root by a chain of buffers, so that its mean arrival on the routed
+database matches the core tree's. The chain aims 0.15 ns before the core
+mean as estimated from placement at the clock-tree stage, because routing
+brings the core tree's long wires in about that much earlier while the
+chain has almost no wire. The macros are clocked on the balanced tree with
+no offset, because an early macro clock would use up the skew limit
+between core and AXI.
+
+The two clocks enter at pins of their own, so the core and AXI trees share
+no buffer and a path between them gets no credit for common clock path.
+Each such path bears the full 5% derate on both clock paths, about 0.19 ns
+at the slow corner (runs/axi-tree-1.rst). Any AXI delay beyond the balance
+adds to that on every path from AXI to core.
 
 Figures marked estimate rest on estimated cell counts or on the kit's
 Liberty views of the SRAM macros, and none has been measured on this

@@ -9,6 +9,11 @@ export GATE_BUFFER_CELL = sg13g2_buf_16
 export CLOCK_DELAY_CELL = sg13g2_buf_8
 export CLOCK_DELAY_STAGE = 0.095
 
+# On release 1.1 the AXI mean came 0.05 ns after the core mean on the tree stage's estimate and
+# 0.20 ns after it on the routed database (runs/axi-tree-1.rst), so the AXI root chain aims
+# 0.15 ns early (in ns).
+export AXI_ROOT_OFFSET = 0.15
+
 # The repair runs in the hook, against constraints read again after the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_FLOW)/cts.tcl

@@ -65,11 +65,11 @@ proc mean_late {pins} {
 # A chain of delay buffers goes in ahead of a load pin of the tree until the sinks behind it
 # reach the mean of the reference sinks. The first round uses the nominal stage delay and stops
 # one stage short, and later rounds use the measured one. The chain stands in a row from the given
-# place, so that legalizing it moves it little.
-proc delay_branch {load_pin pins reference location prefix} {
+# place, so that legalizing it moves it little. The offset moves the target off the reference mean.
+proc delay_branch {load_pin pins reference location prefix {offset 0.0}} {
   set before [mean_late $pins]
   set mean $before
-  set target [mean_late $reference]
+  set target [expr {[mean_late $reference] + $offset}]
   set stage $::env(CLOCK_DELAY_STAGE)
   set stages 0
   lassign $location x y
@@ -90,7 +90,7 @@ proc delay_branch {load_pin pins reference location prefix} {
     }
     detailed_placement
     set mean [mean_late $pins]
-    set target [mean_late $reference]
+    set target [expr {[mean_late $reference] + $offset}]
     set stage [expr {max(0.02, ($mean - $before) / $stages)}]
   }
   puts "$prefix: $stages stages of [format %.3f $stage] ns, mean late arrival [format %.3f $before] to [format %.3f $mean] ns (target [format %.3f $target])"
@@ -367,12 +367,15 @@ foreach entry $::macro_clocks {
 
 # axi root
 # The AXI tree is shallower than the core tree, and buffers at its root bring its mean arrival
-# to the core's, which the skew limit between the two needs.
+# to the core's, which the skew limit between the two needs. The chain aims AXI_ROOT_OFFSET
+# before the core mean, because the placement estimate puts the core tree's long wires later
+# than they come out when routed, while the chain has almost no wire.
 set axi_pins [register_clock_pins $block axi_clk]
 set axi_root [lindex [[[$block findBTerm axi_clk] getNet] getITerms] 0]
 lassign [box_of [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]] axi_x
 set axi_location [list $axi_x [expr {[lindex [core_box $block] 1] + 5.0}]]
-delay_branch "[[$axi_root getInst] getName]/[[$axi_root getMTerm] getName]" $axi_pins $core_pins $axi_location axi_root_delay
+delay_branch "[[$axi_root getInst] getName]/[[$axi_root getMTerm] getName]" $axi_pins $core_pins $axi_location axi_root_delay \
+  -$::env(AXI_ROOT_OFFSET)
 detailed_placement
 
 # constraints against the built tree

@@ -217,3 +217,11 @@ Runs
      - 0
      - no marker
      - 1.568
+   * - `AXI root chain: balanced for the routed tree <axi-tree-1.rst>`_
+     - clock trees on the placement of release 1.1; own clock-tree check
+     - -0.059
+     - 
+     - +0.050 (repair)
+     - not routed
+     - not run
+     - 

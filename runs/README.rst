@@ -236,3 +236,11 @@ Runs
      -
      -
      -
+   * - `AXI root chain: balanced for the routed tree <axi-tree-1.rst>`_
+     - clock trees on the placement of release 1.1; own clock-tree check
+     - -0.059
+     - 
+     - +0.050 (repair)
+     - not routed
+     - not run
+     - 

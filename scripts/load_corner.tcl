@@ -90,7 +90,11 @@ proc routed {block} {
 proc load_parasitics {} {
   set spef [optional_file SPEF]
   if {$spef ne ""} {
+    # sign-off's own extraction writes | as the hierarchy divider
+    set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+    sta::set_path_divider $divider
     read_spef $spef
+    sta::set_path_divider /
     return "read from $spef"
   }
   if {[routed $::block]} {

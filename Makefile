@@ -24,7 +24,7 @@ FLOORPLAN_INPUTS := flow/floorplan.mk flow/floorplan.tcl flow/block.tcl flow/lib
 FLOORPLAN_KEY := $(call key,$(FLOORPLAN_INPUTS),$(SYNTH_KEY) $(shell openroad -version))
 FLOORPLAN_DIR := $(BUILD)/floorplan-$(FLOORPLAN_KEY)
 
-GLOBAL_INPUTS := flow/place.mk flow/pins.tcl flow/connect.tcl flow/scan.tcl flow/global_post.tcl flow/interface.tcl \
+GLOBAL_INPUTS := flow/place.mk flow/rc.tcl flow/pins.tcl flow/connect.tcl flow/scan.tcl flow/global_post.tcl flow/interface.tcl \
   flow/interface_report.tcl
 GLOBAL_KEY := $(call key,$(GLOBAL_INPUTS),$(FLOORPLAN_KEY))
 GLOBAL_DIR := $(BUILD)/global-$(GLOBAL_KEY)

@@ -21,6 +21,11 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach name,$(SRAMS),$(SRAM_DIR)/lib/$(name)_typ_1p20V_25C.lib)
 export CORNERS = slow fast
 
+# wire estimates
+# The stock stages read the layer values from this file instead of the platform's, except detailed
+# placement, which sources the platform's file itself but times nothing with it.
+export LAYER_PARASITICS_FILE = $(PROJECT_FLOW)/rc.tcl
+
 include $(PROJECT_FLOW)/synth.mk
 include $(PROJECT_FLOW)/floorplan.mk
 include $(PROJECT_FLOW)/place.mk

@@ -119,3 +119,22 @@ four-state-bad:
 	@for expected in $$(cat tests/cases/four_state/expected); do \
 	  grep -q "FOUR STATE FAIL: .*$$expected" $(CHECKS)/four_state_bad/run.log || { echo "missing failure: $$expected"; exit 1; }; done
 	@echo "the four-state simulation failed on the bad case, as it should"
+
+# wire calibration
+# flow/rc.tcl is fitted to the extraction of a routed database at the slow corner, whose capacitance
+# is read 12% above the extracted one, as in the repair stage.
+CAL_OPENROAD := openroad -no_init -no_splash -exit -threads 2
+FIT_DB ?= $(CHECK_FLOW)/route/results/5_route.odb
+FIT_RUN ?= the routed database $(FIT_DB)
+FIT_CAP_SCALE := 1.12
+
+.PHONY: fit-rc
+
+fit-rc:
+	@mkdir -p $(CHECKS)/fit_rc
+	DATABASE=$(FIT_DB) SPEF=$(CHECKS)/fit_rc/routed.spef $(CAL_OPENROAD) scripts/extract_routed.tcl \
+	  > $(CHECKS)/fit_rc/extract.log 2>&1
+	DATABASE=$(FIT_DB) OUTPUT=$(CHECKS)/fit_rc/lengths.tsv $(CAL_OPENROAD) -python scripts/wire_lengths.py \
+	  > $(CHECKS)/fit_rc/lengths.log 2>&1
+	python3 scripts/fit_rc.py $(CHECKS)/fit_rc/lengths.tsv $(CHECKS)/fit_rc/routed.spef $(FIT_CAP_SCALE) "$(FIT_RUN)" flow/rc.tcl \
+	  | tee $(CHECKS)/fit_rc/fit.log

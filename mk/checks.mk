@@ -180,3 +180,22 @@ decap-capacitance-bad:
 	@touch $(DECAP_BAD)/broken/osdi/psp103.osdi $(DECAP_BAD)/broken/osdi/psp103_nqs.osdi
 	$(call decap_bad_case,broken_osdi,$(call decap_run) --models $(DECAP_BAD)/broken --work $(DECAP_BAD)/work,simulation of)
 	@echo "decap_capacitance failed on every bad case, as it should"
+
+# wire calibration
+# flow/rc.tcl is fitted to the extraction of a routed database at the slow corner, whose capacitance
+# is read 12% above the extracted one, as in the repair stage.
+CAL_OPENROAD := openroad -no_init -no_splash -exit -threads 2
+FIT_DB ?= $(CHECK_FLOW)/route/results/5_route.odb
+FIT_RUN ?= the routed database $(FIT_DB)
+FIT_CAP_SCALE := 1.12
+
+.PHONY: fit-rc
+
+fit-rc:
+	@mkdir -p $(CHECKS)/fit_rc
+	DATABASE=$(FIT_DB) SPEF=$(CHECKS)/fit_rc/routed.spef $(CAL_OPENROAD) scripts/extract_routed.tcl \
+	  > $(CHECKS)/fit_rc/extract.log 2>&1
+	DATABASE=$(FIT_DB) OUTPUT=$(CHECKS)/fit_rc/lengths.tsv $(CAL_OPENROAD) -python scripts/wire_lengths.py \
+	  > $(CHECKS)/fit_rc/lengths.log 2>&1
+	python3 scripts/fit_rc.py $(CHECKS)/fit_rc/lengths.tsv $(CHECKS)/fit_rc/routed.spef $(FIT_CAP_SCALE) "$(FIT_RUN)" flow/rc.tcl \
+	  | tee $(CHECKS)/fit_rc/fit.log

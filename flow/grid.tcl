@@ -14,6 +14,18 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
+# Metal5 straps over the rows
+# Each strap lies on a rail of its own net, so the offset and half pitch are odd and even
+# multiples of the row height. pdngen reports every rail band as an unrepairable channel
+# (PDN-0178, PDN-0179) once a strap is off its rail.
+add_pdn_stripe -grid core -layer Metal5 -width 1.04 -pitch 68.04 -offset 7.56 -starts_with GROUND
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# A strap joined to the rail below it would take one via array along its whole length, a wall
+# across Metal2 to Metal4. Single cuts on the routing grid every 9.6 um take one track each.
+add_pdn_connect -grid core -layers {Metal1 Metal5} -split_cuts {Metal2 9.6 Metal3 9.6 Metal4 9.6} \
+  -ongrid {Metal2 Metal3 Metal4}
+
 # memories
 # The memories' supply pins run upright on Metal4, so Metal5 straps cross them and reach up to
 # the TopMetal1 straps above.

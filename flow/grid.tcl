@@ -22,8 +22,8 @@ add_pdn_stripe -grid core -layer Metal5 -width 1.04 -pitch 68.04 -offset 7.56 -s
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # A strap joined to the rail below it would take one via array along its whole length, a wall
-# across Metal2 to Metal4. Single cuts on the routing grid every 9.6 um take one track each.
-add_pdn_connect -grid core -layers {Metal1 Metal5} -split_cuts {Metal2 9.6 Metal3 9.6 Metal4 9.6} \
+# across Metal2 to Metal4. Single cuts on the routing grid every 19.2 um take one track each.
+add_pdn_connect -grid core -layers {Metal1 Metal5} -split_cuts {Metal2 19.2 Metal3 19.2 Metal4 19.2} \
   -ongrid {Metal2 Metal3 Metal4}
 
 # memories

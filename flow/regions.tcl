@@ -12,6 +12,7 @@ set fill 0.4
 set overhang 20.0
 lassign [core_box $block] core_x0 core_y0 core_x1 core_y1
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 
 foreach {wrappers flops} [interface_groups $block] {
   set area 0.0
@@ -49,8 +50,14 @@ foreach {wrappers flops} [interface_groups $block] {
       lappend merged $box
     }
   }
+  # Each box is cut back to whole sites and rows. The placement improver counts a cell inside by
+  # its sites, and it left flops 0.4 um across an edge that fell inside a site (DPL-0008).
   foreach box $merged {
     lassign $box x0 y0 x1 y1
+    set x0 [expr {$core_x0 + [snap_up [expr {$x0 - $core_x0}] $site_width]}]
+    set x1 [expr {$core_x0 + [snap_down [expr {$x1 - $core_x0}] $site_width]}]
+    set y0 [expr {$core_y0 + [snap_up [expr {$y0 - $core_y0}] $row_height]}]
+    set y1 [expr {$core_y0 + [snap_down [expr {$y1 - $core_y0}] $row_height]}]
     odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
   }
   set group [odb::dbGroup_create $region $name]

@@ -41,3 +41,6 @@ if {[llength $stale]} {
 }
 puts "[llength $stale] buffers removed from the interface nets"
 global_connect
+
+# spare cells
+source [file join $::env(PROJECT_FLOW) spares.tcl]

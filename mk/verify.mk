@@ -144,7 +144,7 @@ SCAN_DB ?= build/flow/final/results/6_final.odb
 SCAN_LIST ?=
 SCAN_CASE := $(VERIFY)/scan_shift_case
 
-.PHONY: scan-shift scan-shift-case scan-shift-bad
+.PHONY: scan-shift scan-shift-case scan-shift-bad scan-shift-tied-bad
 
 define scan_shift
 	@rm -f $(2)/run.log $(2)/scan_shift_tb.sv
@@ -180,6 +180,19 @@ scan-shift-bad: $(DELAYED_CELLS)
 	@for expected in $$(cat tests/cases/scan_shift/expected); do \
 	  grep -qF "SCAN SHIFT FAIL: $$expected" $(SCAN_CASE)/bad.log || { echo "missing failure: $$expected"; exit 1; }; done
 	@echo "the scan shift failed on the bad case, as it should"
+
+# The same netlist with a flop of the design off the chains, its clock tied like a spare's, must
+# fail: only flops named spare_ with a tied clock are left out.
+scan-shift-tied-bad: $(DELAYED_CELLS)
+	@rm -rf $(SCAN_CASE)/tied && mkdir -p $(SCAN_CASE)/tied
+	python3 tests/cases/scan_shift/make_netlist.py $(SCAN_CASE)/tied/netlist.v tied_clock
+	@if $(MAKE) --no-print-directory -f mk/verify.mk scan-shift-run SCAN_NETLIST=$(SCAN_CASE)/tied/netlist.v \
+	  SCAN_OUT=$(SCAN_CASE)/tied > $(SCAN_CASE)/tied.log 2>&1; then \
+	  cat $(SCAN_CASE)/tied.log; echo "the scan shift passed a flop left off the chains"; exit 1; fi
+	@cat $(SCAN_CASE)/tied.log
+	@grep -qF "SCAN SHIFT FAIL: 1 scan flops on no chain, for example stray_flop" $(SCAN_CASE)/tied.log \
+	  || { echo "missing failure: stray_flop on no chain"; exit 1; }
+	@echo "the scan shift failed on the flop with a tied clock, as it should"
 
 .PHONY: scan-shift-run
 scan-shift-run: $(DELAYED_CELLS)

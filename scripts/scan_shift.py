@@ -109,6 +109,7 @@ def trace(ports, instances, aliases):
     flops = {}
     loads = {}
     drivers = {}
+    tie_nets = set()
     for cell, name, pins in instances:
         if "SCD" in pins and "SCE" in pins:
             flops[name] = (cell, pins)
@@ -124,6 +125,8 @@ def trace(ports, instances, aliases):
             for pin, net in pins.items():
                 if pin in ("X", "Y", "Q", "Q_N", "L_LO", "L_HI"):
                     drivers.setdefault(net, []).append(name)
+                if pin in ("L_LO", "L_HI"):
+                    tie_nets.add(net)
     for target, source in aliases:
         loads.setdefault(source, []).append(("cell", (target, False)))
         drivers.setdefault(target, []).append(f"assign from {source}")
@@ -182,7 +185,12 @@ def trace(ports, instances, aliases):
         if end is not None and members:
             chains.append({"in": port, "in_index": index, "out": end, "out_index": scan_out[end],
                            "members": members, "inverted": parity})
-    loose = sorted(set(flops) - used)
+    # A spare flop keeps its clock on a tie cell until a metal-only fix uses it, and is on no chain.
+    # Any other flop with a tied clock still counts as a flop left off the chains.
+    spares = {name for name, (cell, pins) in flops.items()
+              if name.startswith("spare_") and pins.get("CLK") in tie_nets}
+    print(f"spare flops with a tied clock, on no chain: {len(spares)}")
+    loose = sorted(set(flops) - used - spares)
     if loose:
         problems.append(f"{len(loose)} scan flops on no chain, for example {', '.join(loose[:3])}")
     if not chains:

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Write a small flat src_translator netlist with 16 stitched chains of kit scan flops.
 
-usage: make_netlist.py OUT.v [good|scan_enable_low]
+usage: make_netlist.py OUT.v [good|scan_enable_low|tied_clock]
+
+Every variant holds two spare flops whose clocks are tied low, as the flow leaves them.
 """
 
 import sys
@@ -12,7 +14,7 @@ BROKEN_CHAIN = 5
 BROKEN_FLOP = 2
 
 variant = sys.argv[2] if len(sys.argv) > 2 else "good"
-if variant not in ("good", "scan_enable_low"):
+if variant not in ("good", "scan_enable_low", "tied_clock"):
     sys.exit(f"unknown variant {variant}")
 
 clocks = ["core_clk", "axi_clk", "rx_clk", "tx_clk"]
@@ -35,6 +37,15 @@ for chain in range(CHAINS):
     lines.append(f"  wire chain{chain}_end;")
     lines.append(f"  sg13g2_buf_1 chain{chain}_buffer (.A({previous}), .X(chain{chain}_end));")
     lines.append(f"  assign scan_out[{chain}] = chain{chain}_end;")
+
+# spares, and for tied_clock a flop of the design left with its clock tied the same way
+lines.append("  wire spare_tie_lo, spare_tie_hi;")
+lines.append("  sg13g2_tielo spare_tielo (.L_LO(spare_tie_lo));")
+lines.append("  sg13g2_tiehi spare_tiehi (.L_HI(spare_tie_hi));")
+names = ["spare_sdfrbp_1_0", "spare_sdfrbp_1_1"] + (["stray_flop"] if variant == "tied_clock" else [])
+for name in names:
+    lines.append(f"  sg13g2_sdfrbp_1 {name} (.CLK(spare_tie_lo), .D(spare_tie_lo), .RESET_B(spare_tie_hi), "
+                 ".SCD(spare_tie_lo), .SCE(spare_tie_lo), .Q(), .Q_N());")
 lines.append("endmodule")
 with open(sys.argv[1], "w") as out:
     out.write("\n".join(lines) + "\n")

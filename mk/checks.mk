@@ -122,19 +122,67 @@ four-state-bad:
 
 # wire calibration
 # flow/rc.tcl is fitted to the extraction of a routed database at the slow corner, whose capacitance
-# is read 12% above the extracted one, as in the repair stage.
+# is read 12% above the extracted one, as in the repair stage. Its layer values are fitted to the
+# global-route estimate of the same netlist, and its wire averages to the placement estimate.
 CAL_OPENROAD := openroad -no_init -no_splash -exit -threads 2
-FIT_DB ?= $(CHECK_FLOW)/route/results/5_route.odb
-FIT_RUN ?= the routed database $(FIT_DB)
+GRT_DB ?= $(CHECK_FLOW)/grt/results/5_1_grt.odb
+ROUTED_DB ?= $(CHECK_FLOW)/route/results/5_route.odb
+FIT_RUN ?= the routed database $(ROUTED_DB)
 FIT_CAP_SCALE := 1.12
+FIT := $(CHECKS)/fit_rc
 
 .PHONY: fit-rc
 
 fit-rc:
-	@mkdir -p $(CHECKS)/fit_rc
-	DATABASE=$(FIT_DB) SPEF=$(CHECKS)/fit_rc/routed.spef $(CAL_OPENROAD) scripts/extract_routed.tcl \
-	  > $(CHECKS)/fit_rc/extract.log 2>&1
-	DATABASE=$(FIT_DB) OUTPUT=$(CHECKS)/fit_rc/lengths.tsv $(CAL_OPENROAD) -python scripts/wire_lengths.py \
-	  > $(CHECKS)/fit_rc/lengths.log 2>&1
-	python3 scripts/fit_rc.py $(CHECKS)/fit_rc/lengths.tsv $(CHECKS)/fit_rc/routed.spef $(FIT_CAP_SCALE) "$(FIT_RUN)" flow/rc.tcl \
-	  | tee $(CHECKS)/fit_rc/fit.log
+	@mkdir -p $(FIT)
+	DATABASE=$(ROUTED_DB) SPEF=$(FIT)/routed.spef $(CAL_OPENROAD) scripts/extract_routed.tcl > $(FIT)/extract.log 2>&1
+	DATABASE=$(ROUTED_DB) OUTPUT=$(FIT)/routed_lengths.tsv $(CAL_OPENROAD) -python scripts/wire_lengths.py \
+	  > $(FIT)/routed_lengths.log 2>&1
+	DATABASE=$(GRT_DB) WORK=$(FIT) $(CAL_OPENROAD) scripts/grt_basis.tcl > $(FIT)/basis.log 2>&1
+	python3 scripts/grt_lengths.py $(FIT) $(FIT)/estimate_lengths.tsv
+	rm -f $(FIT)/basis_*.spef
+	python3 scripts/fit_rc.py --estimate $(FIT)/estimate_lengths.tsv --routed $(FIT)/routed_lengths.tsv \
+	  --spef $(FIT)/routed.spef --cap-scale $(FIT_CAP_SCALE) --run "$(FIT_RUN)" --output flow/rc.tcl | tee $(FIT)/fit.log
+
+# estimate against extraction
+# The worst core setup endpoints of a global route, timed with the layer values of RC, are timed
+# again on the routed database of the same netlist. Without a SPEF, the routed database is
+# extracted here and read at the slow corner. ESTIMATE=placement times the global route's
+# placement with the wire averages instead.
+RC ?= flow/rc.tcl
+ESTIMATE ?= global_routing
+PLATFORM_RC := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+define correlate_run
+	@mkdir -p $(1) && rm -f $(1)/estimated.tsv $(1)/correlation.txt $(1)/routed.spef
+	@if [ -z "$(SPEF)" ]; then test -f $(ROUTED_DB) || { echo "FAIL inputs: no routed database $(ROUTED_DB)"; exit 1; }; \
+	  DATABASE=$(ROUTED_DB) SPEF=$(1)/routed.spef $(CAL_OPENROAD) scripts/extract_routed.tcl > $(1)/extract.log 2>&1 \
+	  || { cat $(1)/extract.log; echo "FAIL inputs: extraction of $(ROUTED_DB)"; exit 1; }; fi
+	@status=0; SIDE=estimated ESTIMATE=$(ESTIMATE) WORK=$(1) DATABASE=$(GRT_DB) RC=$(2) $(CAL_OPENROAD) scripts/correlate.tcl \
+	  > $(1)/estimated.log 2>&1 || status=$$?; $(call show_log,$(1)/estimated.log); exit $$status
+	@status=0; SIDE=extracted WORK=$(1) DATABASE=$(ROUTED_DB) SPEF=$(or $(SPEF),$(1)/routed.spef) \
+	  SPEF_SCALE=$(if $(SPEF),1,$(FIT_CAP_SCALE)) $(CAL_OPENROAD) scripts/correlate.tcl > $(1)/extracted.log 2>&1 \
+	  || status=$$?; $(call show_log,$(1)/extracted.log); grep -q '^3 passed, 0 failed$$' $(1)/extracted.log || status=1; \
+	  exit $$status
+endef
+
+.PHONY: correlate correlate-bad
+
+correlate:
+	$(call correlate_run,$(CHECKS)/correlate,$(RC))
+
+# The platform's values read the worst endpoints well apart from the extraction, so the check must
+# fail. An unparsed line and an endpoint that the routed database lacks must fail it too.
+correlate-bad:
+	@if $(MAKE) --no-print-directory correlate CHECKS=$(CHECKS)/bad RC=$(PLATFORM_RC); then \
+	  echo "correlate passed the platform's layer values"; exit 1; fi
+	@$(call expect_failures,$(CHECKS)/bad/correlate/extracted.log,tests/cases/correlate/platform.expected)
+	@for case in unparsed absent; do \
+	  mkdir -p $(CHECKS)/bad/$$case && cp tests/cases/correlate/$$case.tsv $(CHECKS)/bad/$$case/estimated.tsv; \
+	  if SIDE=extracted WORK=$(CHECKS)/bad/$$case DATABASE=$(ROUTED_DB) \
+	    SPEF=$(or $(SPEF),$(CHECKS)/bad/correlate/routed_slow.spef) $(CAL_OPENROAD) scripts/correlate.tcl \
+	    > $(CHECKS)/bad/$$case/extracted.log 2>&1; then echo "correlate passed the $$case case"; exit 1; fi; \
+	  $(call show_log,$(CHECKS)/bad/$$case/extracted.log) | grep -E '^(FAIL|PASS|summary|[0-9]+ passed)' || true; \
+	  $(call expect_failures,$(CHECKS)/bad/$$case/extracted.log,tests/cases/correlate/$$case.expected); \
+	done
+	@echo "correlate failed on the platform's layer values, an unparsed line and an absent endpoint, as it should"

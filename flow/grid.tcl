@@ -22,8 +22,9 @@ add_pdn_stripe -grid core -layer Metal5 -width 1.04 -pitch 68.04 -offset 7.56 -s
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # A strap joined to the rail below it would take one via array along its whole length, a wall
-# across Metal2 to Metal4. Single cuts on the routing grid every 19.2 um take one track each.
-add_pdn_connect -grid core -layers {Metal1 Metal5} -split_cuts {Metal2 19.2 Metal3 19.2 Metal4 19.2} \
+# across Metal2 to Metal4. Single cuts on the routing grid take one track each, and every 14.4 um
+# they give the rail more cuts than the five-cut stacks at the TopMetal1 crossings they replace.
+add_pdn_connect -grid core -layers {Metal1 Metal5} -split_cuts {Metal2 14.4 Metal3 14.4 Metal4 14.4} \
   -ongrid {Metal2 Metal3 Metal4}
 
 # memories

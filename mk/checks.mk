@@ -16,11 +16,12 @@ show_log = grep -v '^\[WARNING STA-' $(1)
 expect_failures = for expected in $$(cat $(2)); do \
   grep -q "FAIL $$expected" $(1) || { echo "missing failure: $$expected"; exit 1; }; done
 
-.PHONY: own-checks own-checks-bad check-clock-tree check-clock-tree-bad check-accumulator-path check-accumulator-path-bad \
-  check-idle-power check-idle-power-bad load-power-run idle-power-run four-state four-state-bad
+.PHONY: own-checks own-checks-bad check-clock-tree check-clock-tree-bad check-clock-tree-tied-bad \
+  check-accumulator-path check-accumulator-path-bad check-idle-power check-idle-power-bad load-power-run idle-power-run \
+  four-state four-state-bad
 
 own-checks: check-clock-tree check-accumulator-path check-idle-power four-state
-own-checks-bad: check-clock-tree-bad check-accumulator-path-bad check-idle-power-bad four-state-bad
+own-checks-bad: check-clock-tree-bad check-clock-tree-tied-bad check-accumulator-path-bad check-idle-power-bad four-state-bad
 
 # clock tree
 check-clock-tree:
@@ -36,6 +37,33 @@ check-clock-tree-bad:
 	@$(call show_log,$(CHECKS)/clock_tree_bad.log)
 	@$(call expect_failures,$(CHECKS)/clock_tree_bad.log,tests/cases/check_clock_tree/expected)
 	@echo "check_clock_tree failed on the bad case, as it should"
+
+check-clock-tree-tied-bad:
+	@mkdir -p $(CHECKS)
+	@if DATABASE=$(CHECK_DB) OVERLAY=tests/cases/check_clock_tree_tied/tied_clock.tcl $(CHECK_OPENROAD) \
+	  scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree_tied_bad.log 2>&1; then \
+	  $(call show_log,$(CHECKS)/clock_tree_tied_bad.log); echo "check_clock_tree passed a register with a tied clock"; exit 1; fi
+	@$(call show_log,$(CHECKS)/clock_tree_tied_bad.log)
+	@$(call expect_failures,$(CHECKS)/clock_tree_tied_bad.log,tests/cases/check_clock_tree_tied/expected)
+	@echo "check_clock_tree failed on the tied clock, as it should"
+
+# spare cells
+# The map and distances come from any database after the place stage, by default the placed one.
+SPARE_DB ?= $(CHECK_FLOW)/place/results/3_place.odb
+
+.PHONY: spare-map spare-reach
+spare-map:
+	@mkdir -p $(CHECKS)
+	DATABASE=$(SPARE_DB) MAP=$(CHECKS)/spare_map.txt $(CHECK_OPENROAD) scripts/spare_map.tcl > $(CHECKS)/spare_map.log 2>&1 \
+	  || { cat $(CHECKS)/spare_map.log; exit 1; }
+	@grep -v '^\[' $(CHECKS)/spare_map.log
+
+# the delay that a fix with spares adds against its distance, on the kit's slow Liberty views
+spare-reach:
+	@mkdir -p $(CHECKS)/spares
+	WORK=$(CHECKS)/spares $(CHECK_OPENROAD) scripts/spare_reach.tcl > $(CHECKS)/spares/reach.log 2>&1 \
+	  || { cat $(CHECKS)/spares/reach.log; exit 1; }
+	@grep -v '^\[' $(CHECKS)/spares/reach.log
 
 # accumulator update
 check-accumulator-path:

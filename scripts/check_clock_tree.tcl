@@ -36,11 +36,24 @@ puts "parasitics [load_parasitics]"
 # common branch belongs to the setup and hold checks.
 set sinks {}
 set gates {}
+set spares {}
 set unclocked {}
 set unparsed {}
 sta::worst_slack_cmd max
 foreach pin [all_registers -clock_pins] {
   set inst [$pin instance]
+
+  # A spare flop keeps its clock pin on a tie cell until a metal-only fix uses it, so it is no
+  # sink. A tied clock pin on any other register is still a sink without a clock.
+  set name [get_full_name $inst]
+  if {[string match spare_* $name]} {
+    set net [[[$block findInst $name] findITerm [get_property $pin lib_pin_name]] getNet]
+    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"
+        && [string match sg13g2_tie* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+      lappend spares $name
+      continue
+    }
+  }
   set drives_clock 0
   set pins [$inst pin_iterator]
   while {[$pins has_next]} {
@@ -95,6 +108,7 @@ foreach pin [all_registers -clock_pins] {
 }
 
 puts "clock gates left out: [llength $gates] [lrange $gates 0 4]"
+puts "spare flops left out, clock tied: [llength $spares]"
 result sinks/clocked [expr {![llength $unclocked]}] \
   [expr {[llength $unclocked] ? "[llength $unclocked] sink pins have no clock arrival: [lrange $unclocked 0 4]" : "every sink pin has a propagated clock arrival"}]
 result sinks/parsed [expr {![llength $unparsed]}] \

@@ -132,6 +132,10 @@ shows the reference model failing the bench when a bank is swapped in before it 
 `make -f mk/verify.mk branch-alignment-bad` the rates run failing a resampler that is late when every
 channel's branch 0 falls in one slot.
 
+The place stage adds the spare cells for metal-only fixes (flow/spares.tcl). `make spare-map` lists
+the spares of the placed database (or of `SPARE_DB`), their largest distance from a register and a
+text map of the groups, and `make spare-reach` times a fix made with spares against its distance.
+
 ## Hand-off views
 
 `make views` writes the views for the chip team from the final database that `build/flow/final`

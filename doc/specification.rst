@@ -1276,6 +1276,122 @@ straps, which carry the block's supply pins. TopMetal2 stays empty for
 the chip. The specification's static IR-drop limit is 3% per rail for
 this level.
 
+Spare cells
+-----------
+
+Groups of spare cells stand on a regular grid over the rows, so that a
+functional fix found after tape-out can be made in the metal layers
+only. Each group holds what one typical fix of this design takes, and
+the grid is fine enough that every register has a group within the
+distance that such a fix can afford.
+
+Two kinds of fix are expected. A wrong condition on an enable (a load
+enable that misses a term, or uses a flag of the wrong polarity) is
+mended at the gate that forms the enable, before it fans out to the
+register's hold logic. An inverter and a two-input gate replace that
+gate, or an AOI or OAI gate and an inverter where a term is added to
+an AND-OR. A wrong choice of data or select takes a multiplexer, and a
+wrong compare bit an XNOR gate. A missing register stage in a control
+path (a strobe, a valid bit or a state bit that must come one cycle
+later) takes one flop for each bit, clocked from the nearest leaf net of
+the tree, and a buffer where the new flop takes over the loads of the
+old one. Control paths carry one or two bits, so a group holds two
+flops and the gates for one fix of each kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 18 40
+
+   * - Cell
+     - Count
+     - Area (um2)
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 127.01
+     - register stage, the design's own flop
+   * - ``sg13g2_inv_1``
+     - 2
+     - 10.89
+     - polarity
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 29.03
+     - enable terms
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 18.14
+     - a term added to an AND-OR
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - 14.52
+     - compare bit
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 18.14
+     - data or select choice
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 1 each
+     - 23.59
+     - loads of a new flop, a long wire
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 and 1
+     - 36.29
+     - inputs held, at most 8 loads each
+   * - group
+     - 19
+     - 277.60
+     -
+
+Every flop of the design is a scan flop, and so are the spare flops.
+Every input of a spare is tied low, except a flop's reset, which is tied
+high as on the design's flops without reset. A spare flop's clock is
+tied low, so it is no sink of the clock tree and stays out of the scan
+chains, and its output is left open like every other spare output.
+
+A fix adds its gates and two wires to a path, from the logic to the
+group and back to the register. With the kit's slow Liberty views and
+the flow's wire estimate of 0.173 fF/um, an inverter and a NAND2 at a
+distance of d um add 0.144 + 0.0028 d ns, about 0.99 ns at 300 um (runs,
+Spare cells). In sign-off's timing of release 1.1, 21,531 of the 22,692
+setup endpoints (95%) have at least 1.0 ns of slack at the slow corner,
+so a fix may add 1.0 ns, or 300 um of wire each way. Allowing 20% for
+the routes' detours, a register may be at most 250 um from its nearest
+spare flop and spare gate, counted between cell centres along x and y.
+
+The grid has a pitch of about 200 um, which gives 12 columns of 185.5
+um and 8 lines of 185.7 um over the core. A point of the core lies at
+most (185.5 + 185.7) / 2 = 185.6 um from its grid point, which leaves
+64 um for groups that stand off their points. Each group takes the legal
+place nearest to its point, clear of the macros, their halos, the
+interface strips and the channels, and a point on a macro gets no
+group. Of the 96 points 19 lie on macros. The place stage on release
+1.1's global placement gave the following (runs, Spare cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - groups
+     - 77
+   * - cells
+     - 1,463
+   * - area
+     - 21,375 um2
+   * - share of the standard cells at placement (1,435,029 um2)
+     - 1.49%
+   * - largest distance from a register to a spare flop, and to a
+       spare gate
+     - 227.2 um and 223.3 um
+
+The utilization counts the spares. They are placed after global
+placement and before the design repair, fixed, so that the legalizer
+places the logic around them, and every spare other than a flop is
+under dont_touch. A flop under dont_touch would stop the tree builder.
+The scan chains are stitched before the spares exist.
+
 
 Clocking and timing budgets
 ===========================

@@ -217,3 +217,11 @@ Runs
      - 0
      - no marker
      - 1.568
+   * - `Spare cells <spares-1.rst>`_
+     - clock trees, on release 1.1's global placement
+     - -0.223 (tree stage)
+     - -0.2
+     - +0.051 (tree stage)
+     - not routed
+     - not run
+     - 1.456 (placed)

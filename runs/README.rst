@@ -244,3 +244,11 @@ Runs
      - not routed
      - not run
      - 
+   * - `Spare cells <spares-1.rst>`_
+     - clock trees, on release 1.1's global placement
+     - -0.223 (tree stage)
+     - -0.2
+     - +0.051 (tree stage)
+     - not routed
+     - not run
+     - 1.456 (placed)

@@ -1281,11 +1281,85 @@ layer. The west edge carries 17 pins and the east edge 18.
 Power grid
 ----------
 
-Signals route on Metal1 to Metal5. The grid has Metal5 straps, which also
-cross the macros' Metal4 supply pins in a macro grid, and TopMetal1
-straps, which carry the block's supply pins. TopMetal2 stays empty for
-the chip. The specification's static IR-drop limit is 3% per rail for
-this level.
+Signals route on Metal1 to Metal5. The grid is built on Metal1, Metal5
+and TopMetal1, and TopMetal2 stays empty for the chip. The
+specification's static IR-drop limit is 3% per rail for this level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 22 46
+
+   * - Layer
+     - Width
+     - Pitch per net
+     - Use
+   * - Metal1
+     - 0.44 um
+     - 7.56 um
+     - follow-pin rails on the row edges, VSS and VDD in turn
+   * - Metal5
+     - 1.04 um
+     - 68.04 um
+     - straps over the rows, VSS and VDD in turn every 34.02 um, each
+       on a rail of its own net, the first VSS strap 7.56 um above the
+       core's lower edge
+   * - Metal5
+     - 2.0 um
+     - 12.0 um
+     - macro grid over each memory, crossing its Metal4 supply pins
+   * - TopMetal1
+     - 2.2 um
+     - 75.6 um
+     - upright straps over the whole die, which carry the block's
+       supply pins
+
+Every rail is joined by a five-cut via stack to each TopMetal1 strap of
+its net that crosses it. A rail under a Metal5 strap is joined to the
+strap by single-cut stacks every 14.4 um instead, placed on the Metal2 to
+Metal4 tracks, and the strap is joined to every TopMetal1 strap that it
+crosses.
+
+Metal5 is horizontal like the rails, so a strap can only be joined to the
+rail that it covers. The straps are sized for signal routing, because
+the rails and the TopMetal1 straps alone meet the IR limit almost twenty
+times over (release 1.1 signed off at 0.159% on VDD and 0.139% on VSS).
+The routing and IR figures below are from release 1.1's databases with
+the grid rebuilt (runs, Metal5 straps over the rows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Item
+     - Derivation
+     - Figure
+   * - strap width
+     - Metal5 tracks are 0.42 um apart, and one lies on each rail. A
+       strap narrower than 1.06 um takes that track and one on either
+       side. 1.04 um is the widest such strap, and it holds the 0.62 um
+       landing of a TopVia1 cut.
+     - 1.04 um, 3 tracks
+   * - strap spacing
+     - An odd number of rows, so that the nets alternate on their own
+       rails. Nine rows make a near-square mesh with the TopMetal1
+       straps (34.02 by 37.8 um) and take 3 of every 81 tracks. Global
+       route used 18.65% of Metal5 on average, and its horizontal hot
+       spots, 1 to 5 tracks over at the fifth iteration and none at the
+       end, lie at the inner ends of the memories' pin edges.
+     - 34.02 um, 3.7% of Metal5
+   * - stack spacing
+     - A strap joined to its rail in one piece gets one via array along
+       its whole length, which no Metal2 to Metal4 wire can cross. Single
+       cuts take one Metal2 and one Metal4 track each. They replace the
+       five-cut stacks at the TopMetal1 crossings, so a rail under a
+       strap needs at least five of them per 75.6 um, one every 15.1 um.
+       At 14.4 um (30 Metal2 tracks) it gets 5.25, and global route keeps
+       98.8% of the capacity of Metal2, the most used layer.
+     - 14.4 um, 1 of 30 tracks
+   * - IR drop
+     - static, typical corner, release 1.1's 141.4 mW on its final
+       database, TopMetal1 straps as ideal supplies
+     - 0.159% on VDD, 0.139% on VSS, estimate
 
 Spare cells
 -----------

@@ -252,3 +252,11 @@ Runs
      - not routed
      - not run
      - 1.456 (placed)
+   * - `Metal5 straps over the rows <grid-1.rst>`_
+     - floorplan, with global route and IR estimate on release 1.1's databases
+     -
+     -
+     -
+     - 0 (global route)
+     - not run
+     - 1.354

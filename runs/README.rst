@@ -217,3 +217,11 @@ Runs
      - 0
      - no marker
      - 1.568
+   * - `Wire estimates against sign-off's extraction <correlation-1.rst>`_
+     - global route and routed database of release 1.1, estimate against extraction
+     - -0.555 estimated, -0.488 extracted (slow)
+     -
+     -
+     -
+     -
+     -

@@ -1,4 +1,4 @@
-# Extraction as sign-off's: the PDK's OpenRCX rules and the kit's single-cut resistances.
+# the PDK's OpenRCX rules and the kit's cut resistances, as sign-off extracts
 set pdk_root [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]
 set rules [file join $pdk_root ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules]
 foreach path [list $::env(DATABASE) $rules] {

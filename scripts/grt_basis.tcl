@@ -12,9 +12,8 @@ foreach net [$block getNets] {
 }
 close $net_types
 
-# One estimate for each layer and each cut, with that one set to 1 and the rest to almost nothing,
-# gives each net's length on the layer, or its count of cuts, as the estimate sees them.
-# Nothing is set to zero, because the estimate may drop a resistor of zero.
+# One estimate for each layer and each cut, with that one set to 1 and the rest to 1e-9, gives
+# each net's length on the layer, or its count of cuts, as the estimate sees them.
 set metals {Metal1 Metal2 Metal3 Metal4 Metal5}
 set cuts {Via1 Via2 Via3 Via4}
 set small 1e-9

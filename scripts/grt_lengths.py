@@ -1,8 +1,3 @@
-"""Each net's estimated length by layer, cut count and placement length, from the basis SPEFs of
-grt_basis.tcl.
-
-Usage: grt_lengths.py WORK OUTPUT
-"""
 import os
 import sys
 

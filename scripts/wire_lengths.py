@@ -1,5 +1,4 @@
 import os
-import sys
 
 import odb
 from openroad import Design, Tech

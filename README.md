@@ -86,6 +86,9 @@ Open and noted:
   period and at U = 32; the frame strobe latency and the delay line's port clash are checked only
   in part at the ports (runs/trim-tests-1.rst).
 - Sign-off's power check runs at the typical corner only, and the SRAM power figures are estimates.
+- The wire values of flow/rc.tcl are fitted on release 1.1's netlist only. On it the global-route
+  estimate still misses the correlation check's window (14 of the worst 100 endpoints within
+  0.1 ns), and a fresh run of the flow with them has not been checked (runs/correlation-1.rst).
 - CI aims at 20 minutes and took 25 to 30 with its parts one after the other. They now run side by
   side. Dry runs on clean clones took 1,251 s for commit 2776e11 beside sign-off runs and 959 s for
   commit 18cc1d5 alone (function checks 233 s, flow to global placement 860 s, early run 97 s), so a
@@ -131,6 +134,11 @@ each with a `-bad` target that shows it failing on a bad input. `make -f mk/veri
 shows the reference model failing the bench when a bank is swapped in before it was loaded, and
 `make -f mk/verify.mk branch-alignment-bad` the rates run failing a resampler that is late when every
 channel's branch 0 falls in one slot.
+
+Before routing the flow times with the wire values of flow/rc.tcl, which `make fit-rc` fits to the
+slow-corner extraction of a global route and its routed database. `make correlate` compares the
+worst core setup endpoints of the global-route estimate with the extracted ones, and
+`make correlate-bad` shows it failing on the platform's values (runs/correlation-1.rst).
 
 ## Hand-off views
 

@@ -222,10 +222,15 @@ Runs
      - 1.568
    * - `Decap cell capacitance <decap-1.rst>`_
      - ngspice AC analysis of the decap cells, typical and slow corners
+     -
+     -
+     -
+     -
+     -
+     -
    * - `Wire estimates against sign-off's extraction <correlation-1.rst>`_
      - global route and routed database of release 1.1, estimate against extraction
      - -0.555 estimated, -0.488 extracted (slow)
-     -
      -
      -
      -

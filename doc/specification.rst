@@ -1361,6 +1361,19 @@ the grid rebuilt (runs, Metal5 straps over the rows).
        database, TopMetal1 straps as ideal supplies
      - 0.159% on VDD, 0.139% on VSS, estimate
 
+Decap cells
+-----------
+
+The kit's decap cells, ``sg13g2_decap_8`` and ``sg13g2_decap_4`` (35.47
+and 17.92 fF at the typical corner, runs/decap-1.rst), are placed ahead
+of detailed routing on 40% of the free sites, where the static drop is
+largest, so that the router works around their Metal1. The other free
+sites are left to the antenna diodes, the repair stage's cells and plain
+fill, which goes in after routing. Placed as fill after routing, decap
+cells would meet routed Metal1 and via landings that the router never
+saw. The repair stage removes only plain fill, so the decap cells keep
+their places.
+
 Spare cells
 -----------
 

@@ -22,3 +22,7 @@ export HOLD_SLACK_MARGIN = 0.05
 # The placement estimate follows the routed extraction (flow/rc.tcl) only on average, so the
 # repair after the tree aims further over zero than the one at global route.
 export SETUP_SLACK_MARGIN = 0.1
+# The setup repair here leaves out the buffering move, as at global route. With it, the repair
+# strung 46 one-input buffers on the accumulator update (job_step to mu), which then read
+# -2.5 ns at global route.
+export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,clone,split

@@ -3,6 +3,7 @@
 # router works around their Metal1. Placed as fill after routing they meet routed Metal1 and
 # via landings that the router never saw. They take a share of the free sites and leave the rest
 # to antenna diodes, to the repair stage's cells and to plain fill.
+source [file join $::env(PROJECT_FLOW) lib.tcl]
 set block [ord::get_db_block]
 set decap_cells $::env(DECAP_CELLS)
 set decap_share $::env(DECAP_SHARE)

@@ -268,3 +268,11 @@ Runs
      - 0 (global route)
      - not run
      - 1.354
+   * - `Release 1.2 flow: clock tree and global route <route-3.rst>`_
+     - global route, commit ceb5534
+     - -0.655
+     - -11.741
+     - +0.051 (fast, core)
+     - 0
+     - not run
+     - 1.595

@@ -86,8 +86,14 @@ the add therefore crosses about 550 um past the banks: an ``sg13g2_inv_2`` drive
 0.748 ns edge (0.629 ns), an ``sg13g2_o21ai_1`` follows with a 0.475 ns edge, and three
 ``sg13g2_buf_8`` carry the select around the banks at x = 1,653 to 1,769 um. The in-phase
 registers ``z_i``, placed between the two, meet setup at +0.13 ns. The repair stage sizes up or
-buffers such slow stages on extracted wires, and a guide that keeps the ``z`` registers beside their
-add is left for the next floorplan change.
+buffers such slow stages on extracted wires.
+
+Moving the 32 ``z`` registers onto the cells that drive their data inputs after global placement,
+tried in a scratch build from the same global placement, changed nothing (-0.778 ns at placement
+with ideal clocks, against -0.738 ns without the move). The gates that apply the saturation select
+stand with the registers, so the long wire lies inside the add's cycle, between the add at
+y = 920 um and the select gates at y = 378 um. A guide for the whole round-and-saturate stage
+before global placement is left for the next floorplan change.
 
 The setup repair at global route logged a worst slack of -3.008 ns before its first move and
 -2.575 ns at its end, where the stage report of the same database, timed with the same values,

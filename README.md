@@ -120,20 +120,21 @@ then `signoff run --early` on the placed database. Each part writes its log to `
 
 ## Build
 
-`make final` builds synthesis, floorplan, placement, clock trees, global and detailed routing, a
-repair stage on the routed database (flow/eco_extract.tcl and flow/eco.tcl: extracted wires with
-capacitance scaled for the slow, typical and fast corners by flow/eco_spef.tcl, design-rule repair,
-long two-pin wires split and other drivers over a limit sized up, hold repair, the slow stages of
-failing setup paths sized up or buffered, later capture clocks for failing paths without a slow
-stage, new cells legalized around locked ones, the changed nets routed again on the rest, in up to
-three rounds until setup is met) and the final database with its GDS into `build/flow/`, each stage in
-a folder keyed on the content of its inputs. `make signoff` adds the full sign-off run and the
-project's own checks of the final layout: `make check-clock-tree check-accumulator-path four-state`,
-the idle power check and `make -f mk/verify.mk icarus-restart icarus-restart-netlist scan-shift`,
-each with a `-bad` target that shows it failing on a bad input. `make -f mk/verify.mk model-unloaded-bad`
-shows the reference model failing the bench when a bank is swapped in before it was loaded, and
-`make -f mk/verify.mk branch-alignment-bad` the rates run failing a resampler that is late when every
-channel's branch 0 falls in one slot.
+`make final` builds synthesis, floorplan, placement with the spare cells, clock trees, global
+routing, decap cells and detailed routing, a repair stage on the routed database (flow/eco_extract.tcl
+and flow/eco.tcl: extracted wires with capacitance scaled for the slow, typical and fast corners by
+flow/eco_spef.tcl, design-rule repair, long two-pin wires split and other drivers over a limit sized
+up, hold repair, the slow stages of failing setup paths sized up or buffered, setup repair, design
+rules once more, new cells legalized around locked ones, the changed nets routed again on the rest,
+in up to three rounds until setup is at +0.06 ns, hold at +0.03 ns and no slew or capacitance is
+over 96% of its limit nor any fanout over 8) and the final database with its GDS into `build/flow/`,
+each stage in a folder keyed on the content of its inputs. `make signoff` adds the full sign-off run
+and the project's own checks of the final layout: `make check-clock-tree check-accumulator-path
+four-state check-electrical-margin`, the idle power check and `make -f mk/verify.mk icarus-restart
+icarus-restart-netlist scan-shift`, each with a `-bad` target that shows it failing on a bad input.
+`make -f mk/verify.mk model-unloaded-bad` shows the reference model failing the bench when a bank is
+swapped in before it was loaded, and `make -f mk/verify.mk branch-alignment-bad` the rates run
+failing a resampler that is late when every channel's branch 0 falls in one slot.
 
 The place stage adds the spare cells for metal-only fixes (flow/spares.tcl). `make spare-map` lists
 the spares of the placed database (or of `SPARE_DB`), their largest distance from a register and a

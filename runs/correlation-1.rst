@@ -188,8 +188,31 @@ nets (each net by its extracted capacitance to the power -1), 63 of the 100 came
 the worst 100 extracted endpoints read 0.36 ns optimistic on average, so that weighting was not
 taken.
 
-The fit and the correlation rest on one netlist, the one that they were fitted on. The check on a
-fresh run of the new flow (a new global route and its routed database) is still to come.
+The fit rests on one netlist, the one that it was fitted on.
+
+Fresh run
+---------
+
+The release 1.2 flow ran with these values on a new netlist (runs/route-3.rst). ``make correlate``
+on its global route (grt-c413181e1f0f) and its routed database before the repair stage
+(route-deb3c4de56db, the same netlist with decap, antenna diodes and fill added):
+
+::
+
+   summary: 3 of 100 within 0.1 ns, mean difference -0.262 ns, largest -0.501 ns (estimated less extracted)
+   worst 100 extracted endpoints: 14 within 0.1 ns, mean difference -0.135 ns, largest +0.607 ns, 0 absent
+   PASS endpoints: 100 of 100 found on the routed side
+   FAIL window: 3 of 100 within 0.1 ns
+   PASS bias: mean difference -0.262 ns
+
+The worst endpoint is the same on both sides (``u_interpolator/z_q[12]``, -0.642 ns estimated,
+-0.431 ns extracted), and the estimate is pessimistic on average at the worst endpoints of either
+side, which the target asks for. The window of 0.1 ns for each endpoint is missed, as on release
+1.1. Three fits were tried (routed lengths, the estimate's own lengths, and the estimate's lengths
+weighted towards short nets), and no set of layer values brings every endpoint within the window,
+because the errors belong to single nets: the estimate's doubled Metal2 and Via1 at the pins of
+short nets, and long Metal5 nets that extract heavier than any layer value. The target stays open
+with 14 of 100 (release 1.1) and 3 of 100 (this run) as its figures.
 Detailed placement in ORFS (``detail_place.tcl``) sources the platform's file itself and ignores
 ``LAYER_PARASITICS_FILE``, but its estimate feeds only the metrics report, which
 ``SKIP_REPORT_METRICS`` turns off, so no stage of the flow times with the platform's values. The

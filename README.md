@@ -15,14 +15,20 @@ on the north edge, the decimator coefficient banks in the south-west and the up 
 south-east corner with the AXI, clock, reset and scan pins in the gap between them, the down table
 on the west edge and the interpolator banks on the east edge, with rows cut 5 um around every macro.
 
-The design is signed off. The recorded full sign-off run of commit 491e29d (runs/signoff-5.rst,
-runs/signoff.csv) gave SIGNOFF PASS with 29 checks passing, DRC, LVS, IR drop, power, equivalence
-and the gate-level runs among them, and every own check passed on the same database. Its margins
-are thin: setup +0.0012 ns at the slow corner and one macro input slew 2.2 ps under its limit. A
-second recorded run of commit ff22ab2, which adds the lag settle check to the testbench
-(runs/trim-tests-2.rst), passed on the same database with the same figures and wrote the current
-runs/signoff.csv (runs/signoff-5.rst, Second record). The rows below name the run that gave each
-figure.
+Release 1.1 (commit ac2d8f1) is the signed-off release. Its recorded full sign-off run of commit
+491e29d (runs/signoff-5.rst, runs/signoff.csv) gave SIGNOFF PASS with 29 checks passing, DRC, LVS,
+IR drop, power, equivalence and the gate-level runs among them, and every own check passed on the
+same database. A second recorded run of commit ff22ab2, which adds the lag settle check to the
+testbench (runs/trim-tests-2.rst), passed on the same database with the same figures and wrote the
+current runs/signoff.csv (runs/signoff-5.rst, Second record). The table below gives release 1.1's
+figures and names the run that gave each.
+
+Release 1.2 is in progress and not signed off. It rebuilds the block with the margins that a chip
+team needs, each at its cause: the trimmed step of the resampler added in carry-select blocks, the
+wire estimates fitted to the routed extraction, the AXI root chain aimed ahead of the core tree,
+setup repaired to margins before routing, Metal5 straps over the rows, spare cells for metal-only
+fixes, decap cells, and a repair stage that stops only on setup, hold and the electrical margins
+(see Status).
 
 ## Targets and results
 
@@ -50,9 +56,12 @@ figure.
 
 The RTL was frozen at commit 1f913fe. On that netlist, 53% starting utilization as the
 specification defines it gave a core of 2,225.76 x 1,485.54 um and a die of 2,245.92 x 1,508.22 um
-(3,387,341 um2), and the outline stays fixed. The rate-tracking trim is the one change since, for
+(3,387,341 um2), and the outline stays fixed. Two changes came since: the rate-tracking trim, for
 review case S3 (converter drift), reviewed before its RTL was written (doc/design_review.rst,
-Rate-tracking review).
+Rate-tracking review), and for release 1.2 the trimmed step's add in carry-select blocks with the
+STEP write pulse selecting after it, which holds the same value in every cycle (specification, Rate
+tracking). The unchanged testbench passes all ten runs on it with the same figures, and coverage and
+mutants pass.
 
 ## Status
 
@@ -70,14 +79,37 @@ bad cases of the drift run and the lag settle check, each seen to fail on its ba
 hand-off views with their read-back; the recorded full sign-off runs of commits 491e29d and ff22ab2,
 SIGNOFF PASS with every own check passing (runs/signoff-5.rst).
 
+Closed for release 1.2 (each with its record): the trimmed step's add (specification, Rate
+tracking); the wire values of flow/rc.tcl and the correlation check `make correlate`
+(runs/correlation-1.rst); the AXI root chain aimed 0.15 ns ahead of the core tree
+(runs/axi-tree-1.rst); the clock-tree and global-route repairs aiming at setup margins, without the
+buffering move (runs/route-3.rst); Metal5 straps over the rows (runs/grid-1.rst); 77 groups of spare
+cells (runs/spares-1.rst); 42,155 decap cells placed ahead of detailed routing, 1.32 nF
+(runs/decap-1.rst); a repair stage without the late-capture move, with a second design repair and a
+stop test on setup, hold and the electrical margins; `make check-electrical-margin`, which holds a
+final database to 97% of every slew and capacitance limit and fails on release 1.1's database on five
+pins; sign-off goals of +0.050 ns setup and +0.020 ns hold; the asynchronous group's two figures
+explained (runs/async-1.rst); the specification's timing budgets measured.
+
 Open and noted:
 
-- The margins of the signed-off database are thin: setup +0.0012 ns on `step_eff[191]`, whose
-  register the repair stage already clocks as late as its hold at the fast corner allows, and the
-  `A_DIN[29]` slew of one interpolator coefficient macro 2.2 ps under its limit. Every stage
-  repeats exactly at its pinned thread count, but any change upstream will move both.
-- The repair stage stops once setup is met and does not read its own electrical report, so a slew,
-  capacitance or fanout miss that sign-off counts could pass through it unseen (runs/signoff-5.rst).
+- Release 1.2 has no final database yet. Its flow has run through detailed routing with no
+  router violation and no antenna violation (route-deb3c4de56db), where the extracted worst setup
+  slack is -0.431 ns at `u_interpolator/z_q[12]`, and the repair stage is the next step. The
+  saturation select of the interpolator's four-term add crosses about 550 um past the interpolator
+  banks, because global placement put the `z` registers and their select gates beside the up mixer
+  (runs/route-3.rst). Setup is therefore not met at global route (-0.655 ns by the fitted estimate).
+- The correlation target is missed: 3 of the worst 100 global-route endpoints of the release 1.2 flow
+  lie within 0.1 ns of the extraction (14 on release 1.1), although the estimate is pessimistic on
+  average as asked. Three fits of the layer values were tried, and the remaining errors are those of
+  single nets (runs/correlation-1.rst). The testbench's pending list is locked and takes only rows
+  of the sign-off command, so this miss of an own check is listed here.
+- The grid script's comment on the Metal5 strap offset swaps "odd" and "even" (the offset of 7.56 um
+  is an even multiple of the row height and the half pitch of 34.02 um an odd one). It is left as it
+  is until the floorplan is built again, because any edit of the file rebuilds every stage.
+- Release 1.1's margins are thin: setup +0.0012 ns on `step_eff[191]`, whose register the repair
+  stage clocked as late as its hold at the fast corner allows, and the `A_DIN[29]` slew of one
+  interpolator coefficient macro 2.2 ps under its limit (runs/signoff-5.rst).
 - Listed test weaknesses: mutant survivors 1, 3, 11, 96 and 102 with their reasons
   (runs/mutants-1.rst); the lag settle check allows the specification's 0.2 samples of
   trigger-to-write time at every D, so it catches a lag that reads high from about 0.06 samples but
@@ -85,14 +117,12 @@ Open and noted:
   (runs/trim-tests-2.rst); the drift run writes `STEP_c` only in branches 1 to 6 of the channel's
   period and at U = 32; the frame strobe latency and the delay line's port clash are checked only
   in part at the ports (runs/trim-tests-1.rst).
+- The flow's repairs time the soft-reset path through the test bypass, which no value of
+  `test_mode` sensitizes, because the flow leaves `test_mode` free for the shift paths' hold repair
+  (runs/async-1.rst). Sign-off does not time it.
 - Sign-off's power check runs at the typical corner only, and the SRAM power figures are estimates.
-- The wire values of flow/rc.tcl are fitted on release 1.1's netlist only. On it the global-route
-  estimate still misses the correlation check's window (14 of the worst 100 endpoints within
-  0.1 ns), and a fresh run of the flow with them has not been checked (runs/correlation-1.rst).
-- CI aims at 20 minutes and took 25 to 30 with its parts one after the other. They now run side by
-  side. Dry runs on clean clones took 1,251 s for commit 2776e11 beside sign-off runs and 959 s for
-  commit 18cc1d5 alone (function checks 233 s, flow to global placement 860 s, early run 97 s), so a
-  landing beside long runs can still go over.
+- CI aims at 20 minutes. A dry run of commit 7556438 on a clean clone passed in 1,053 s beside the
+  flow run of release 1.2, with its parts side by side.
 
 ## Documents
 

@@ -29,7 +29,7 @@ GLOBAL_INPUTS := flow/place.mk flow/rc.tcl flow/pins.tcl flow/connect.tcl flow/s
 GLOBAL_KEY := $(call key,$(GLOBAL_INPUTS),$(FLOORPLAN_KEY))
 GLOBAL_DIR := $(BUILD)/global-$(GLOBAL_KEY)
 
-PLACE_INPUTS := flow/place.mk flow/report.tcl flow/resize_pre.tcl flow/regions.tcl flow/spares.tcl
+PLACE_INPUTS := flow/place.mk flow/report.tcl flow/resize_pre.tcl flow/regions.tcl flow/registers.tcl flow/spares.tcl
 PLACE_KEY := $(call key,$(PLACE_INPUTS),$(GLOBAL_KEY))
 PLACE_DIR := $(BUILD)/place-$(PLACE_KEY)
 

@@ -4,6 +4,7 @@
 # (RSZ-2008). The regions therefore come after global placement, and their members are moved in.
 estimate_parasitics -placement
 source [file join $::env(PROJECT_FLOW) regions.tcl]
+source [file join $::env(PROJECT_FLOW) registers.tcl]
 
 # The buffers that the placer's repair put between the members and the macro pins stay where the
 # members were, so they are removed, and the design repair of this step buffers those nets again

@@ -1268,6 +1268,20 @@ The outline must therefore stay no narrower than about 1,650 um, the
 south row with a small margin. The up table cannot join the north row,
 which would then be 1,902 um long.
 
+Placement guides
+----------------
+
+After global placement the flops at each macro's pins are moved into
+strips along its pin edge, so that the wires to the address, data and
+enable pins stay short. The interpolator's round-and-saturate stage (the
+output registers ``z_i`` and ``z_q`` with the gates between them and the
+product registers) is drawn 70% of the way towards the product registers'
+centre. Global placement put that stage beside the up mixer, across the
+interpolator banks from its products, so that the saturation select
+crossed about 550 um within the add's cycle (runs/route-3.rst). Drawn
+towards the products, the stage keeps its long wire on the registers'
+outputs, which have a whole cycle for it (runs/place-3.rst).
+
 Pins
 ----
 

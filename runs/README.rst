@@ -276,3 +276,11 @@ Runs
      - 0
      - not run
      - 1.595
+   * - `Release 1.2 flow: detailed route with decap, repair stage's first round <repair-3.rst>`_
+     - detailed route, repair stage round 1 of commit 49931fa, stopped
+     - -0.798 (repair stage)
+     -
+     - +0.044 (repair stage)
+     - 0
+     - 0 (router)
+     - 1.595

@@ -1,5 +1,5 @@
 Release 1.2 flow: detailed route with decap, and the repair stage's first round
-==============================================================================
+===============================================================================
 
 The release 1.2 flow was routed from the global route of runs/route-3.rst (commit 49931fa, 8
 threads). The route stage's hook first inserted the decap cells, then the router and the antenna

@@ -284,3 +284,11 @@ Runs
      - 0
      - 0 (router)
      - 1.595
+   * - `Release 1.2 flow: the round-and-saturate stage drawn towards its products <place-3.rst>`_
+     - global route, commit 126c3eb
+     - -0.297
+     - -4.737
+     - -0.041 (fast, core)
+     - 0
+     - not run
+     - 1.597

@@ -93,12 +93,17 @@ explained (runs/async-1.rst); the specification's timing budgets measured.
 
 Open and noted:
 
-- Release 1.2 has no final database yet. Its flow has run through detailed routing with no
-  router violation and no antenna violation (route-deb3c4de56db), where the extracted worst setup
-  slack is -0.431 ns at `u_interpolator/z_q[12]`, and the repair stage is the next step. The
-  saturation select of the interpolator's four-term add crosses about 550 um past the interpolator
-  banks, because global placement put the `z` registers and their select gates beside the up mixer
-  (runs/route-3.rst). Setup is therefore not met at global route (-0.655 ns by the fitted estimate).
+- Release 1.2 has no final database yet. Its first flow run routed cleanly, but the saturation
+  select of the interpolator's four-term add crossed about 550 um past the interpolator banks
+  (global route -0.655 ns, extracted -0.431 ns), and the repair stage's first round made it worse
+  by sizing (runs/route-3.rst, runs/repair-3.rst). The place stage now draws that round-and-saturate
+  stage towards its products (flow/registers.tcl), which brought global route to -0.297 ns with the
+  accumulator update (`job_step` to `base`) as the worst path, by an estimate that reads about
+  0.26 ns pessimistic on average (runs/place-3.rst). Detailed routing, the repair stage, the final
+  database and the recorded sign-off run on this global route are the next steps, and the setup
+  (+0.050 ns), hold (+0.020 ns) and electrical (97%) targets of release 1.2 are not yet measured by
+  sign-off. Sign-off's DRC has not run on a layout with decap cells, nor its IR check on the new
+  grid.
 - The correlation target is missed: 3 of the worst 100 global-route endpoints of the release 1.2 flow
   lie within 0.1 ns of the extraction (14 on release 1.1), although the estimate is pessimistic on
   average as asked. Three fits of the layer values were tried, and the remaining errors are those of

@@ -83,7 +83,8 @@ Closed for release 1.2 (each with its record): the trimmed step's add (specifica
 tracking); the wire values of flow/rc.tcl and the correlation check `make correlate`
 (runs/correlation-1.rst); the AXI root chain aimed 0.15 ns ahead of the core tree
 (runs/axi-tree-1.rst); the clock-tree and global-route repairs aiming at setup margins, without the
-buffering move (runs/route-3.rst); Metal5 straps over the rows (runs/grid-1.rst); 77 groups of spare
+buffering move (runs/route-3.rst); the interpolator's round-and-saturate stage drawn towards its
+products after global placement (runs/place-3.rst); Metal5 straps over the rows (runs/grid-1.rst); 77 groups of spare
 cells (runs/spares-1.rst); 42,155 decap cells placed ahead of detailed routing, 1.32 nF
 (runs/decap-1.rst); a repair stage without the late-capture move, with a second design repair and a
 stop test on setup, hold and the electrical margins; `make check-electrical-margin`, which holds a

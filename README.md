@@ -126,6 +126,12 @@ Open and noted:
 - The flow's repairs time the soft-reset path through the test bypass, which no value of
   `test_mode` sensitizes, because the flow leaves `test_mode` free for the shift paths' hold repair
   (runs/async-1.rst). Sign-off does not time it.
+- Synthesis merges the three regional copies of the core reset's last synchronizer stage into one
+  flop, and stage 2 of the frame strobe is one register where the specification gives one copy
+  beside each filter (runs/async-1.rst). Both meet timing on release 1.1; neither was changed.
+- The global-route setup repair logs a worst slack of -2.6 to -3.0 ns where the stage report of
+  the same database, timed with the same wire values, reads -0.655 ns (runs/route-3.rst). Not
+  explained.
 - Sign-off's power check runs at the typical corner only, and the SRAM power figures are estimates.
 - CI aims at 20 minutes. A dry run of commit 7556438 on a clean clone passed in 1,053 s beside the
   flow run of release 1.2, with its parts side by side.

@@ -61,3 +61,10 @@ Setup is still not met at global route by the estimate, so the plan's condition 
 routing (setup met with margin at global route) is not reached, and the route stage has not run on
 this global route yet. One hold endpoint into the up table's ``A_DIN`` is left at -0.041 ns by the
 global route's hold repair, which the repair stage after routing repairs on extracted wires.
+
+.. image:: global-route-3.png
+   :width: 600
+   :alt: global route of the release 1.2 flow with the placement guide
+
+The global route of grt-77a28af614cf (the stage's own picture, scaled down), with the Metal5 straps
+over the rows, the TopMetal1 straps and the macros as placed since release 1.0.

@@ -89,7 +89,9 @@
       "+test=clockgate +seed=6",
       "+test=rates +seed=7",
       "+test=idle",
-      "+test=drift +seed=8"
+      "+test=drift +seed=8",
+      "+test=ports +seed=9",
+      "+test=stops +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

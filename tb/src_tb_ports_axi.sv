@@ -1,0 +1,5 @@
+  task automatic port_step_range();
+  endtask
+
+  task automatic port_engines();
+  endtask

@@ -1,0 +1,2 @@
+  task automatic port_close_strobes();
+  endtask

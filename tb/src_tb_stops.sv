@@ -1,0 +1,2 @@
+  task automatic run_stops();
+  endtask

@@ -351,10 +351,12 @@ The write address and write data may arrive in either order or in the
 same cycle. The slave holds ``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` low while axi is in reset, and handshakes from the first
 ``axi_clk`` edge after it leaves reset. The number of cycles between a
-request and its ready or response is not fixed. A register access never
-waits for the core, except a write to ``STICKY``, whose bits are cleared
-in the core. That write waits for two edges of the gated core clock, and
-a memory access waits for its unit, each at most 512 ``axi_clk`` cycles.
+request and its ready or response is not fixed. A register access other
+than a ``STICKY`` write never waits for the core, and it is answered within
+4 ``axi_clk`` cycles of the cycle in which the slave holds the whole
+request. A ``STICKY`` write, whose bits are cleared in the core, waits for
+two edges of the gated core clock, and a memory access waits for its unit,
+each at most 512 ``axi_clk`` cycles.
 
 When a complete read and a complete write are presented in the same
 cycle, the write is performed first, so a read of the written address
@@ -591,7 +593,7 @@ column names the reset that returns a field to its reset value.
 Core-domain registers are read directly, because core and AXI are
 synchronous. While the core clock is stopped they return the values held
 in the core. The rx counters reach the AXI domain through toggle
-synchronizers. While rx runs, a read returns a value at most a few
+synchronizers. While rx runs, a read returns a value at most 6
 ``rx_clk`` cycles old. While rx is in reset, a read returns either the last
 value transferred or 0, and the order is free.
 
@@ -681,8 +683,8 @@ Global registers
    * - ``N_OUT``
      - [31:0]
      -
-     - Samples pushed into the output FIFO since the core reset. Slot t
-       of the specification is the value before the push.
+     - Output slots started since the core reset. Slot t of the
+       specification is the value before the slot starts.
    * - ``RX_OFFERED``
      - [31:0]
      -
@@ -815,8 +817,11 @@ both outcomes are correct.
        the channel's own jobs and interpolator reads never touch its
        shadow bank. A read of an active decimator bank can find none
        while every channel runs at D = 32 on that bank and the input side
-       has no idle slot, and then ends with SLVERR after 512 ``axi_clk``
-       cycles.
+       has no idle slot. A read of an active interpolator bank likewise
+       finds none while every channel runs on that bank and output slots
+       follow back to back (while the output FIFO refills after a core
+       stop or a tx restart). Either read then ends with SLVERR after 512
+       ``axi_clk`` cycles.
    * - Write to a channel's coefficient region during that channel's
        swap
      - The write waits from edge 0 of the strobe until the pointer has
@@ -884,8 +889,10 @@ both outcomes are correct.
      - The set wins, and the bit reads 1.
    * - ``CTRL.enable`` written while channels run
      - A bit set to 1 starts the channel in the next input slot. A bit
-       cleared to 0 stops the channel at once, holds its input-side state
-       at the start values and sets its output side to OFF.
+       cleared to 0 stops the channel, holds its input-side state at the
+       start values and sets its output side to OFF. The channel gives
+       P = 0 from the second output slot that starts after the write's
+       response at the latest.
    * - ``DOWN_FCW_c`` or ``UP_FCW_c`` written while channel c runs
      - The new word is added from the next accumulator update of the
        channel. The phase stays continuous. Which sample first uses it is

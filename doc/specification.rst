@@ -99,8 +99,8 @@ The output side runs one slot for each output sample. A slot starts
 whenever the output FIFO has room for its sample, counting the samples
 still in the pipeline, the core does not see tx in reset, and the root
 gate is not closing. The index of an output slot is t, the value of
-``N_OUT`` before it is incremented. ``N_OUT`` counts pushes since the core
-reset.
+``N_OUT`` before it is incremented. ``N_OUT`` counts output slots started
+since the core reset.
 
 The room decision is a register, taken one cycle ahead from the fill, the
 slots in the pipeline, the tx reset view and the gate state of the cycle
@@ -293,9 +293,9 @@ Sample n of channel c (n at or after n0) is a trigger candidate when
 n mod 32 equals 4c + 3. At each candidate the channel's frame counter is
 read, and the sample triggers a job if the counter is 0. The counter then
 becomes (frame + 1) mod (dcode + 1). The counter is 0 at the channel
-start, so the first candidate after n0 triggers a job. Each job gives one
-decimated sample, and the decimated index j counts jobs from 0 at the
-channel start.
+start, so the first candidate at or after n0 triggers a job. Each job
+gives one decimated sample, and the decimated index j counts jobs from 0
+at the channel start.
 
 Job
 ---
@@ -823,7 +823,10 @@ per slot, so its pointers take effect at once.
 ``SWAP_c`` records, for the channel's latest swap, the decimated index
 j_first of its first decimator job on the new bank and the output slot
 t_first (low 16 bits of ``N_OUT``) of its first interpolator read on the
-new bank. Each half is updated only when its pointer changes.
+new bank. Each half is written at that first job or read after its
+pointer changes, so a disabled channel shows the swap only once it runs
+again. For a channel that is not in RUN at the swap, t_first is the t_s
+of its next segment.
 
 The edge-3 stage is on the gated branch. A strobe that reaches edge 3
 while the root gate is closed is ignored, and the channels stay armed. To
@@ -889,7 +892,7 @@ enable is ``test_mode``. Its enable is ``gate_en``, a flop on the ungated
 ``core_clk``, which is 1 when any of these holds:
 
 * a channel enable bit is 1,
-* an AXI memory access is pending,
+* an AXI memory access or ``STICKY`` write is pending,
 * ``CTRL.clock_force`` is 1,
 * fewer than 32 core cycles have passed since all three of the above last
   became false,
@@ -969,7 +972,9 @@ What each reset clears
      - all core logic, gated and ungated: the datapath, slot counters,
        ``N_IN``, ``N_OUT``, bank pointers, per-channel state and records,
        sticky bits, strobe stages, and the core sides of both FIFOs
-     - The rx and tx sides flush when they see it. The AXI domain sees it
+     - The rx and tx sides flush when they see it, and the tx side can
+       still send old samples for at most 3 ``tx_clk`` edges after the
+       assertion. The AXI domain sees it
        through a synchronizer, clears the channel enables and ``ARM``
        bits and holds them at 0, and ends every memory access with
        SLVERR.
@@ -1097,8 +1102,9 @@ reference model can be aligned with it.
        each restarts a RUN segment recorded in ``SYNC_c``.
    * - tx stop
      - tx is held in reset. The core side empties the output FIFO and
-       runs no output slot, so ``N_OUT`` read while tx is in reset is the
-       slot index of the first sample on ``dac_data`` after tx returns.
+       runs no output slot, so ``N_OUT`` read 100 ns or more after the tx
+       reset is asserted, while tx is still in reset, is the slot index
+       of the first sample on ``dac_data`` after tx returns.
        The buffers overflow and each channel restarts a RUN segment
        recorded in ``SYNC_c``.
    * - core stop
@@ -1106,7 +1112,9 @@ reference model can be aligned with it.
        The input FIFO fills and the rx side drops samples. ``RX_RESUME``
        and the difference ``RX_OFFERED`` - ``RX_ACCEPTED`` give the
        gap. The output FIFO drains, and the output continues with the
-       next slot index and no lost sample.
+       next slot index and no lost sample. The dropped input lowers each
+       channel's buffer, which can underflow and start a new RUN segment
+       recorded in ``SYNC_c``.
    * - root gate closed
      - The same as a core stop for the input FIFO. When a channel is
        enabled again, the stale samples in the FIFO are popped first.
@@ -1121,8 +1129,10 @@ reference model can be aligned with it.
 A drop episode must be read (``RX_RESUME``) before the next one begins,
 because the register holds only the latest. After a resynchronization
 every enabled channel matches the model from slot t_s, which comes
-shortly after the fifth decimated sample of the FILL state. The specification's restart
-test needs a match within eight channel samples.
+shortly after the fifth decimated sample of the FILL state. Every effect
+of a restart on a channel, a re-alignment included, is over within eight
+channel samples of the restart, as the specification's restart test
+requires.
 
 
 Test mode and scan

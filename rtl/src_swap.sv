@@ -21,6 +21,8 @@ module src_swap
   logic                strobe_fanout2;
   logic                strobe_in_flight;
   logic                swap_now;
+  logic [CHANNELS-1:0] armed_dec;
+  logic [CHANNELS-1:0] armed_int;
   logic [CHANNELS-1:0] swapped_dec;
   logic [CHANNELS-1:0] swapped_int;
   logic [CHANNELS-1:0] swapped_dec_late;
@@ -39,14 +41,20 @@ module src_swap
     end
   end
 
+  // ARM keeps a swap's bits until the axi edge that takes the clear, one or two core cycles after edge 3.
+  // A strobe whose edge 3 falls in those two cycles leaves them out, so a bit set again together with the
+  // clear is taken by a later strobe.
+  assign armed_dec = arm_dec & ~arm_clear_dec;
+  assign armed_int = arm_int & ~arm_clear_int;
+
   // edge 3, bank pointers
   always_ff @(posedge core_gclk or negedge rst_n) begin
     if (!rst_n) begin
       dec_bank <= '0;
       int_bank <= '0;
     end else if (strobe_fanout2) begin
-      dec_bank <= dec_bank ^ arm_dec;
-      int_bank <= int_bank ^ arm_int;
+      dec_bank <= dec_bank ^ armed_dec;
+      int_bank <= int_bank ^ armed_int;
     end
   end
 
@@ -62,8 +70,8 @@ module src_swap
       swapped_dec_late <= '0;
       swapped_int_late <= '0;
     end else begin
-      swapped_dec <= swap_now ? arm_dec : '0;
-      swapped_int <= swap_now ? arm_int : '0;
+      swapped_dec <= swap_now ? armed_dec : '0;
+      swapped_int <= swap_now ? armed_int : '0;
       swapped_dec_late <= swapped_dec;
       swapped_int_late <= swapped_int;
     end
@@ -78,12 +86,15 @@ module src_swap
   assign int_swap_busy = (arm_int & {CHANNELS{strobe_in_flight}}) | swapped_int;
 
   // pointer latency: a pointer moves exactly at the third edge after the
-  // strobe is captured, by the armed mask, and at no other edge
+  // strobe is captured, by the armed mask less the bits that the swaps of
+  // the two edges before have used, and at no other edge
   logic [3:0]          strobe_age;
   logic [3:0]          rst_n_age;
   logic                gate_en_last;
   logic [CHANNELS-1:0] arm_dec_last;
   logic [CHANNELS-1:0] arm_int_last;
+  logic [CHANNELS-1:0] used_dec_last;
+  logic [CHANNELS-1:0] used_int_last;
   logic [CHANNELS-1:0] dec_bank_last;
   logic [CHANNELS-1:0] int_bank_last;
   logic                expect_swap;
@@ -94,6 +105,8 @@ module src_swap
     gate_en_last <= gate_en;
     arm_dec_last <= arm_dec;
     arm_int_last <= arm_int;
+    used_dec_last <= arm_clear_dec;
+    used_int_last <= arm_clear_int;
     dec_bank_last <= dec_bank;
     int_bank_last <= int_bank;
   end
@@ -103,8 +116,8 @@ module src_swap
 
   always @(posedge core_clk) begin
     if (rst_n && (&rst_n_age)) begin
-      assert (dec_bank == (expect_swap ? dec_bank_last ^ arm_dec_last : dec_bank_last));
-      assert (int_bank == (expect_swap ? int_bank_last ^ arm_int_last : int_bank_last));
+      assert (dec_bank == (expect_swap ? dec_bank_last ^ (arm_dec_last & ~used_dec_last) : dec_bank_last));
+      assert (int_bank == (expect_swap ? int_bank_last ^ (arm_int_last & ~used_int_last) : int_bank_last));
     end
   end
 

@@ -330,9 +330,11 @@ sample on ``dac_data`` if its output FIFO holds one, and drives
 The samples on ``dac_data`` are the summer's outputs y(t) in slot order,
 with no sample left out except those discarded by a tx or core reset.
 
-``frame_strobe`` is a one-cycle pulse on ``core_clk``. Each pulse is
-handled on its own, however close it comes to the previous one, and
-swaps the channels that are armed at its edge 3.
+``frame_strobe`` is a one-cycle pulse on ``core_clk``, and pulses are at
+least 2 core cycles apart. Each pulse is handled on its own and swaps the
+channels that are armed at its edge 3. An ``ARM`` bit that a swap 1 or 2
+core cycles earlier has used counts as cleared, although the register can
+still show it.
 
 
 AXI4-Lite
@@ -626,7 +628,8 @@ Global registers
      - [7:0]
      - decimator
      - Bit c arms channel c's decimator swap. Cleared by the swap that
-       uses it, and held at 0 while the core is in reset.
+       uses it at the first ``axi_clk`` edge after the swap's edge 3, and
+       held at 0 while the core is in reset.
    * - ``ARM``
      - [15:8]
      - interpolator
@@ -880,7 +883,7 @@ both outcomes are correct.
        that the write sets in the same cycle is not used by that swap and
        stays armed for the next strobe. Where the swap clears a bit and
        the write sets it in the same cycle, the set wins and the channel
-       stays armed.
+       stays armed for a later strobe, as for two strobes close together.
    * - ``ARM`` write or strobe while the core is in reset or gated off
      - ``ARM`` stays 0 while the core is in reset. A strobe that reaches
        edge 3 while the gate is closed is ignored, and the armed bits
@@ -934,7 +937,11 @@ both outcomes are correct.
      - No output slot starts, and every entry not yet read is discarded.
    * - Two strobes close together
      - Each is handled on its own. The second swaps the channels armed at
-       its own edge 3.
+       its own edge 3, leaving out those that the first has swapped, whose
+       ``ARM`` bits clear only at the next ``axi_clk`` edge. A bit that a
+       write sets again at the ``axi_clk`` edge of that clear stays armed
+       and is taken by the next strobe whose edge 3 comes 3 or more core
+       cycles after the first one's.
 
 
 Start-up sequence

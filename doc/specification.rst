@@ -798,7 +798,8 @@ strobe then toggles the armed pointers. The edges are counted from the
        macros
      - ungated
    * - 3
-     - the armed channels' pointers toggle and their ``ARM`` bits clear
+     - the armed channels' pointers toggle, and their ``ARM`` bits clear
+       at the next ``axi_clk`` edge (edge 4 or 5)
      - gated
    * - 4
      - the macros' enable, address and bank-select registers take the
@@ -811,7 +812,13 @@ strobe then toggles the armed pointers. The edges are counted from the
 A channel's coefficients are read only while its next output is
 computed, so the specification's limit of 5 core cycles from the frame
 strobe to the first read of the new bank is met as the latency from edge
-0 to edge 5. The swap uses the ``ARM`` bits as registered before edge 3.
+0 to edge 5. The swap uses the ``ARM`` bits as registered before edge 3,
+less the bits that a swap at either of the two edges before it has used.
+Those bits can still be set in ``ARM``, because their clear has not yet
+reached the AXI domain, and leaving them out keeps a strobe that follows
+the previous one by 1 or 2 core cycles from swapping the same channels
+back. A bit that software sets again by a write that lands with the clear
+is taken by a later strobe.
 
 A decimator job latches its channel's pointer when it starts and reads
 all its 32 words from that bank. Every job that starts from edge 5 on

@@ -1,5 +1,248 @@
+  // STEP_c range check on the 24-bit field after the strobe merge
   task automatic port_step_range();
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [3:0] strobes;
+    watchdog_ns = $realtime + 150000.0;
+    bring_up(0, 8'h00);
+    address = channel_address(2, 16'h08);
+
+    // bits [31:24] are not part of the field
+    write_register(address, 32'h0030_0000);
+    expect_write(address, 32'h0140_0000, 4'hf, OKAY, "STEP_2 written 0x01400000");
+    expect_register(address, 32'hffff_ffff, 32'h0040_0000, "STEP_2 after 0x01400000");
+    expect_write(address, 32'hff40_0000, 4'h8, OKAY, "STEP_2 written 0xff400000 under strobe 0x8");
+    expect_register(address, 32'hffff_ffff, 32'h0040_0000, "STEP_2 after 0xff400000 under strobe 0x8");
+
+    // illegal fields, with and without bits above them
+    for (int k = 0; k < 7; k++) begin
+      case (k)
+        0: begin data = 32'h011f_ffff; strobes = 4'hf; end
+        1: begin data = 32'hff80_0001; strobes = 4'hf; end
+        2: begin data = 32'h0000_0000; strobes = 4'hf; end
+        3: begin data = 32'hffff_ffff; strobes = 4'hf; end
+        4: begin data = 32'h0010_0000; strobes = 4'h4; end
+        5: begin data = 32'hff90_0000; strobes = 4'hc; end
+        default: begin data = 32'h0000_0000; strobes = 4'h4; end
+      endcase
+      expect_write(address, data, strobes, SLVERR, $sformatf("STEP_2 written %h under strobes %b", data, strobes));
+      expect_register(address, 32'hffff_ffff, 32'h0040_0000, $sformatf("STEP_2 after %h under strobes %b", data,
+                      strobes));
+    end
+
+    // limits reached through the merge
+    expect_write(address, 32'hff80_0000, 4'h4, OKAY, "STEP_2 upper limit by byte 2");
+    expect_write(address, 32'h0000_0001, 4'h1, SLVERR, "STEP_2 one above the upper limit by byte 0");
+    expect_register(address, 32'hffff_ffff, 32'h0080_0000, "STEP_2 kept at the upper limit");
+    expect_write(address, 32'h0120_0000, 4'hc, OKAY, "STEP_2 lower limit by bytes 2 and 3");
+    expect_register(address, 32'hffff_ffff, 32'h0020_0000, "STEP_2 at the lower limit");
+    write_register(address, 32'h0040_0000);
+  endtask
+
+  // engines: register accesses beside memory accesses, and time-outs counted from the held request
+  localparam int REGISTER_RESPONSE_BOUND = 4;
+  localparam int TIMEOUT_RESPONSE = 512;
+
+  longint engine_write_accept;
+  longint engine_write_answer;
+  logic [1:0] engine_write_response;
+  longint engine_read_accept;
+  longint engine_read_answer;
+  logic [1:0] engine_read_response;
+  logic [31:0] engine_read_data;
+
+  // One write and one read, each presented from its own cycle after the start (a negative start leaves it
+  // out), with bready and rready held high. Accept and answer are axi edge numbers: the edge that takes the
+  // last part of the request, and the edge that sets the response valid.
+  task automatic engine_drive(input logic [15:0] write_address, input logic [31:0] write_data,
+                              input logic [3:0] write_strobes, input int write_start, input logic [15:0] read_address,
+                              input int read_start);
+    int cycle;
+    bit aw_done;
+    bit w_done;
+    bit ar_done;
+    bit write_done;
+    bit read_done;
+    poll_pause = 1;
+    wait (!polling);
+    lock_axi();
+    aw_done = 0;
+    w_done = 0;
+    ar_done = 0;
+    write_done = write_start < 0;
+    read_done = read_start < 0;
+    engine_write_accept = -1;
+    engine_write_answer = -1;
+    engine_write_response = ABORTED;
+    engine_read_accept = -1;
+    engine_read_answer = -1;
+    engine_read_response = ABORTED;
+    engine_read_data = 0;
+    cycle = 0;
+    axi_drive_point();
+    s_axi_awaddr = write_address;
+    s_axi_wdata = write_data;
+    s_axi_wstrb = write_strobes;
+    s_axi_araddr = read_address;
+    s_axi_bready = 1;
+    s_axi_rready = 1;
+    while (!(write_done && read_done)) begin
+      s_axi_awvalid = write_start >= 0 && cycle >= write_start && !aw_done;
+      s_axi_wvalid = write_start >= 0 && cycle >= write_start && !w_done;
+      s_axi_arvalid = read_start >= 0 && cycle >= read_start && !ar_done;
+      @(axi_sample);
+      if (s_axi_awvalid && s_axi_awready)
+        aw_done = 1;
+      if (s_axi_wvalid && s_axi_wready)
+        w_done = 1;
+      if (aw_done && w_done && engine_write_accept < 0)
+        engine_write_accept = axi_cycles + 1;
+      if (s_axi_arvalid && s_axi_arready) begin
+        ar_done = 1;
+        engine_read_accept = axi_cycles + 1;
+      end
+      if (!write_done && s_axi_bvalid) begin
+        write_done = 1;
+        engine_write_answer = axi_cycles;
+        engine_write_response = s_axi_bresp;
+      end
+      if (!read_done && s_axi_rvalid) begin
+        read_done = 1;
+        engine_read_answer = axi_cycles;
+        engine_read_response = s_axi_rresp;
+        engine_read_data = s_axi_rdata;
+      end
+      cycle++;
+      if (cycle > 2000) begin
+        fail($sformatf("engine case: write to %h or read of %h got no response in %0d axi cycles", write_address,
+                       read_address, cycle));
+        break;
+      end
+      axi_drive_point();
+    end
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_arvalid = 0;
+    s_axi_bready = 0;
+    s_axi_rready = 0;
+    unlock_axi();
+    poll_pause = 0;
+  endtask
+
+  task automatic engine_expect_register_write(input string what);
+    if (engine_write_response !== OKAY)
+      fail($sformatf("%s: register write answered %b", what, engine_write_response));
+    if (engine_write_answer - engine_write_accept > REGISTER_RESPONSE_BOUND)
+      fail($sformatf("%s: register write answered %0d axi cycles after the slave held it, bound %0d", what,
+                     engine_write_answer - engine_write_accept, REGISTER_RESPONSE_BOUND));
+  endtask
+
+  task automatic engine_expect_register_read(input logic [31:0] expected, input string what);
+    if (engine_read_response !== OKAY || engine_read_data !== expected)
+      fail($sformatf("%s: register read answered %b with %h, expected %h", what, engine_read_response,
+                     engine_read_data, expected));
+    if (engine_read_answer - engine_read_accept > REGISTER_RESPONSE_BOUND)
+      fail($sformatf("%s: register read answered %0d axi cycles after the slave held it, bound %0d", what,
+                     engine_read_answer - engine_read_accept, REGISTER_RESPONSE_BOUND));
+  endtask
+
+  task automatic engine_expect_timeout(input bit is_write, input string what);
+    logic [1:0] response;
+    longint latency;
+    response = is_write ? engine_write_response : engine_read_response;
+    latency = is_write ? engine_write_answer - engine_write_accept : engine_read_answer - engine_read_accept;
+    if (response !== SLVERR || latency != TIMEOUT_RESPONSE)
+      fail($sformatf("%s: %s answered %b %0d axi cycles after the slave held it, expected SLVERR after %0d", what,
+                     is_write ? "write" : "read", response, latency, TIMEOUT_RESPONSE));
   endtask
 
   task automatic port_engines();
+    longint strobe_edge;
+    longint longest_register;
+    longint longest_memory;
+    int gap;
+    int word;
+    int channel;
+    int read_waits;
+    int write_waits;
+    watchdog_ns = $realtime + 400000.0;
+
+    // channel 0 on decimator bank A, channels 1 to 7 on bank B, whose macro is then nearly always read
+    bring_up(0, 8'hff);
+    load_bank(DEC_A, 0, 8'h01);
+    swap_banks(8'h01, 8'h00, -1, 1, strobe_edge);
+    for (int c = 0; c < 8; c++)
+      configure_channel(c, 0, 0, 24'h400000);
+    enable_channels(8'hff);
+    wait_running(8'hff, 60000.0);
+
+    // a memory access, then a register access of the other direction 2 to 5 cycles later
+    read_waits = 0;
+    write_waits = 0;
+    longest_register = 0;
+    longest_memory = 0;
+    for (int k = 0; k < 24; k++) begin
+      gap = 2 + k % 4;
+      channel = k % 8;
+      word = 32 * (1 + k % 7) + (5 * k) % 32;
+      engine_drive(channel_address(channel, 16'h00), down_fcw[channel], 4'hf, gap, address_of(DEC_B, word), 0);
+      engine_expect_register_write($sformatf("DOWN_FCW_%0d written %0d cycles after a read of DEC_COEF_B", channel,
+                                             gap));
+      if (engine_read_response == OKAY && engine_read_data !== loaded_word(DEC_B, word))
+        fail($sformatf("DEC_COEF_B word %0d reads %h, expected %h", word, engine_read_data,
+                       loaded_word(DEC_B, word)));
+      if (engine_read_answer > engine_write_accept + REGISTER_RESPONSE_BOUND)
+        read_waits++;
+      if (engine_write_answer - engine_write_accept > longest_register)
+        longest_register = engine_write_answer - engine_write_accept;
+      if (engine_read_answer - engine_read_accept > longest_memory)
+        longest_memory = engine_read_answer - engine_read_accept;
+
+      // channel 0's own words in bank B are its shadow, written with the value they hold
+      word = (3 * k) % 32;
+      engine_drive(address_of(DEC_B, word), loaded_word(DEC_B, word), 4'hf, 0, channel_address(channel, 16'h04), gap);
+      engine_expect_register_read(up_fcw[channel], $sformatf("UP_FCW_%0d read %0d cycles after a write to DEC_COEF_B",
+                                                              channel, gap));
+      if (engine_write_response !== OKAY)
+        fail($sformatf("shadow write to DEC_COEF_B word %0d answered %b", word, engine_write_response));
+      if (engine_write_answer > engine_read_accept + REGISTER_RESPONSE_BOUND)
+        write_waits++;
+      if (engine_read_answer - engine_read_accept > longest_register)
+        longest_register = engine_read_answer - engine_read_accept;
+      if (engine_write_answer - engine_write_accept > longest_memory)
+        longest_memory = engine_write_answer - engine_write_accept;
+    end
+    note($sformatf("engines: register accesses answered within %0d axi cycles, memory accesses within %0d; %0d reads and %0d writes still waited past the bound",
+                   longest_register, longest_memory, read_waits, write_waits));
+    if (read_waits == 0 || write_waits == 0)
+      fail($sformatf("engines: no memory access outlasted the register bound (%0d reads, %0d writes), so the case was not exercised",
+                     read_waits, write_waits));
+
+    // core clock stopped with the root gate forced open: every memory access and STICKY write times out
+    disable_channels(8'hff);
+    verify_on = 0;
+    poll_on = 0;
+    wait (!polling);
+    stop_core();
+    engine_drive(address_of(DOWN_TABLE, 11), 32'h1234_5678, 4'hf, 0, address_of(DOWN_TABLE, 12), 0);
+    if (engine_write_accept != engine_read_accept)
+      fail("engines: a table write and read presented together were taken in different cycles");
+    engine_expect_timeout(1, "table write held with a table read");
+    engine_expect_timeout(0, "table read held with a table write");
+    engine_drive(16'h0018, 32'h0000_ffff, 4'hf, 0, address_of(UP_TABLE, 5), 0);
+    engine_expect_timeout(1, "STICKY write held with a table read");
+    engine_expect_timeout(0, "table read held with a STICKY write");
+    engine_drive(address_of(DEC_B, 5), ~loaded_word(DEC_B, 5), 4'hf, 0, 16'h0000, 3);
+    engine_expect_timeout(1, "shadow write with the core stopped");
+    engine_expect_register_read(32'h5352_0001, "ID read behind a shadow write with the core stopped");
+    engine_drive(16'h0018, 32'h0000_ffff, 4'hf, 0, 16'h0004, 2);
+    engine_expect_timeout(1, "STICKY write with the core stopped");
+    engine_expect_register_read({23'd0, clock_force, enable_mask}, "CTRL read behind a STICKY write");
+    engine_drive(channel_address(3, 16'h00), down_fcw[3], 4'hf, 4, address_of(UP_TABLE, 6), 0);
+    engine_expect_timeout(0, "table read with the core stopped");
+    engine_expect_register_write("DOWN_FCW_3 written behind a table read with the core stopped");
+    start_core();
+    core_wait(40);
+    memory_expect(DOWN_TABLE, 11, "down table word after a timed-out write");
+    memory_expect(DEC_B, 5, "shadow word after a timed-out write");
   endtask

@@ -93,8 +93,8 @@ module src_control
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [23:0] STEP_RESET = 24'h40_0000;
-  localparam logic [31:0] STEP_MIN = 32'h0020_0000;
-  localparam logic [31:0] STEP_MAX = 32'h0080_0000;
+  localparam logic [STEP_WIDTH-1:0] STEP_MIN = 24'h20_0000;
+  localparam logic [STEP_WIDTH-1:0] STEP_MAX = 24'h80_0000;
   localparam int TIMEOUT_CYCLES = 512;
   localparam int TIMER_WIDTH = $clog2(TIMEOUT_CYCLES);
 
@@ -288,7 +288,7 @@ module src_control
   end
 
   assign write_merged = merge_bytes(write_old, write_data, write_strobe);
-  assign step_legal = (write_merged >= STEP_MIN) && (write_merged <= STEP_MAX);
+  assign step_legal = (write_merged[STEP_WIDTH-1:0] >= STEP_MIN) && (write_merged[STEP_WIDTH-1:0] <= STEP_MAX);
 
   always_comb begin
     write_error = 1'b1;

@@ -1,9 +1,19 @@
+  // A case that follows another in one run numbers the DAC samples again from the tx release of its own
+  // bring-up, as the first bring-up of a run does.
+  task automatic restart_observation();
+    monitor_on = 0;
+    for (int e = 0; e < OBSERVED; e++)
+      observed_tag[e] = -1;
+    observed_next = 0;
+  endtask
+
   // STEP_c range check on the 24-bit field after the strobe merge
   task automatic port_step_range();
     logic [15:0] address;
     logic [31:0] data;
     logic [3:0] strobes;
     watchdog_ns = $realtime + 150000.0;
+    restart_observation();
     bring_up(0, 8'h00);
     address = channel_address(2, 16'h08);
 
@@ -37,12 +47,18 @@
     expect_write(address, 32'h0120_0000, 4'hc, OKAY, "STEP_2 lower limit by bytes 2 and 3");
     expect_register(address, 32'hffff_ffff, 32'h0020_0000, "STEP_2 at the lower limit");
     write_register(address, 32'h0040_0000);
+
+    // no poll may be in flight when the next case resets the block
+    verify_on = 0;
+    poll_on = 0;
+    wait (!polling);
   endtask
 
   // engines: register accesses beside memory accesses, and time-outs counted from the held request
   localparam int REGISTER_RESPONSE_BOUND = 4;
   localparam int TIMEOUT_RESPONSE = 512;
 
+  longint register_response_longest = 0;
   longint engine_write_accept;
   longint engine_write_answer;
   logic [1:0] engine_write_response;
@@ -130,6 +146,8 @@
   endtask
 
   task automatic engine_expect_register_write(input string what);
+    if (engine_write_answer - engine_write_accept > register_response_longest)
+      register_response_longest = engine_write_answer - engine_write_accept;
     if (engine_write_response !== OKAY)
       fail($sformatf("%s: register write answered %b", what, engine_write_response));
     if (engine_write_answer - engine_write_accept > REGISTER_RESPONSE_BOUND)
@@ -138,6 +156,8 @@
   endtask
 
   task automatic engine_expect_register_read(input logic [31:0] expected, input string what);
+    if (engine_read_answer - engine_read_accept > register_response_longest)
+      register_response_longest = engine_read_answer - engine_read_accept;
     if (engine_read_response !== OKAY || engine_read_data !== expected)
       fail($sformatf("%s: register read answered %b with %h, expected %h", what, engine_read_response,
                      engine_read_data, expected));
@@ -149,16 +169,19 @@
   task automatic engine_expect_timeout(input bit is_write, input string what);
     logic [1:0] response;
     longint latency;
+    string direction;
     response = is_write ? engine_write_response : engine_read_response;
     latency = is_write ? engine_write_answer - engine_write_accept : engine_read_answer - engine_read_accept;
+    direction = "read";
+    if (is_write)
+      direction = "write";
     if (response !== SLVERR || latency != TIMEOUT_RESPONSE)
-      fail($sformatf("%s: %s answered %b %0d axi cycles after the slave held it, expected SLVERR after %0d", what,
-                     is_write ? "write" : "read", response, latency, TIMEOUT_RESPONSE));
+      fail($sformatf("%s: %s answered %b after %0d axi cycles from the held request, expected SLVERR after %0d", what,
+                     direction, response, latency, TIMEOUT_RESPONSE));
   endtask
 
   task automatic port_engines();
     longint strobe_edge;
-    longint longest_register;
     longint longest_memory;
     int gap;
     int word;
@@ -168,6 +191,7 @@
     watchdog_ns = $realtime + 400000.0;
 
     // channel 0 on decimator bank A, channels 1 to 7 on bank B, whose macro is then nearly always read
+    restart_observation();
     bring_up(0, 8'hff);
     load_bank(DEC_A, 0, 8'h01);
     swap_banks(8'h01, 8'h00, -1, 1, strobe_edge);
@@ -179,7 +203,7 @@
     // a memory access, then a register access of the other direction 2 to 5 cycles later
     read_waits = 0;
     write_waits = 0;
-    longest_register = 0;
+    register_response_longest = 0;
     longest_memory = 0;
     for (int k = 0; k < 24; k++) begin
       gap = 2 + k % 4;
@@ -193,8 +217,6 @@
                        loaded_word(DEC_B, word)));
       if (engine_read_answer > engine_write_accept + REGISTER_RESPONSE_BOUND)
         read_waits++;
-      if (engine_write_answer - engine_write_accept > longest_register)
-        longest_register = engine_write_answer - engine_write_accept;
       if (engine_read_answer - engine_read_accept > longest_memory)
         longest_memory = engine_read_answer - engine_read_accept;
 
@@ -207,13 +229,11 @@
         fail($sformatf("shadow write to DEC_COEF_B word %0d answered %b", word, engine_write_response));
       if (engine_write_answer > engine_read_accept + REGISTER_RESPONSE_BOUND)
         write_waits++;
-      if (engine_read_answer - engine_read_accept > longest_register)
-        longest_register = engine_read_answer - engine_read_accept;
       if (engine_write_answer - engine_write_accept > longest_memory)
         longest_memory = engine_write_answer - engine_write_accept;
     end
     note($sformatf("engines: register accesses answered within %0d axi cycles, memory accesses within %0d; %0d reads and %0d writes still waited past the bound",
-                   longest_register, longest_memory, read_waits, write_waits));
+                   register_response_longest, longest_memory, read_waits, write_waits));
     if (read_waits == 0 || write_waits == 0)
       fail($sformatf("engines: no memory access outlasted the register bound (%0d reads, %0d writes), so the case was not exercised",
                      read_waits, write_waits));
@@ -241,6 +261,20 @@
     engine_drive(channel_address(3, 16'h00), down_fcw[3], 4'hf, 4, address_of(UP_TABLE, 6), 0);
     engine_expect_timeout(0, "table read with the core stopped");
     engine_expect_register_write("DOWN_FCW_3 written behind a table read with the core stopped");
+
+    // held together, a read follows the write of its register, and a read of STICKY the clear
+    engine_drive(channel_address(3, 16'h04), 32'h5a5a_0003, 4'hf, 0, channel_address(3, 16'h04), 0);
+    engine_expect_register_write("UP_FCW_3 written with a read of it held in the same cycle");
+    engine_expect_register_read(32'h5a5a_0003, "UP_FCW_3 read with a write of it held in the same cycle");
+    engine_drive(channel_address(3, 16'h04), up_fcw[3], 4'hf, 0, -1, -1);
+    engine_expect_register_write("UP_FCW_3 written back");
+    engine_drive(16'h0018, 32'h0000_ffff, 4'hf, 0, 16'h0018, 0);
+    engine_expect_timeout(1, "STICKY write held with a read of STICKY");
+    if (engine_read_response !== OKAY || engine_read_answer <= engine_write_answer)
+      fail($sformatf("read of STICKY held with a STICKY write answered %b at axi edge %0d, the write at edge %0d",
+                     engine_read_response, engine_read_answer, engine_write_answer));
+    note($sformatf("engines: with the core stopped, register accesses answered within %0d axi cycles, time-outs after %0d",
+                   register_response_longest, TIMEOUT_RESPONSE));
     start_core();
     core_wait(40);
     memory_expect(DOWN_TABLE, 11, "down table word after a timed-out write");

@@ -66,24 +66,31 @@ module src_control
   input  logic [31:0]                    rx_accepted,
   input  logic [31:0]                    rx_resume,
 
-  output logic                           host_we,
-  output logic [7:0]                     host_addr,
-  output logic                           host_sel,
   output logic [31:0]                    host_wdata,
   output logic [31:0]                    host_wmask,
   output logic                           dec_host_req,
+  output logic                           dec_host_we,
+  output logic [7:0]                     dec_host_addr,
+  output logic                           dec_host_sel,
   input  logic                           dec_host_done,
   input  logic                           dec_host_err,
   input  logic [31:0]                    dec_host_rdata,
   output logic                           int_host_req,
+  output logic                           int_host_we,
+  output logic [7:0]                     int_host_addr,
+  output logic                           int_host_sel,
   input  logic                           int_host_done,
   input  logic                           int_host_err,
   input  logic [31:0]                    int_host_rdata,
   output logic                           down_host_req,
+  output logic                           down_host_we,
+  output logic [7:0]                     down_host_addr,
   input  logic                           down_host_done,
   input  logic                           down_host_err,
   input  logic [31:0]                    down_host_rdata,
   output logic                           up_host_req,
+  output logic                           up_host_we,
+  output logic [7:0]                     up_host_addr,
   input  logic                           up_host_done,
   input  logic                           up_host_err,
   input  logic [31:0]                    up_host_rdata
@@ -134,12 +141,27 @@ module src_control
   localparam logic [5:0] MEM_DOWN = 6'd8;
   localparam logic [5:0] MEM_UP = 6'd9;
 
+  // units of the host memory port
+  localparam int UNITS = 4;
+  localparam int UNIT_DEC = 0;
+  localparam int UNIT_INT = 1;
+  localparam int UNIT_DOWN = 2;
+  localparam int UNIT_UP = 3;
+
+  typedef enum logic [2:0] {
+    WRITE_IDLE,
+    WRITE_CLAIM,
+    WRITE_WAIT,
+    WRITE_REQ,
+    WRITE_STICKY
+  } write_state_t;
+
   typedef enum logic [1:0] {
-    ENGINE_IDLE,
-    ENGINE_HOST_WAIT,
-    ENGINE_HOST_REQ,
-    ENGINE_STICKY
-  } engine_t;
+    READ_IDLE,
+    READ_CLAIM,
+    READ_WAIT,
+    READ_REQ
+  } read_state_t;
 
   function automatic logic [31:0] merge_bytes(input logic [31:0] old_value,
                                               input logic [31:0] new_value,
@@ -155,7 +177,17 @@ module src_control
     return (region >= MEM_DEC_A) && (region <= MEM_UP);
   endfunction
 
-  engine_t                  engine;
+  function automatic logic [UNITS-1:0] unit_of(input logic [5:0] region);
+    logic [UNITS-1:0] unit;
+    unit[UNIT_DEC] = (region == MEM_DEC_A) || (region == MEM_DEC_B);
+    unit[UNIT_INT] = (region == MEM_INT_A) || (region == MEM_INT_B);
+    unit[UNIT_DOWN] = (region == MEM_DOWN);
+    unit[UNIT_UP] = (region == MEM_UP);
+    return unit;
+  endfunction
+
+  write_state_t             write_state;
+  read_state_t              read_state;
   logic                     aw_full;
   logic                     w_full;
   logic                     ar_full;
@@ -168,17 +200,44 @@ module src_control
   logic                     aw_full_next;
   logic                     w_full_next;
   logic                     ar_full_next;
-  logic                     write_pending;
-  logic                     read_pending;
-  logic                     access_is_write;
-  logic [3:0]               host_target;
-  logic [TIMER_WIDTH-1:0]   timer;
-  logic                     timeout;
-  logic                     host_done;
-  logic                     host_err;
-  logic [31:0]              host_rdata;
+  logic                     write_held;
+  logic                     read_held;
+  logic                     write_start;
+  logic                     read_start;
+  logic                     read_sticky;
+  logic                     read_after_sticky;
+  logic [TIMER_WIDTH-1:0]   write_timer;
+  logic [TIMER_WIDTH-1:0]   read_timer;
+  logic                     write_timeout;
+  logic                     read_timeout;
   logic [1:0]               ticks_start;
   logic                     ticks_elapsed;
+
+  // host memory port
+  logic [UNITS-1:0]         unit_done;
+  logic [UNITS-1:0]         unit_err;
+  logic [31:0]              unit_rdata [UNITS];
+  logic [UNITS-1:0]         unit_request;
+  logic [UNITS-1:0]         unit_we;
+  logic [7:0]               unit_addr [UNITS];
+  logic [UNITS-1:0]         unit_sel;
+  logic [UNITS-1:0]         write_unit;
+  logic [UNITS-1:0]         read_unit;
+  logic [UNITS-1:0]         write_holds;
+  logic [UNITS-1:0]         read_holds;
+  logic                     write_claim;
+  logic                     read_claim;
+  logic                     write_grant;
+  logic                     read_grant;
+  logic                     write_raise;
+  logic                     read_raise;
+  logic                     write_drop;
+  logic                     read_drop;
+  logic                     write_done;
+  logic                     write_err;
+  logic                     read_done;
+  logic                     read_err;
+  logic [31:0]              read_rdata;
 
   logic [CHANNELS-1:0]      ctrl_enable;
   logic                     ctrl_clock_force;
@@ -255,9 +314,14 @@ module src_control
     end
   end
 
-  // a write and a read ready together: the write goes first
-  assign write_pending = aw_full & w_full & ~s_axi_bvalid & (engine == ENGINE_IDLE);
-  assign read_pending = ar_full & ~s_axi_rvalid & (engine == ENGINE_IDLE) & ~write_pending;
+  // A request is held from the cycle in which the slave has all of it until its response is given. A read
+  // held when a write starts waits one cycle, so that it sees that write, and a read of STICKY held when a
+  // STICKY write starts waits for the clear.
+  assign write_held = aw_full & w_full & ~s_axi_bvalid;
+  assign read_held = ar_full & ~s_axi_rvalid;
+  assign write_start = write_held & (write_state == WRITE_IDLE);
+  assign read_start = read_held & (read_state == READ_IDLE) & ~write_start
+                      & ~(read_after_sticky & (write_state == WRITE_STICKY));
 
   // write decode
   assign write_global = (write_addr[15:8] == 8'h00);
@@ -313,7 +377,7 @@ module src_control
     end
   end
 
-  assign register_write = write_pending & ~write_memory & ~write_sticky & ~write_error;
+  assign register_write = write_start & ~write_memory & ~write_sticky & ~write_error;
 
   // global registers
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
@@ -454,110 +518,211 @@ module src_control
     end
   end
 
-  // memory target of the access in the engine
-  always_comb begin
-    host_done = 1'b0;
-    host_err = 1'b0;
-    host_rdata = '0;
-    case (1'b1)
-      host_target[0]: begin
-        host_done = dec_host_done;
-        host_err = dec_host_err;
-        host_rdata = dec_host_rdata;
-      end
-      host_target[1]: begin
-        host_done = int_host_done;
-        host_err = int_host_err;
-        host_rdata = int_host_rdata;
-      end
-      host_target[2]: begin
-        host_done = down_host_done;
-        host_err = down_host_err;
-        host_rdata = down_host_rdata;
-      end
-      host_target[3]: begin
-        host_done = up_host_done;
-        host_err = up_host_err;
-        host_rdata = up_host_rdata;
-      end
-      default: ;
-    endcase
-  end
+  assign read_sticky = (read_addr[15:8] == 8'h00) & (read_addr[7:2] == REG_STICKY);
 
-  assign timeout = (timer == TIMER_WIDTH'(TIMEOUT_CYCLES - 1));
-  assign ticks_elapsed = (gclk_ticks - ticks_start) >= 2'd2;
-
-  // access engine
+  // time-outs count from the cycle in which the request is held
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
-      engine <= ENGINE_IDLE;
-      access_is_write <= 1'b0;
-      host_target <= '0;
-      host_we <= 1'b0;
-      host_addr <= '0;
-      host_sel <= 1'b0;
-      host_wdata <= '0;
-      host_wmask <= '0;
-      dec_host_req <= 1'b0;
-      int_host_req <= 1'b0;
-      down_host_req <= 1'b0;
-      up_host_req <= 1'b0;
-      access_pending <= 1'b0;
+      write_timer <= '0;
+      read_timer <= '0;
+      read_after_sticky <= 1'b0;
+    end else begin
+      write_timer <= write_held ? write_timer + 1'b1 : '0;
+      read_timer <= read_held ? read_timer + 1'b1 : '0;
+      read_after_sticky <= (write_start & write_sticky & read_held & read_sticky & (read_state == READ_IDLE))
+                           | (read_after_sticky & (write_state == WRITE_STICKY));
+    end
+  end
+
+  assign write_timeout = (write_timer == TIMER_WIDTH'(TIMEOUT_CYCLES - 1));
+  assign read_timeout = (read_timer == TIMER_WIDTH'(TIMEOUT_CYCLES - 1));
+  assign ticks_elapsed = (gclk_ticks - ticks_start) >= 2'd2;
+
+  // unit arbitration: each engine holds at most one unit, and a write wins a unit claimed in the same cycle
+  assign unit_done = {up_host_done, down_host_done, int_host_done, dec_host_done};
+  assign unit_err = {up_host_err, down_host_err, int_host_err, dec_host_err};
+  assign unit_rdata[UNIT_DEC] = dec_host_rdata;
+  assign unit_rdata[UNIT_INT] = int_host_rdata;
+  assign unit_rdata[UNIT_DOWN] = down_host_rdata;
+  assign unit_rdata[UNIT_UP] = up_host_rdata;
+
+  assign write_unit = unit_of(write_addr[15:10]);
+  assign read_unit = unit_of(read_addr[15:10]);
+  assign write_holds = ((write_state == WRITE_WAIT) || (write_state == WRITE_REQ)) ? write_unit : '0;
+  assign read_holds = ((read_state == READ_WAIT) || (read_state == READ_REQ)) ? read_unit : '0;
+
+  assign write_claim = ~core_in_reset & ~write_timeout
+                       & ((write_start & write_memory) | (write_state == WRITE_CLAIM));
+  assign read_claim = ~core_in_reset & ~read_timeout & ((read_start & read_memory) | (read_state == READ_CLAIM));
+  assign write_grant = write_claim & ~|(write_unit & read_holds);
+  assign read_grant = read_claim & ~|(read_unit & write_holds) & ~(write_claim & |(read_unit & write_unit));
+
+  assign write_done = |(write_unit & unit_done);
+  assign write_err = |(write_unit & unit_err);
+  assign read_done = |(read_unit & unit_done);
+  assign read_err = |(read_unit & unit_err);
+
+  always_comb begin
+    read_rdata = '0;
+    for (int u = 0; u < UNITS; u++) begin
+      if (read_unit[u]) begin
+        read_rdata = unit_rdata[u];
+      end
+    end
+  end
+
+  // a new request only once the unit has dropped done
+  assign write_raise = (write_state == WRITE_WAIT) & ~core_in_reset & ~write_timeout & ~write_done;
+  assign read_raise = (read_state == READ_WAIT) & ~core_in_reset & ~read_timeout & ~read_done;
+  assign write_drop = (write_state == WRITE_REQ) & (write_done | core_in_reset | write_timeout);
+  assign read_drop = (read_state == READ_REQ) & (read_done | core_in_reset | read_timeout);
+
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      unit_request <= '0;
+    end else begin
+      unit_request <= (unit_request & ~({UNITS{write_drop}} & write_unit) & ~({UNITS{read_drop}} & read_unit))
+                      | ({UNITS{write_raise}} & write_unit) | ({UNITS{read_raise}} & read_unit);
+    end
+  end
+
+  // The payload is loaded when a unit is granted, before its request rises, and has no reset: the request
+  // qualifies it, so an AXI reset can drop a request but never change the payload under it.
+  always_ff @(posedge axi_clk) begin
+    for (int u = 0; u < UNITS; u++) begin
+      if (write_grant && write_unit[u]) begin
+        unit_we[u] <= 1'b1;
+        unit_addr[u] <= write_addr[9:2];
+        unit_sel[u] <= write_addr[10];
+      end else if (read_grant && read_unit[u]) begin
+        unit_we[u] <= 1'b0;
+        unit_addr[u] <= read_addr[9:2];
+        unit_sel[u] <= read_addr[10];
+      end
+    end
+    if (write_grant) begin
+      host_wdata <= write_data;
+      host_wmask <= {{8{write_strobe[3]}}, {8{write_strobe[2]}}, {8{write_strobe[1]}}, {8{write_strobe[0]}}};
+    end
+  end
+
+  assign dec_host_req = unit_request[UNIT_DEC];
+  assign dec_host_we = unit_we[UNIT_DEC];
+  assign dec_host_addr = unit_addr[UNIT_DEC];
+  assign dec_host_sel = unit_sel[UNIT_DEC];
+  assign int_host_req = unit_request[UNIT_INT];
+  assign int_host_we = unit_we[UNIT_INT];
+  assign int_host_addr = unit_addr[UNIT_INT];
+  assign int_host_sel = unit_sel[UNIT_INT];
+  assign down_host_req = unit_request[UNIT_DOWN];
+  assign down_host_we = unit_we[UNIT_DOWN];
+  assign down_host_addr = unit_addr[UNIT_DOWN];
+  assign up_host_req = unit_request[UNIT_UP];
+  assign up_host_we = unit_we[UNIT_UP];
+  assign up_host_addr = unit_addr[UNIT_UP];
+
+  assign access_pending = (write_state != WRITE_IDLE) | (read_state != READ_IDLE);
+
+  // write engine
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      write_state <= WRITE_IDLE;
       sticky_clear <= '0;
       ticks_start <= '0;
-      timer <= '0;
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= RESP_OKAY;
-      s_axi_rvalid <= 1'b0;
-      s_axi_rresp <= RESP_OKAY;
-      s_axi_rdata <= '0;
     end else begin
       if (b_handshake) begin
         s_axi_bvalid <= 1'b0;
       end
-      if (r_handshake) begin
-        s_axi_rvalid <= 1'b0;
-      end
 
-      case (engine)
-        ENGINE_IDLE: begin
-          timer <= '0;
-          if (write_pending) begin
-            access_is_write <= 1'b1;
+      case (write_state)
+        WRITE_IDLE: begin
+          if (write_start) begin
             if (write_memory && !core_in_reset) begin
-              engine <= ENGINE_HOST_WAIT;
-              access_pending <= 1'b1;
-              host_target[0] <= (write_addr[15:10] == MEM_DEC_A) || (write_addr[15:10] == MEM_DEC_B);
-              host_target[1] <= (write_addr[15:10] == MEM_INT_A) || (write_addr[15:10] == MEM_INT_B);
-              host_target[2] <= (write_addr[15:10] == MEM_DOWN);
-              host_target[3] <= (write_addr[15:10] == MEM_UP);
-              host_we <= 1'b1;
-              host_addr <= write_addr[9:2];
-              host_sel <= write_addr[10] & (write_addr[15:10] < MEM_DOWN);
-              host_wdata <= write_data;
-              host_wmask <= {{8{write_strobe[3]}}, {8{write_strobe[2]}}, {8{write_strobe[1]}}, {8{write_strobe[0]}}};
+              if (write_grant) begin
+                write_state <= WRITE_WAIT;
+              end else begin
+                write_state <= WRITE_CLAIM;
+              end
             end else if (write_sticky) begin
-              engine <= ENGINE_STICKY;
-              access_pending <= 1'b1;
+              write_state <= WRITE_STICKY;
               sticky_clear <= write_data[15:0] & {{8{write_strobe[1]}}, {8{write_strobe[0]}}};
               ticks_start <= gclk_ticks;
             end else begin
               s_axi_bvalid <= 1'b1;
               s_axi_bresp <= (write_error || write_memory) ? RESP_SLVERR : RESP_OKAY;
             end
-          end else if (read_pending) begin
-            access_is_write <= 1'b0;
+          end
+        end
+
+        WRITE_CLAIM: begin
+          if (core_in_reset || write_timeout) begin
+            write_state <= WRITE_IDLE;
+            s_axi_bvalid <= 1'b1;
+            s_axi_bresp <= RESP_SLVERR;
+          end else if (write_grant) begin
+            write_state <= WRITE_WAIT;
+          end
+        end
+
+        WRITE_WAIT: begin
+          if (core_in_reset || write_timeout) begin
+            write_state <= WRITE_IDLE;
+            s_axi_bvalid <= 1'b1;
+            s_axi_bresp <= RESP_SLVERR;
+          end else if (!write_done) begin
+            write_state <= WRITE_REQ;
+          end
+        end
+
+        WRITE_REQ: begin
+          if (write_drop) begin
+            write_state <= WRITE_IDLE;
+            s_axi_bvalid <= 1'b1;
+            s_axi_bresp <= (write_done && !write_err && !core_in_reset) ? RESP_OKAY : RESP_SLVERR;
+          end
+        end
+
+        // two gated edges since the clear was set include one that saw it, and
+        // gate_en alone would not show a stopped core clock
+        WRITE_STICKY: begin
+          if (ticks_elapsed || core_in_reset || write_timeout) begin
+            write_state <= WRITE_IDLE;
+            sticky_clear <= '0;
+            s_axi_bvalid <= 1'b1;
+            s_axi_bresp <= (ticks_elapsed || core_in_reset) ? RESP_OKAY : RESP_SLVERR;
+          end
+        end
+
+        default: begin
+          write_state <= WRITE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // read engine
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      read_state <= READ_IDLE;
+      s_axi_rvalid <= 1'b0;
+      s_axi_rresp <= RESP_OKAY;
+      s_axi_rdata <= '0;
+    end else begin
+      if (r_handshake) begin
+        s_axi_rvalid <= 1'b0;
+      end
+
+      case (read_state)
+        READ_IDLE: begin
+          if (read_start) begin
             if (read_memory && !core_in_reset) begin
-              engine <= ENGINE_HOST_WAIT;
-              access_pending <= 1'b1;
-              host_target[0] <= (read_addr[15:10] == MEM_DEC_A) || (read_addr[15:10] == MEM_DEC_B);
-              host_target[1] <= (read_addr[15:10] == MEM_INT_A) || (read_addr[15:10] == MEM_INT_B);
-              host_target[2] <= (read_addr[15:10] == MEM_DOWN);
-              host_target[3] <= (read_addr[15:10] == MEM_UP);
-              host_we <= 1'b0;
-              host_addr <= read_addr[9:2];
-              host_sel <= read_addr[10] & (read_addr[15:10] < MEM_DOWN);
-              host_wmask <= '0;
+              if (read_grant) begin
+                read_state <= READ_WAIT;
+              end else begin
+                read_state <= READ_CLAIM;
+              end
             end else begin
               s_axi_rvalid <= 1'b1;
               s_axi_rresp <= (register_read_error || read_memory) ? RESP_SLVERR : RESP_OKAY;
@@ -566,66 +731,35 @@ module src_control
           end
         end
 
-        // a new request only once the unit has dropped done
-        ENGINE_HOST_WAIT: begin
-          timer <= timer + 1'b1;
-          if (core_in_reset || timeout) begin
-            engine <= ENGINE_IDLE;
-            access_pending <= 1'b0;
-            host_target <= '0;
-            if (access_is_write) begin
-              s_axi_bvalid <= 1'b1;
-              s_axi_bresp <= RESP_SLVERR;
-            end else begin
-              s_axi_rvalid <= 1'b1;
-              s_axi_rresp <= RESP_SLVERR;
-              s_axi_rdata <= '0;
-            end
-          end else if (!host_done) begin
-            engine <= ENGINE_HOST_REQ;
-            dec_host_req <= host_target[0];
-            int_host_req <= host_target[1];
-            down_host_req <= host_target[2];
-            up_host_req <= host_target[3];
+        READ_CLAIM: begin
+          if (core_in_reset || read_timeout) begin
+            read_state <= READ_IDLE;
+            s_axi_rvalid <= 1'b1;
+            s_axi_rresp <= RESP_SLVERR;
+            s_axi_rdata <= '0;
+          end else if (read_grant) begin
+            read_state <= READ_WAIT;
           end
         end
 
-        ENGINE_HOST_REQ: begin
-          timer <= timer + 1'b1;
-          if (host_done || core_in_reset || timeout) begin
-            engine <= ENGINE_IDLE;
-            access_pending <= 1'b0;
-            host_target <= '0;
-            dec_host_req <= 1'b0;
-            int_host_req <= 1'b0;
-            down_host_req <= 1'b0;
-            up_host_req <= 1'b0;
-            if (access_is_write) begin
-              s_axi_bvalid <= 1'b1;
-              s_axi_bresp <= (host_done && !host_err && !core_in_reset) ? RESP_OKAY : RESP_SLVERR;
-            end else begin
-              s_axi_rvalid <= 1'b1;
-              s_axi_rresp <= (host_done && !host_err && !core_in_reset) ? RESP_OKAY : RESP_SLVERR;
-              s_axi_rdata <= (host_done && !host_err && !core_in_reset) ? host_rdata : 32'd0;
-            end
-          end
-        end
-
-        // two gated edges since the clear was set include one that saw it, and
-        // gate_en alone would not show a stopped core clock
-        ENGINE_STICKY: begin
-          timer <= timer + 1'b1;
-          if (ticks_elapsed || core_in_reset || timeout) begin
-            engine <= ENGINE_IDLE;
-            access_pending <= 1'b0;
-            sticky_clear <= '0;
-            s_axi_bvalid <= 1'b1;
-            s_axi_bresp <= (ticks_elapsed || core_in_reset) ? RESP_OKAY : RESP_SLVERR;
+        READ_WAIT: begin
+          if (core_in_reset || read_timeout) begin
+            read_state <= READ_IDLE;
+            s_axi_rvalid <= 1'b1;
+            s_axi_rresp <= RESP_SLVERR;
+            s_axi_rdata <= '0;
+          end else if (!read_done) begin
+            read_state <= READ_REQ;
           end
         end
 
         default: begin
-          engine <= ENGINE_IDLE;
+          if (read_drop) begin
+            read_state <= READ_IDLE;
+            s_axi_rvalid <= 1'b1;
+            s_axi_rresp <= (read_done && !read_err && !core_in_reset) ? RESP_OKAY : RESP_SLVERR;
+            s_axi_rdata <= (read_done && !read_err && !core_in_reset) ? read_rdata : 32'd0;
+          end
         end
       endcase
     end

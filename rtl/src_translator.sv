@@ -79,24 +79,31 @@ module src_translator
   logic [CHANNELS-1:0]            int_swap_busy;
 
   // host memory ports
-  logic                           host_we;
-  logic [7:0]                     host_addr;
-  logic                           host_sel;
   logic [31:0]                    host_wdata;
   logic [31:0]                    host_wmask;
   logic                           dec_host_req;
+  logic                           dec_host_we;
+  logic [7:0]                     dec_host_addr;
+  logic                           dec_host_sel;
   logic                           dec_host_done;
   logic                           dec_host_err;
   logic [31:0]                    dec_host_rdata;
   logic                           int_host_req;
+  logic                           int_host_we;
+  logic [7:0]                     int_host_addr;
+  logic                           int_host_sel;
   logic                           int_host_done;
   logic                           int_host_err;
   logic [31:0]                    int_host_rdata;
   logic                           down_host_req;
+  logic                           down_host_we;
+  logic [7:0]                     down_host_addr;
   logic                           down_host_done;
   logic                           down_host_err;
   logic [31:0]                    down_host_rdata;
   logic                           up_host_req;
+  logic                           up_host_we;
+  logic [7:0]                     up_host_addr;
   logic                           up_host_done;
   logic                           up_host_err;
   logic [31:0]                    up_host_rdata;
@@ -252,24 +259,31 @@ module src_translator
     .rx_offered(rx_status_axi[31:0]),
     .rx_accepted(rx_status_axi[63:32]),
     .rx_resume(rx_status_axi[95:64]),
-    .host_we(host_we),
-    .host_addr(host_addr),
-    .host_sel(host_sel),
     .host_wdata(host_wdata),
     .host_wmask(host_wmask),
     .dec_host_req(dec_host_req),
+    .dec_host_we(dec_host_we),
+    .dec_host_addr(dec_host_addr),
+    .dec_host_sel(dec_host_sel),
     .dec_host_done(dec_host_done),
     .dec_host_err(dec_host_err),
     .dec_host_rdata(dec_host_rdata),
     .int_host_req(int_host_req),
+    .int_host_we(int_host_we),
+    .int_host_addr(int_host_addr),
+    .int_host_sel(int_host_sel),
     .int_host_done(int_host_done),
     .int_host_err(int_host_err),
     .int_host_rdata(int_host_rdata),
     .down_host_req(down_host_req),
+    .down_host_we(down_host_we),
+    .down_host_addr(down_host_addr),
     .down_host_done(down_host_done),
     .down_host_err(down_host_err),
     .down_host_rdata(down_host_rdata),
     .up_host_req(up_host_req),
+    .up_host_we(up_host_we),
+    .up_host_addr(up_host_addr),
     .up_host_done(up_host_done),
     .up_host_err(up_host_err),
     .up_host_rdata(up_host_rdata)
@@ -343,8 +357,8 @@ module src_translator
     .n_in(n_in),
     .start_n(start_n),
     .down_host_req(down_host_req),
-    .down_host_we(host_we),
-    .down_host_addr(host_addr),
+    .down_host_we(down_host_we),
+    .down_host_addr(down_host_addr),
     .down_host_wdata(host_wdata),
     .down_host_wmask(host_wmask),
     .down_host_done(down_host_done),
@@ -375,9 +389,9 @@ module src_translator
     .dec_q(dec_q),
     .swap_j(swap_j),
     .dec_host_req(dec_host_req),
-    .dec_host_we(host_we),
-    .dec_host_addr(host_addr),
-    .dec_host_sel(host_sel),
+    .dec_host_we(dec_host_we),
+    .dec_host_addr(dec_host_addr),
+    .dec_host_sel(dec_host_sel),
     .dec_host_wdata(host_wdata),
     .dec_host_wmask(host_wmask),
     .dec_host_done(dec_host_done),
@@ -449,9 +463,9 @@ module src_translator
     .z_i(z_i),
     .z_q(z_q),
     .int_host_req(int_host_req),
-    .int_host_we(host_we),
-    .int_host_addr(host_addr),
-    .int_host_sel(host_sel),
+    .int_host_we(int_host_we),
+    .int_host_addr(int_host_addr),
+    .int_host_sel(int_host_sel),
     .int_host_wdata(host_wdata),
     .int_host_wmask(host_wmask),
     .int_host_done(int_host_done),
@@ -475,8 +489,8 @@ module src_translator
     .z_i(z_i),
     .z_q(z_q),
     .up_host_req(up_host_req),
-    .up_host_we(host_we),
-    .up_host_addr(host_addr),
+    .up_host_we(up_host_we),
+    .up_host_addr(up_host_addr),
     .up_host_wdata(host_wdata),
     .up_host_wmask(host_wmask),
     .up_host_done(up_host_done),

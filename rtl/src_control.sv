@@ -586,8 +586,10 @@ module src_control
     end
   end
 
-  // The payload is loaded when a unit is granted, before its request rises, and has no reset: the request
-  // qualifies it, so an AXI reset can drop a request but never change the payload under it.
+  // The payload has no reset: the request qualifies it, so an AXI reset can drop a request but never change
+  // the payload under it. A unit's address, select and write enable are loaded when it is granted, before
+  // its request rises. Write data and strobes are taken as they were accepted, because they are held
+  // until the write's response.
   always_ff @(posedge axi_clk) begin
     for (int u = 0; u < UNITS; u++) begin
       if (write_grant && write_unit[u]) begin
@@ -600,11 +602,10 @@ module src_control
         unit_sel[u] <= read_addr[10];
       end
     end
-    if (write_grant) begin
-      host_wdata <= write_data;
-      host_wmask <= {{8{write_strobe[3]}}, {8{write_strobe[2]}}, {8{write_strobe[1]}}, {8{write_strobe[0]}}};
-    end
   end
+
+  assign host_wdata = write_data;
+  assign host_wmask = {{8{write_strobe[3]}}, {8{write_strobe[2]}}, {8{write_strobe[1]}}, {8{write_strobe[0]}}};
 
   assign dec_host_req = unit_request[UNIT_DEC];
   assign dec_host_we = unit_we[UNIT_DEC];

@@ -188,6 +188,7 @@
     int channel;
     int read_waits;
     int write_waits;
+    int overtaken;
     watchdog_ns = $realtime + 400000.0;
 
     // channel 0 on decimator bank A, channels 1 to 7 on bank B, whose macro is then nearly always read
@@ -238,6 +239,40 @@
       fail($sformatf("engines: no memory access outlasted the register bound (%0d reads, %0d writes), so the case was not exercised",
                      read_waits, write_waits));
 
+    // memory accesses of both directions: one unit takes them in turn, two units at once
+    overtaken = 0;
+    for (int k = 0; k < 8; k++) begin
+      word = 32 * (1 + k % 7) + (7 * k) % 32;
+      if (k % 2 == 0) begin
+        engine_drive(address_of(DEC_B, k), loaded_word(DEC_B, k), 4'hf, 2, address_of(DEC_B, word), 0);
+        if (engine_write_answer <= engine_read_answer)
+          fail($sformatf("engines: a decimator write taken 2 cycles after a decimator read was answered at edge %0d, the read at %0d",
+                         engine_write_answer, engine_read_answer));
+      end else begin
+        engine_drive(address_of(DEC_B, k), loaded_word(DEC_B, k), 4'hf, 0, address_of(DEC_B, word), 2);
+        if (engine_read_answer <= engine_write_answer)
+          fail($sformatf("engines: a decimator read taken 2 cycles after a decimator write was answered at edge %0d, the write at %0d",
+                         engine_read_answer, engine_write_answer));
+      end
+      if (engine_write_response !== OKAY || engine_read_response !== OKAY
+          || engine_read_data !== loaded_word(DEC_B, word))
+        fail($sformatf("engines: decimator write answered %b, read of word %0d answered %b with %h, expected %h",
+                       engine_write_response, word, engine_read_response, engine_read_data,
+                       loaded_word(DEC_B, word)));
+      engine_drive(address_of(INT_A, 32 * 2 + k), int_word(0, 2, k), 4'hf, 2, address_of(DEC_B, word), 0);
+      if (engine_write_response !== OKAY || engine_read_response !== OKAY
+          || engine_read_data !== loaded_word(DEC_B, word))
+        fail($sformatf("engines: interpolator write answered %b, decimator read of word %0d answered %b with %h, expected %h",
+                       engine_write_response, word, engine_read_response, engine_read_data,
+                       loaded_word(DEC_B, word)));
+      if (engine_write_answer < engine_read_answer)
+        overtaken++;
+    end
+    note($sformatf("engines: %0d of 8 interpolator writes finished while a decimator read taken before them waited",
+                   overtaken));
+    if (overtaken == 0)
+      fail("engines: no interpolator write finished while a decimator read taken before it still waited");
+
     // core clock stopped with the root gate forced open: every memory access and STICKY write times out
     disable_channels(8'hff);
     verify_on = 0;
@@ -268,6 +303,9 @@
     engine_expect_register_read(32'h5a5a_0003, "UP_FCW_3 read with a write of it held in the same cycle");
     engine_drive(channel_address(3, 16'h04), up_fcw[3], 4'hf, 0, -1, -1);
     engine_expect_register_write("UP_FCW_3 written back");
+    engine_drive(16'h0018, 32'h0000_ffff, 4'hf, 0, 16'h0000, 0);
+    engine_expect_timeout(1, "STICKY write held with a read of ID");
+    engine_expect_register_read(32'h5352_0001, "ID read held with a STICKY write");
     engine_drive(16'h0018, 32'h0000_ffff, 4'hf, 0, 16'h0018, 0);
     engine_expect_timeout(1, "STICKY write held with a read of STICKY");
     if (engine_read_response !== OKAY || engine_read_answer <= engine_write_answer)

@@ -353,16 +353,22 @@ The write address and write data may arrive in either order or in the
 same cycle. The slave holds ``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` low while axi is in reset, and handshakes from the first
 ``axi_clk`` edge after it leaves reset. The number of cycles between a
-request and its ready or response is not fixed. A register access other
-than a ``STICKY`` write never waits for the core, and it is answered within
-4 ``axi_clk`` cycles of the cycle in which the slave holds the whole
-request. A ``STICKY`` write, whose bits are cleared in the core, waits for
-two edges of the gated core clock, and a memory access waits for its unit,
-each at most 512 ``axi_clk`` cycles.
+request and its ready is not fixed. The slave has a write engine and a
+read engine, and neither waits for the other. A register access other
+than a ``STICKY`` write is answered within 4 ``axi_clk`` cycles of the
+cycle in which the slave holds the whole request, whatever access of the
+other direction is in progress. A ``STICKY`` write, whose bits are cleared
+in the core, waits for two edges of the gated core clock, and a memory
+access waits for its unit, each at most 512 ``axi_clk`` cycles. A memory
+read and a memory write to different units are done at the same time,
+and to one unit one after the other.
 
 When a complete read and a complete write are presented in the same
 cycle, the write is performed first, so a read of the written address
-returns the new value. A read and a write that are accepted in different
+returns the new value, and the read is answered one cycle later. A read
+of ``STICKY`` presented with a ``STICKY`` write is answered after that
+write, and is the only register read that can wait longer than 4 cycles.
+A read and a write that are accepted in different
 cycles are independent, and where they touch one address their order is
 free until the write's response has been given.
 
@@ -384,6 +390,10 @@ SLVERR, and changes nothing, in each of these cases:
 * a ``STICKY`` write that the core has not taken within 512 ``axi_clk``
   cycles, counted in the same way, which happens only while the core
   clock is stopped.
+
+Each access counts its own time-out, whatever an access of the other
+direction does, and its SLVERR is presented at the 512th ``axi_clk`` edge
+after the edge that took the last part of the request.
 
 Byte strobes
 ------------
@@ -824,7 +834,8 @@ both outcomes are correct.
        finds none while every channel runs on that bank and output slots
        follow back to back (while the output FIFO refills after a core
        stop or a tx restart). Either read then ends with SLVERR after 512
-       ``axi_clk`` cycles.
+       ``axi_clk`` cycles. Register accesses, and a memory access of the
+       other direction to another unit, do not wait for it.
    * - Write to a channel's coefficient region during that channel's
        swap
      - The write waits from edge 0 of the strobe until the pointer has
@@ -855,7 +866,10 @@ both outcomes are correct.
        them at 0, and every other AXI-domain field is written. Core-domain
        registers read their reset values.
    * - Memory access while the core clock is stopped
-     - SLVERR after 512 ``axi_clk`` cycles, and nothing changes.
+     - SLVERR 512 ``axi_clk`` cycles after the slave holds the request,
+       also when a read and a write are held together, and nothing
+       changes. Register accesses of the other direction are answered
+       meanwhile.
    * - Memory access while the root gate is closed
      - The pending access opens the gate, and the access completes
        normally.
@@ -864,8 +878,10 @@ both outcomes are correct.
        since the write was taken, so that at least one edge has applied
        it, and the write then ends with OKAY.
    * - ``STICKY`` write while the core clock is stopped
-     - SLVERR after 512 ``axi_clk`` cycles, and every bit keeps its
-       value. If the clock resumes within that time, the clear is done
+     - SLVERR 512 ``axi_clk`` cycles after the slave holds the write, and
+       every bit keeps its value. Reads are answered meanwhile, except a
+       read of ``STICKY`` presented in the same cycle, which is answered
+       after the write. If the clock resumes within that time, the clear is done
        and the write ends with OKAY.
    * - ``STICKY`` write while the root gate is closed
      - The pending write opens the gate, the clear is done, and the
@@ -874,7 +890,13 @@ both outcomes are correct.
      - OKAY. The bits are 0 while the core is in reset.
    * - Read and write presented in the same cycle
      - The write is performed first, and a read of the same address
-       returns the new value.
+       returns the new value. A register read is answered one cycle later
+       than alone, and a read of ``STICKY`` after the ``STICKY`` write
+       ends.
+   * - Memory read and memory write to one unit
+     - The unit takes one at a time. Held in the same cycle, the write
+       goes first. Otherwise the access that reached the unit first is
+       done first, and the other waits within its own 512-cycle time-out.
    * - Read and write accepted in different cycles
      - Independent. On one address the order is free until the write's
        response.
@@ -924,9 +946,10 @@ both outcomes are correct.
        minimum reset length, for example by reading ``DOMAIN`` until the
        bit shows and then waiting 240 ns.
    * - AXI reset while a memory access is in progress
-     - The access is abandoned. A write in flight is either done or not
-       done (order free), and no response is given. Every channel is
-       disabled.
+     - The access is abandoned. The reset drops the unit's request but
+       not the address, data and mask under it, so a write in flight is
+       either done whole at its own word or not done (order free), and no
+       response is given. Every channel is disabled.
    * - ``CTRL`` or ``ARM`` write just after the core leaves reset
      - Until the AXI domain sees the release, ``CTRL.enable`` and ``ARM``
        stay 0 and such a write is lost, although it ends with OKAY.

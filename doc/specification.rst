@@ -1085,7 +1085,13 @@ Clock-domain crossings
 
 The host memory port between the AXI slave and the units uses a
 four-phase handshake, because ``axi_clk`` runs at half the core rate.
-Its paths are timed like any other core path.
+Each unit has its own request, write enable, address and bank select, and
+the four share the write data and byte mask of the accepted write. The
+slave sets a unit's address, select and write enable before it raises
+the request, and changes none of them, nor the data and mask, until the
+request has fallen. Only the requests are cleared by the AXI reset, so an
+AXI reset can drop a request but never change what it qualifies. These
+paths are timed like any other core path.
 
 
 Restart and resynchronization

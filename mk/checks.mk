@@ -178,6 +178,16 @@ four-state-bad:
 	  grep -q "FOUR STATE FAIL: .*$$expected" $(CHECKS)/four_state_bad/run.log || { echo "missing failure: $$expected"; exit 1; }; done
 	@echo "the four-state simulation failed on the bad case, as it should"
 
+# reset crossings
+# Registers of one domain that take a value from the other domain through logic, where the sender is
+# cleared at once by its own reset, on the RTL as Yosys reads it. The allowed ones and their reasons are
+# listed in scripts/reset_crossings.toml.
+.PHONY: check-reset-crossings
+
+check-reset-crossings:
+	@mkdir -p $(CHECKS)/reset_crossings
+	@python3 scripts/check_reset_crossings.py --work $(CHECKS)/reset_crossings
+
 # decap capacitance
 DECAP_CDL := $(FLOW_HOME)/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl
 DECAP_BAD := $(CHECKS)/decap_bad

@@ -108,9 +108,17 @@ module src_clock_reset
     .gated_clk(core_gclk)
   );
 
-  // gated edge count, for the axi side to see that the gated logic stepped
-  always_ff @(posedge core_gclk or negedge core_rst_n_stage2) begin
-    if (!core_rst_n_stage2) begin
+  // Gated edge count, for the axi side to see that the gated logic stepped.
+  // The axi domain reads it on axi_clk, so the reset clears it through a
+  // register, on a clock edge.
+  logic synchronous_clear;
+
+  always_ff @(posedge core_gclk) begin
+    synchronous_clear <= !core_rst_n_stage2;
+  end
+
+  always_ff @(posedge core_gclk) begin
+    if (synchronous_clear) begin
       gclk_ticks <= '0;
     end else begin
       gclk_ticks <= gclk_ticks + 1'b1;

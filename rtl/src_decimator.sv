@@ -172,14 +172,16 @@ module src_decimator
     if (!core_rst_n) begin
       even_data <= '0;
       odd_data <= '0;
-      coef_a_data <= '0;
-      coef_b_data <= '0;
     end else begin
       even_data <= even_read_data;
       odd_data <= odd_read_data;
-      coef_a_data <= coef_a_read_data;
-      coef_b_data <= coef_b_read_data;
     end
+  end
+
+  // The host read data is taken from these, so they stay off the reset.
+  always_ff @(posedge core_gclk) begin
+    coef_a_data <= coef_a_read_data;
+    coef_b_data <= coef_b_read_data;
   end
 
   // host access
@@ -191,6 +193,7 @@ module src_decimator
   } host_state_t;
 
   host_state_t host_state;
+  logic        synchronous_clear;
   logic [2:0]  host_channel;
   logic        host_start;
   logic        host_wait;
@@ -236,8 +239,15 @@ module src_decimator
     end
   end
 
-  always_ff @(posedge core_gclk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  // The axi domain reads done, error and read data on axi_clk, so the core
+  // reset clears the handshake through a register, on a clock edge, and
+  // never between two edges.
+  always_ff @(posedge core_gclk) begin
+    synchronous_clear <= !core_rst_n;
+  end
+
+  always_ff @(posedge core_gclk) begin
+    if (synchronous_clear) begin
       host_state <= HOST_IDLE;
       host_read_bank <= 1'b0;
       host_data_ready <= 1'b0;
@@ -599,14 +609,21 @@ module src_decimator
     if (!core_rst_n) begin
       bank_seen <= '0;
       swap_pending <= '0;
-      swap_index <= '0;
     end else begin
       bank_seen <= dec_bank;
       swap_pending <= swap_pending | bank_changed;
       if (job_start && (swap_pending[job_channel] || bank_changed[job_channel])) begin
-        swap_index[job_channel] <= job_index;
         swap_pending[job_channel] <= 1'b0;
       end
+    end
+  end
+
+  // read by the axi domain, so cleared on an edge
+  always_ff @(posedge core_gclk) begin
+    if (synchronous_clear) begin
+      swap_index <= '0;
+    end else if (job_start && (swap_pending[job_channel] || bank_changed[job_channel])) begin
+      swap_index[job_channel] <= job_index;
     end
   end
 

@@ -52,10 +52,19 @@ module src_down_mixer
   assign pop = slot_boundary && !fifo_empty && !gate_closing;
   assign input_busy = slot_active;
 
+  // The axi domain reads N_IN, START and the host handshake on axi_clk, so the
+  // core reset clears them through a register, on a clock edge, and never
+  // between two edges.
+  logic synchronous_clear;
+
+  always_ff @(posedge core_gclk) begin
+    synchronous_clear <= !core_rst_n;
+  end
+
   // pops are at least eight cycles apart, so the count is taken one cycle late to
   // keep the 32-bit increment off the pop path
-  always_ff @(posedge core_gclk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_gclk) begin
+    if (synchronous_clear) begin
       popped <= 1'b0;
       n_in <= '0;
     end else begin
@@ -187,15 +196,19 @@ module src_down_mixer
       fill <= '0;
       frame <= '0;
       index <= '0;
-      start_record <= '0;
     end else if (stage1_valid) begin
       phase_acc[stage1_channel] <= stage1_phase + stage1_fcw;
       fill[stage1_channel] <= fill_next;
       frame[stage1_channel] <= stage1_frame_edge ? frame_next : frame_now;
       index[stage1_channel] <= trigger ? index_now + 16'd1 : index_now;
-      if (stage1_starting) begin
-        start_record[stage1_channel] <= stage1_n;
-      end
+    end
+  end
+
+  always_ff @(posedge core_gclk) begin
+    if (synchronous_clear) begin
+      start_record <= '0;
+    end else if (stage1_valid && stage1_starting) begin
+      start_record[stage1_channel] <= stage1_n;
     end
   end
 
@@ -246,12 +259,9 @@ module src_down_mixer
     .read_data  (table_read_data)
   );
 
-  always_ff @(posedge core_gclk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      table_word <= '0;
-    end else begin
-      table_word <= table_read_data;
-    end
+  // the host read data is taken from here, so it stays off the reset
+  always_ff @(posedge core_gclk) begin
+    table_word <= table_read_data;
   end
 
   // sample and slot data alongside the table read
@@ -474,8 +484,8 @@ module src_down_mixer
     end
   end
 
-  always_ff @(posedge core_gclk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_gclk) begin
+    if (synchronous_clear) begin
       host_state <= HOST_IDLE;
       host_data_ready <= 1'b0;
       down_host_done <= 1'b0;

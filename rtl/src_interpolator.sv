@@ -192,7 +192,6 @@ module src_interpolator
       slot_boundary <= 1'b1;
       slot_cycle <= '0;
       slot_number <= '0;
-      n_out <= '0;
       in_flight <= '0;
     end else begin
       if (slot_start) begin
@@ -200,7 +199,6 @@ module src_interpolator
         slot_boundary <= 1'b0;
         slot_cycle <= '0;
         slot_number <= n_out[15:0];
-        n_out <= n_out + 32'd1;
       end else if (slot_run) begin
         if (slot_cycle == 3'(SLOT_CYCLES - 1)) begin
           slot_run <= 1'b0;
@@ -210,6 +208,23 @@ module src_interpolator
         end
       end
       in_flight <= in_flight + 3'(slot_start) - 3'(push);
+    end
+  end
+
+  // The axi domain reads N_OUT, SWAP and the host handshake on axi_clk, so the
+  // core reset clears them through a register, on a clock edge, and never
+  // between two edges.
+  logic synchronous_clear;
+
+  always_ff @(posedge core_gclk) begin
+    synchronous_clear <= !core_rst_n;
+  end
+
+  always_ff @(posedge core_gclk) begin
+    if (synchronous_clear) begin
+      n_out <= '0;
+    end else if (slot_start) begin
+      n_out <= n_out + 32'd1;
     end
   end
 
@@ -275,15 +290,21 @@ module src_interpolator
     if (!core_rst_n) begin
       bank_seen <= '0;
       swap_pending <= '0;
-      swap_slot <= '0;
     end else begin
       bank_seen <= int_bank;
       for (int c = 0; c < CHANNELS; c++) begin
+        swap_pending[c] <= swap_due[c] && !lane_on[c];
+      end
+    end
+  end
+
+  always_ff @(posedge core_gclk) begin
+    if (synchronous_clear) begin
+      swap_slot <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
         if (lane_on[c] && swap_due[c]) begin
           swap_slot[c] <= slot_number;
-          swap_pending[c] <= 1'b0;
-        end else begin
-          swap_pending[c] <= swap_due[c];
         end
       end
     end
@@ -376,8 +397,8 @@ module src_interpolator
     coef_data_b <= coef_read_b;
   end
 
-  always_ff @(posedge core_gclk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_gclk) begin
+    if (synchronous_clear) begin
       host_state <= HOST_IDLE;
       host_delay <= '0;
       host_read_bank <= 1'b0;

@@ -326,9 +326,18 @@ module src_resampler
     end
   end
 
+  // The axi domain reads STATUS, SYNC, STICKY, TRIM and STEP_EFF on axi_clk,
+  // so the core reset clears the registers behind them through a register,
+  // on a clock edge, and never between two edges.
+  logic synchronous_clear;
+
+  always_ff @(posedge core_gclk) begin
+    synchronous_clear <= !core_rst_n;
+  end
+
   // channel state, buffer fill and next-sample handshake
-  always_ff @(posedge core_gclk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_gclk) begin
+    if (synchronous_clear) begin
       channel_state <= '0;
       count <= '0;
       pending <= '0;
@@ -560,8 +569,8 @@ module src_resampler
     record_slot <= take_slot;
   end
 
-  always_ff @(posedge core_gclk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_gclk) begin
+    if (synchronous_clear) begin
       resyncs <= '0;
       sync_record <= '0;
     end else if (record_valid) begin
@@ -590,8 +599,8 @@ module src_resampler
   // The trim is left out while a STEP write pulse is high, because the
   // write clears it, so that no update adds the new step with the old trim.
   // The pulse selects after the add, not ahead of it.
-  always_ff @(posedge core_gclk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_gclk) begin
+    if (synchronous_clear) begin
       effective_step <= {CHANNELS{STEP_RESET}};
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
@@ -698,8 +707,8 @@ module src_resampler
   end
 
   // tracking state, 0 and held while the channel does not track
-  always_ff @(posedge core_gclk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_gclk) begin
+    if (synchronous_clear) begin
       trim <= '0;
       integral <= '0;
       error_sum <= '0;
@@ -749,8 +758,8 @@ module src_resampler
   end
 
   // sticky status, a new event wins over a clear
-  always_ff @(posedge core_gclk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_gclk) begin
+    if (synchronous_clear) begin
       overflow <= '0;
       underflow <= '0;
     end else begin

@@ -132,6 +132,15 @@ module src_up_mixer
     end
   end
 
+  // The axi domain reads the host handshake on axi_clk, so the core reset
+  // clears it through a register, on a clock edge, and never between two
+  // edges.
+  logic synchronous_clear;
+
+  always_ff @(posedge core_gclk) begin
+    synchronous_clear <= !core_rst_n;
+  end
+
   // host access only while every channel is disabled, in a cycle with no
   // datapath read
   assign host_request = up_host_req && (host_state == HOST_IDLE);
@@ -169,8 +178,8 @@ module src_up_mixer
     table_data <= table_read;
   end
 
-  always_ff @(posedge core_gclk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_gclk) begin
+    if (synchronous_clear) begin
       host_state <= HOST_IDLE;
       host_delay <= '0;
       up_host_err <= 1'b0;

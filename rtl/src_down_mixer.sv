@@ -461,11 +461,23 @@ module src_down_mixer
   } host_state_t;
 
   host_state_t host_state;
+  logic        request_seen;
   logic        host_start;
   logic        host_issue;
   logic        host_data_ready;
 
-  assign host_start = (host_state == HOST_IDLE) && down_host_req;
+  // A request is taken one edge after it is seen, when the enable copy has
+  // caught up with any CTRL write answered before the request. Without it a
+  // request that waits for a stopped core clock meets the copy's first update.
+  always_ff @(posedge core_gclk) begin
+    if (synchronous_clear) begin
+      request_seen <= 1'b0;
+    end else begin
+      request_seen <= down_host_req;
+    end
+  end
+
+  assign host_start = (host_state == HOST_IDLE) && down_host_req && request_seen;
   assign host_issue = host_start && (chan_enable == '0);
 
   always_ff @(posedge core_gclk or negedge core_rst_n) begin

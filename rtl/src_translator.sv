@@ -56,6 +56,7 @@ module src_translator
   logic                           tx_in_reset_axi;
 
   // configuration
+  logic [CHANNELS-1:0]            chan_enable_axi;
   logic [CHANNELS-1:0]            chan_enable;
   logic [CHANNELS-1:0]            track;
   logic                           clock_force;
@@ -218,7 +219,7 @@ module src_translator
     .tx_in_reset(tx_in_reset_axi),
     .gate_en(gate_en),
     .gclk_ticks(gclk_ticks),
-    .chan_enable(chan_enable),
+    .chan_enable(chan_enable_axi),
     .track(track),
     .clock_force(clock_force),
     .soft_reset(soft_reset),
@@ -274,6 +275,16 @@ module src_translator
     .up_host_err(up_host_err),
     .up_host_rdata(up_host_rdata)
   );
+
+  // Every core user reads this one copy of the enables, so that a change,
+  // an axi reset's clear included, reaches all units on the same core edge.
+  always_ff @(posedge core_clk or negedge core_rst_n_sync[RESET_CONTROL]) begin
+    if (!core_rst_n_sync[RESET_CONTROL]) begin
+      chan_enable <= '0;
+    end else begin
+      chan_enable <= chan_enable_axi;
+    end
+  end
 
   src_swap u_swap (
     .core_clk(core_clk),

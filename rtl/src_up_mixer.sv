@@ -136,14 +136,26 @@ module src_up_mixer
   // clears it through a register, on a clock edge, and never between two
   // edges.
   logic synchronous_clear;
+  logic request_seen;
 
   always_ff @(posedge core_gclk) begin
     synchronous_clear <= !core_rst_n;
   end
 
+  // A request is taken one edge after it is seen, when the enable copy has
+  // caught up with any CTRL write answered before the request. Without it a
+  // request that waits for a stopped core clock meets the copy's first update.
+  always_ff @(posedge core_gclk) begin
+    if (synchronous_clear) begin
+      request_seen <= 1'b0;
+    end else begin
+      request_seen <= up_host_req;
+    end
+  end
+
   // host access only while every channel is disabled, in a cycle with no
   // datapath read
-  assign host_request = up_host_req && (host_state == HOST_IDLE);
+  assign host_request = up_host_req && request_seen && (host_state == HOST_IDLE);
   assign host_refuse = host_request && (|chan_enable);
   assign host_go = host_request && !(|chan_enable) && !read_now;
 

@@ -21,9 +21,9 @@ expect_failures = for expected in $$(cat $(2)); do \
   check-accumulator-path check-accumulator-path-bad check-idle-power check-idle-power-bad load-power-run idle-power-run \
   four-state four-state-bad
 
-own-checks: check-clock-tree check-accumulator-path check-idle-power four-state check-electrical-margin
+own-checks: check-clock-tree check-accumulator-path check-idle-power four-state check-electrical-margin check-reset-crossings
 own-checks-bad: check-clock-tree-bad check-clock-tree-tied-bad check-accumulator-path-bad check-idle-power-bad four-state-bad \
-  check-electrical-margin-bad
+  check-electrical-margin-bad check-reset-crossings-bad
 
 # clock tree
 check-clock-tree:
@@ -182,11 +182,29 @@ four-state-bad:
 # Registers of one domain that take a value from the other domain through logic, where the sender is
 # cleared at once by its own reset, on the RTL as Yosys reads it. The allowed ones and their reasons are
 # listed in scripts/reset_crossings.toml.
-.PHONY: check-reset-crossings
+RESET_CROSSINGS_BAD := $(CHECKS)/reset_crossings_bad
+
+.PHONY: check-reset-crossings check-reset-crossings-bad
 
 check-reset-crossings:
 	@mkdir -p $(CHECKS)/reset_crossings
 	@python3 scripts/check_reset_crossings.py --work $(CHECKS)/reset_crossings
+
+# The decimator's handshake back on the asynchronous core reset and the down mixer on the raw AXI enables
+# must fail, with every line of the expected file.
+check-reset-crossings-bad:
+	@rm -rf $(RESET_CROSSINGS_BAD) && mkdir -p $(RESET_CROSSINGS_BAD)
+	@cp -r rtl $(RESET_CROSSINGS_BAD)/
+	@patch -s -d $(RESET_CROSSINGS_BAD) -p1 --no-backup-if-mismatch < tests/cases/reset_crossings/handshake_and_enable.patch \
+	  || { echo "the bad case no longer applies to the RTL"; exit 1; }
+	@if python3 scripts/check_reset_crossings.py --root $(RESET_CROSSINGS_BAD) --work $(RESET_CROSSINGS_BAD)/work \
+	  > $(RESET_CROSSINGS_BAD)/check.log 2>&1; then \
+	  cat $(RESET_CROSSINGS_BAD)/check.log; echo "check_reset_crossings passed the bad case"; exit 1; fi
+	@grep -E '^(FAIL|reset crossings)' $(RESET_CROSSINGS_BAD)/check.log
+	@grep -q '^FAIL reset crossings$$' $(RESET_CROSSINGS_BAD)/check.log || { echo "the check stopped before its verdict"; exit 1; }
+	@while read -r expected; do grep -qxF "$$expected" $(RESET_CROSSINGS_BAD)/check.log \
+	  || { echo "missing failure: $$expected"; exit 1; }; done < tests/cases/reset_crossings/expected
+	@echo "check_reset_crossings failed on the bad case, as it should"
 
 # decap capacitance
 DECAP_CDL := $(FLOW_HOME)/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl

@@ -335,56 +335,51 @@ module src_resampler
     synchronous_clear <= !core_rst_n;
   end
 
-  // channel state, buffer fill and next-sample handshake
+  // Channel state, buffer fill and next-sample handshake. They need no reset
+  // of their own, because the core reset clears the enable copy and a
+  // disabled channel is cleared at every edge. A reset term would lengthen
+  // the fraction carry's paths into count and state.
   always_ff @(posedge core_gclk) begin
-    if (synchronous_clear) begin
-      channel_state <= '0;
-      count <= '0;
-      pending <= '0;
-      pending_start <= '0;
-      next_ready <= '0;
-    end else begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (!chan_enable[c]) begin
-          channel_state[c] <= STATE_OFF;
-          count[c] <= '0;
-          pending[c] <= 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!chan_enable[c]) begin
+        channel_state[c] <= STATE_OFF;
+        count[c] <= '0;
+        pending[c] <= 1'b0;
+        pending_start[c] <= 1'b0;
+        next_ready[c] <= 1'b0;
+      end else if (channel_state[c] == STATE_OFF) begin
+        channel_state[c] <= STATE_FILL;
+        count[c] <= '0;
+      end else if (overflow_hit[c]) begin
+        channel_state[c] <= STATE_FILL;
+        count[c] <= 4'd1;
+        pending[c] <= 1'b0;
+        next_ready[c] <= 1'b0;
+      end else if (underflow_hit[c]) begin
+        // a sample arriving in this cycle is emptied with the rest, which
+        // keeps the underflow decision off the base register
+        channel_state[c] <= STATE_FILL;
+        count[c] <= '0;
+        pending[c] <= 1'b0;
+        next_ready[c] <= 1'b0;
+      end else begin
+        count[c] <= (update_hit[c] ? count_next : count[c]) + 4'(write_hit[c]);
+
+        if ((channel_state[c] == STATE_FILL) && (count[c] >= 4'(START_FILL))) begin
+          channel_state[c] <= STATE_RUN;
+          pending[c] <= 1'b1;
+          pending_start[c] <= 1'b1;
+        end else if (request_hit[c]) begin
+          pending[c] <= 1'b1;
           pending_start[c] <= 1'b0;
-          next_ready[c] <= 1'b0;
-        end else if (channel_state[c] == STATE_OFF) begin
-          channel_state[c] <= STATE_FILL;
-          count[c] <= '0;
-        end else if (overflow_hit[c]) begin
-          channel_state[c] <= STATE_FILL;
-          count[c] <= 4'd1;
+        end else if (pick && (pick_channel == 3'(c))) begin
           pending[c] <= 1'b0;
-          next_ready[c] <= 1'b0;
-        end else if (underflow_hit[c]) begin
-          // a sample arriving in this cycle is emptied with the rest, which
-          // keeps the underflow decision off the base register
-          channel_state[c] <= STATE_FILL;
-          count[c] <= '0;
-          pending[c] <= 1'b0;
-          next_ready[c] <= 1'b0;
-        end else begin
-          count[c] <= (update_hit[c] ? count_next : count[c]) + 4'(write_hit[c]);
+        end
 
-          if ((channel_state[c] == STATE_FILL) && (count[c] >= 4'(START_FILL))) begin
-            channel_state[c] <= STATE_RUN;
-            pending[c] <= 1'b1;
-            pending_start[c] <= 1'b1;
-          end else if (request_hit[c]) begin
-            pending[c] <= 1'b1;
-            pending_start[c] <= 1'b0;
-          end else if (pick && (pick_channel == 3'(c))) begin
-            pending[c] <= 1'b0;
-          end
-
-          if (result_hit[c]) begin
-            next_ready[c] <= 1'b1;
-          end else if (take_hit[c]) begin
-            next_ready[c] <= 1'b0;
-          end
+        if (result_hit[c]) begin
+          next_ready[c] <= 1'b1;
+        end else if (take_hit[c]) begin
+          next_ready[c] <= 1'b0;
         end
       end
     end
@@ -599,13 +594,12 @@ module src_resampler
   // The trim is left out while a STEP write pulse is high, because the
   // write clears it, so that no update adds the new step with the old trim.
   // The pulse selects after the add, not ahead of it.
+  // The reset value takes the STEP side of the select, which keeps the
+  // trimmed add to one select in front of the register.
   always_ff @(posedge core_gclk) begin
-    if (synchronous_clear) begin
-      effective_step <= {CHANNELS{STEP_RESET}};
-    end else begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        effective_step[c] <= step_write[c] ? step[STEP_WIDTH*c +: STEP_WIDTH] : trimmed_step[c];
-      end
+    for (int c = 0; c < CHANNELS; c++) begin
+      effective_step[c] <= (step_write[c] || synchronous_clear)
+                           ? (synchronous_clear ? STEP_RESET : step[STEP_WIDTH*c +: STEP_WIDTH]) : trimmed_step[c];
     end
   end
 
@@ -758,14 +752,11 @@ module src_resampler
   end
 
   // sticky status, a new event wins over a clear
+  // The reset clear goes with the software clear, ahead of the OR, because
+  // underflow_hit comes from the fraction carry. No hit occurs in reset.
   always_ff @(posedge core_gclk) begin
-    if (synchronous_clear) begin
-      overflow <= '0;
-      underflow <= '0;
-    end else begin
-      overflow <= (overflow & ~sticky_clear[CHANNELS-1:0]) | overflow_hit;
-      underflow <= (underflow & ~sticky_clear[2*CHANNELS-1:CHANNELS]) | underflow_hit;
-    end
+    overflow <= (overflow & ~sticky_clear[CHANNELS-1:0] & ~{CHANNELS{synchronous_clear}}) | overflow_hit;
+    underflow <= (underflow & ~sticky_clear[2*CHANNELS-1:CHANNELS] & ~{CHANNELS{synchronous_clear}}) | underflow_hit;
   end
 
   // status

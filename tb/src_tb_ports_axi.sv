@@ -1,19 +1,9 @@
-  // A case that follows another in one run numbers the DAC samples again from the tx release of its own
-  // bring-up, as the first bring-up of a run does.
-  task automatic restart_observation();
-    monitor_on = 0;
-    for (int e = 0; e < OBSERVED; e++)
-      observed_tag[e] = -1;
-    observed_next = 0;
-  endtask
-
   // STEP_c range check on the 24-bit field after the strobe merge
   task automatic port_step_range();
     logic [15:0] address;
     logic [31:0] data;
     logic [3:0] strobes;
     watchdog_ns = $realtime + 150000.0;
-    restart_observation();
     bring_up(0, 8'h00);
     address = channel_address(2, 16'h08);
 
@@ -192,7 +182,6 @@
     watchdog_ns = $realtime + 400000.0;
 
     // channel 0 on decimator bank A, channels 1 to 7 on bank B, whose macro is then nearly always read
-    restart_observation();
     bring_up(0, 8'hff);
     load_bank(DEC_A, 0, 8'h01);
     swap_banks(8'h01, 8'h00, -1, 1, strobe_edge);

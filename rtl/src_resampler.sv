@@ -10,6 +10,7 @@ module src_resampler
   input  logic [CHANNELS-1:0]            step_write,
   input  logic [CHANNELS*3-1:0]          dcode,
   input  logic [TRIGGER_WIDTH-1:0]       n_in,
+  input  logic                           stream_break,
 
   input  logic                           dec_valid,
   input  logic [2:0]                     dec_channel,
@@ -96,6 +97,8 @@ module src_resampler
   logic [CHANNELS-1:0]                    pending_start;
   logic [CHANNELS-1:0][7:0]               resyncs;
   logic [CHANNELS-1:0][31:0]              sync_record;
+  logic                                   stream_break_seen;
+  logic                                   restart;
 
   logic                                   write_enable;
   logic [CHANNELS-1:0]                    write_hit;
@@ -326,6 +329,20 @@ module src_resampler
     end
   end
 
+  // A short stop of rx or tx, or a drop of input, shifts the lag of every
+  // buffer by less than its margin, and with tracking off nothing shifts it
+  // back. Every running channel therefore starts a new segment when the
+  // stream is whole again, rather than at a limit long after.
+  always_ff @(posedge core_gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      stream_break_seen <= 1'b0;
+    end else begin
+      stream_break_seen <= stream_break;
+    end
+  end
+
+  assign restart = stream_break_seen && !stream_break;
+
   // channel state, buffer fill and next-sample handshake
   always_ff @(posedge core_gclk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -353,6 +370,11 @@ module src_resampler
         end else if (underflow_hit[c]) begin
           // a sample arriving in this cycle is emptied with the rest, which
           // keeps the underflow decision off the base register
+          channel_state[c] <= STATE_FILL;
+          count[c] <= '0;
+          pending[c] <= 1'b0;
+          next_ready[c] <= 1'b0;
+        end else if (restart && (channel_state[c] == STATE_RUN)) begin
           channel_state[c] <= STATE_FILL;
           count[c] <= '0;
           pending[c] <= 1'b0;

@@ -54,6 +54,9 @@ module src_translator
   logic                           core_in_reset_axi;
   logic                           rx_in_reset_axi;
   logic                           tx_in_reset_axi;
+  logic                           rx_in_reset_core;
+  logic                           tx_in_reset_core;
+  logic                           stream_break;
 
   // configuration
   logic [CHANNELS-1:0]            chan_enable;
@@ -313,7 +316,7 @@ module src_translator
     .rx_resume(rx_resume),
     .core_clk(core_clk),
     .core_rst_n(core_rst_n_sync[RESET_INPUT]),
-    .rx_in_reset_core(),
+    .rx_in_reset_core(rx_in_reset_core),
     .gate_en(gate_en),
     .pop(input_pop),
     .empty(input_empty),
@@ -386,6 +389,8 @@ module src_translator
   );
 
   // output side
+  assign stream_break = rx_in_reset_core | tx_in_reset_core;
+
   src_resampler u_resampler (
     .core_gclk(core_gclk),
     .core_rst_n(core_rst_n_sync[RESET_OUTPUT]),
@@ -395,6 +400,7 @@ module src_translator
     .step_write(step_write),
     .dcode(dcode),
     .n_in(n_in[TRIGGER_WIDTH-1:0]),
+    .stream_break(stream_break),
     .dec_valid(dec_valid),
     .dec_channel(dec_channel),
     .dec_index(dec_index),
@@ -494,7 +500,7 @@ module src_translator
     .push_data(output_data),
     .full(output_full),
     .level(output_level),
-    .tx_in_reset_core(),
+    .tx_in_reset_core(tx_in_reset_core),
     .tx_clk(tx_clk),
     .tx_rst_n(tx_rst_n_sync),
     .dac_data(dac_data),

@@ -12,6 +12,7 @@ module src_input_fifo
   input  logic                 core_clk,
   input  logic                 core_rst_n,
   output logic                 rx_in_reset_core,
+  output logic                 rx_dropping_core,
   input  logic                 gate_en,
   input  logic                 pop,
   output logic                 empty,
@@ -135,6 +136,16 @@ module src_input_fifo
     .rst_n (core_rst_n),
     .d     (~rx_rst_n),
     .q     (rx_in_reset_core)
+  );
+
+  // drop state for the resampler's restart
+  src_sync #(
+    .WIDTH (1)
+  ) u_dropping_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (dropping),
+    .q     (rx_dropping_core)
   );
 
   // the write pointer is used one cycle after its synchronizer, so that an

@@ -55,6 +55,7 @@ module src_translator
   logic                           rx_in_reset_axi;
   logic                           tx_in_reset_axi;
   logic                           rx_in_reset_core;
+  logic                           rx_dropping_core;
   logic                           tx_in_reset_core;
   logic                           stream_break;
 
@@ -317,6 +318,7 @@ module src_translator
     .core_clk(core_clk),
     .core_rst_n(core_rst_n_sync[RESET_INPUT]),
     .rx_in_reset_core(rx_in_reset_core),
+    .rx_dropping_core(rx_dropping_core),
     .gate_en(gate_en),
     .pop(input_pop),
     .empty(input_empty),
@@ -389,7 +391,7 @@ module src_translator
   );
 
   // output side
-  assign stream_break = rx_in_reset_core | tx_in_reset_core;
+  assign stream_break = rx_in_reset_core | rx_dropping_core | tx_in_reset_core;
 
   src_resampler u_resampler (
     .core_gclk(core_gclk),

@@ -46,6 +46,11 @@ reason = "FIFO pointers cross in Gray code through two-flop synchronizers; synth
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_input_fifo.dropping"]
+reason = "the rx side's drop state reaches the core side of the input FIFO through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_rx_status.request", "u_rx_status.acknowledge"]
 reason = "toggle request and acknowledge of the rx status handshake, each through a two-flop synchronizer"
 

@@ -54,6 +54,10 @@ module src_translator
   logic                           core_in_reset_axi;
   logic                           rx_in_reset_axi;
   logic                           tx_in_reset_axi;
+  logic                           rx_in_reset_core;
+  logic                           rx_dropping_core;
+  logic                           tx_in_reset_core;
+  logic                           stream_break;
 
   // configuration
   logic [CHANNELS-1:0]            chan_enable_axi;
@@ -338,7 +342,8 @@ module src_translator
     .rx_resume(rx_resume),
     .core_clk(core_clk),
     .core_rst_n(core_rst_n_sync[RESET_INPUT]),
-    .rx_in_reset_core(),
+    .rx_in_reset_core(rx_in_reset_core),
+    .rx_dropping_core(rx_dropping_core),
     .gate_en(gate_en),
     .pop(input_pop),
     .empty(input_empty),
@@ -411,6 +416,8 @@ module src_translator
   );
 
   // output side
+  assign stream_break = rx_in_reset_core | rx_dropping_core | tx_in_reset_core;
+
   src_resampler u_resampler (
     .core_gclk(core_gclk),
     .core_rst_n(core_rst_n_sync[RESET_OUTPUT]),
@@ -420,6 +427,7 @@ module src_translator
     .step_write(step_write),
     .dcode(dcode),
     .n_in(n_in[TRIGGER_WIDTH-1:0]),
+    .stream_break(stream_break),
     .dec_valid(dec_valid),
     .dec_channel(dec_channel),
     .dec_index(dec_index),
@@ -519,7 +527,7 @@ module src_translator
     .push_data(output_data),
     .full(output_full),
     .level(output_level),
-    .tx_in_reset_core(),
+    .tx_in_reset_core(tx_in_reset_core),
     .tx_clk(tx_clk),
     .tx_rst_n(tx_rst_n_sync),
     .dac_data(dac_data),

@@ -600,16 +600,18 @@ module src_resampler
   // the AXI clock, one core cycle ahead of this register. The add therefore
   // runs in blocks of six bits, each summed for both carries in, so that the
   // carry crosses the word in four selects instead of a ripple.
-  always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      trim_addend[c] = STEP_WIDTH'($signed(trim[c]));
-      step_carry[c][0] = 1'b0;
-      for (int b = 0; b < STEP_BLOCKS; b++) begin
-        step_low[c][b] = {1'b0, step[STEP_WIDTH*c + STEP_BLOCK*b +: STEP_BLOCK]} + {1'b0, trim_addend[c][STEP_BLOCK*b +: STEP_BLOCK]};
-        step_high[c][b] = {1'b0, step[STEP_WIDTH*c + STEP_BLOCK*b +: STEP_BLOCK]} + {1'b0, trim_addend[c][STEP_BLOCK*b +: STEP_BLOCK]} + (STEP_BLOCK+1)'(1);
-        trimmed_step[c][STEP_BLOCK*b +: STEP_BLOCK] = step_carry[c][b] ? step_high[c][b][STEP_BLOCK-1:0] : step_low[c][b][STEP_BLOCK-1:0];
-        step_carry[c][b+1] = step_carry[c][b] ? step_high[c][b][STEP_BLOCK] : step_low[c][b][STEP_BLOCK];
-      end
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_step
+    assign trim_addend[c] = STEP_WIDTH'($signed(trim[c]));
+    assign step_carry[c][0] = 1'b0;
+
+    for (genvar b = 0; b < STEP_BLOCKS; b++) begin : g_block
+      assign step_low[c][b] = {1'b0, step[STEP_WIDTH*c + STEP_BLOCK*b +: STEP_BLOCK]}
+                            + {1'b0, trim_addend[c][STEP_BLOCK*b +: STEP_BLOCK]};
+      assign step_high[c][b] = {1'b0, step[STEP_WIDTH*c + STEP_BLOCK*b +: STEP_BLOCK]}
+                             + {1'b0, trim_addend[c][STEP_BLOCK*b +: STEP_BLOCK]} + (STEP_BLOCK+1)'(1);
+      assign trimmed_step[c][STEP_BLOCK*b +: STEP_BLOCK] = step_carry[c][b] ? step_high[c][b][STEP_BLOCK-1:0]
+                                                                           : step_low[c][b][STEP_BLOCK-1:0];
+      assign step_carry[c][b+1] = step_carry[c][b] ? step_high[c][b][STEP_BLOCK] : step_low[c][b][STEP_BLOCK];
     end
   end
 

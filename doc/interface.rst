@@ -604,7 +604,10 @@ column names the reset that returns a field to its reset value.
 
 Core-domain registers are read directly, because core and AXI are
 synchronous. While the core clock is stopped they return the values held
-in the core. The rx counters reach the AXI domain through toggle
+in the core. A core reset changes them only on a core clock edge, so a
+read returns each register either as it was or at its reset value. The
+bits of ``BANK`` and ``DOMAIN.gate_en`` are read one by one, and each can
+show its old or its reset value. The rx counters reach the AXI domain through toggle
 synchronizers. While rx runs, a read returns a value at most 6
 ``rx_clk`` cycles old. While rx is in reset, a read returns either the last
 value transferred or 0, and the order is free.
@@ -853,18 +856,23 @@ both outcomes are correct.
    * - Read of either bank
      - Allowed, by the rule for a datapath read above.
    * - Table read or write while a channel is enabled
-     - SLVERR, and nothing changes. The enables are checked in the cycle
-       in which the unit does the access, so an access that overlaps a
-       ``CTRL`` write enabling a channel either completes or ends with
-       SLVERR (order free).
+     - SLVERR, and nothing changes. The unit checks the enables as the
+       core sees them, one core cycle after it first sees the request. An
+       access issued after a ``CTRL`` write's response finds that write's
+       enables, and one that overlaps the write either completes or ends
+       with SLVERR (order free).
    * - Memory access while the core is in reset
      - SLVERR, and nothing changes. The AXI domain sees the core reset
        through a synchronizer, so in the two or three ``axi_clk`` cycles
        after the reset is asserted or released the outcome is order free.
+       An access that the unit finished before the AXI domain sees the
+       reset ends with OKAY and its whole data, and every access gets one
+       response.
    * - Register access while the core is in reset
      - Completed with OKAY. Writes to ``CTRL.enable`` and ``ARM`` leave
        them at 0, and every other AXI-domain field is written. Core-domain
-       registers read their reset values.
+       registers read their reset values once the core clock has run two
+       edges in the reset.
    * - Memory access while the core clock is stopped
      - SLVERR 512 ``axi_clk`` cycles after the slave holds the request,
        also when a read and a write are held together, and nothing
@@ -913,11 +921,13 @@ both outcomes are correct.
    * - ``STICKY`` clear in the same cycle as a new overflow or underflow
      - The set wins, and the bit reads 1.
    * - ``CTRL.enable`` written while channels run
-     - A bit set to 1 starts the channel in the next input slot. A bit
-       cleared to 0 stops the channel, holds its input-side state at the
-       start values and sets its output side to OFF. The channel gives
-       P = 0 from the second output slot that starts after the write's
-       response at the latest.
+     - The core takes the enables one core cycle after the write. A bit
+       set to 1 starts the channel in the input slot in progress or in the
+       first that starts after the write's response. A bit cleared to 0
+       stops the channel within two core cycles of the response, holds its
+       input-side state at the start values and sets its output side to
+       OFF. The channel gives P = 0 from the second output slot that
+       starts after the write's response at the latest.
    * - ``DOWN_FCW_c`` or ``UP_FCW_c`` written while channel c runs
      - The new word is added from the next accumulator update of the
        channel. The phase stays continuous. Which sample first uses it is
@@ -949,7 +959,8 @@ both outcomes are correct.
      - The access is abandoned. The reset drops the unit's request but
        not the address, data and mask under it, so a write in flight is
        either done whole at its own word or not done (order free), and no
-       response is given. Every channel is disabled.
+       response is given. Every channel is disabled at the next core clock
+       edge.
    * - ``CTRL`` or ``ARM`` write just after the core leaves reset
      - Until the AXI domain sees the release, ``CTRL.enable`` and ``ARM``
        stay 0 and such a write is lost, although it ends with OKAY.

@@ -209,7 +209,8 @@ increment. Each drop episode therefore leaves one contiguous gap. The
 three counters are 32 bits wide and are cleared by the rx reset.
 
 The core side pops a sample when the input side asks for one and the
-FIFO is not empty.
+FIFO is not empty. The drop state reaches the core side through a
+two-flop synchronizer (see Restart and resynchronization).
 
 
 Down NCO and mixer
@@ -452,7 +453,12 @@ already holds 8. It then goes to FILL with the buffer emptied except for
 the arriving sample, which becomes the first entry, and sticky
 ``OVERFLOW_c`` is set.
 
-In both cases the channel starts a new RUN segment once it holds five
+A channel in RUN also goes to FILL with the buffer emptied, and no sticky
+bit set, at a restart: when the core sees rx or tx leave reset, and when
+the rx side accepts again after a drop (see Restart and
+resynchronization).
+
+In every case the channel starts a new RUN segment once it holds five
 samples again, with new i_s and t_s in ``SYNC_c``. These records align the
 reference model with the new segment exactly.
 
@@ -550,7 +556,8 @@ offset exceeds the trim range.
        off, the trim returns to 0 at once. Which update is affected is
        not recorded, so a model follows the channel only if tracking is
        changed while the channel is disabled
-   * - segment start (at enable and after every overflow or underflow)
+   * - segment start (at enable, after every overflow or underflow, and at
+       a restart)
      - the window sum and the window position are cleared with the
        segment's first sample, and W when ``resync_count`` steps in slot
        t_s, so that W and the segment count in ``TRIM_c`` always name one
@@ -898,7 +905,7 @@ The core tree has one root gate, an ``sg13g2_slgcp_1`` behind the wrapper
 enable is ``test_mode``. Its enable is ``gate_en``, a flop on the ungated
 ``core_clk``, which is 1 when any of these holds:
 
-* a channel enable bit is 1,
+* a bit of the core copy of the channel enables is 1,
 * an AXI memory access or ``STICKY`` write is pending,
 * ``CTRL.clock_force`` is 1,
 * fewer than 32 core cycles have passed since all three of the above last
@@ -957,6 +964,17 @@ ones included, takes its reset from a copy, so the whole domain leaves
 reset on one edge. A metastable first flop can only move that edge by one
 cycle for the whole domain.
 
+The core registers that the AXI domain reads are cleared differently.
+Each unit that holds them samples its reset copy in a register on
+``core_gclk`` and clears them from that register on a clock edge. These
+registers are the host handshake of the four memory units, ``N_IN``,
+``N_OUT``, ``START_c``, ``SWAP_c``, ``SYNC_c``, ``resync_count``,
+``STICKY``, ``TRIM_c``, ``STEP_EFF_c`` and the gated edge count. The
+resampler's channel state and buffer fill have no reset of their own and
+are cleared as for a disable, because the core reset clears the core copy
+of the enables. The root gate is open during a core reset, so the gated
+clock runs for these clears.
+
 An AXI soft reset joins each port before its synchronizer. The reset
 input of the core, rx and tx synchronizers is the port AND NOT the
 domain's ``SOFT_RESET`` bit. A soft reset bit stays set until software
@@ -978,7 +996,10 @@ What each reset clears
    * - ``core_rst_n``
      - all core logic, gated and ungated: the datapath, slot counters,
        ``N_IN``, ``N_OUT``, bank pointers, per-channel state and records,
-       sticky bits, strobe stages, and the core sides of both FIFOs
+       sticky bits, strobe stages, and the core sides of both FIFOs. The
+       registers that the AXI domain reads, other than the bank pointers
+       and ``gate_en``, are cleared on the second or third core clock edge
+       after the assertion, the rest at once.
      - The rx and tx sides flush when they see it, and the tx side can
        still send old samples for at most 3 ``tx_clk`` edges after the
        assertion. The AXI domain sees it
@@ -989,7 +1010,9 @@ What each reset clears
      - the AXI slave and every AXI-domain register: ``CTRL``, ``ARM``,
        ``SOFT_RESET``, the per-channel configuration and the rx status
        shadows
-     - The channel enables go to 0, so the core disables every channel.
+     - The channel enables go to 0, and the core disables every channel
+       at the next core clock edge, when its copy of the enables takes the
+       0.
    * - ``rx_rst_n``
      - the rx side of the input FIFO and ``RX_OFFERED``,
        ``RX_ACCEPTED`` and ``RX_RESUME``
@@ -1070,7 +1093,8 @@ Clock-domain crossings
      - read only when the synchronized Gray write pointer shows it
    * - FIFO pointers, both directions
      - two-flop synchronizers (``src_sync``)
-   * - rx and tx in reset, seen by the core side of their FIFO
+   * - rx and tx in reset and the rx drop state, seen by the core side of
+       their FIFO
      - two-flop synchronizers inside the FIFOs
    * - core, rx and tx in reset, seen by the AXI domain
      - two-flop synchronizers
@@ -1081,7 +1105,11 @@ Clock-domain crossings
    * - each reset port and soft reset
      - reset synchronizer (``src_reset_sync``)
    * - AXI registers to the core, core status to AXI, host memory port
-     - synchronous, timed paths
+     - synchronous, timed paths. The core reset clears the core registers
+       that the AXI domain reads only on a core clock edge. The core reads
+       ``CTRL.enable`` through one copy on ``core_clk``. The host address,
+       select, data, mask and write enable are not reset, so the AXI reset
+       clears only the requests.
 
 The host memory port between the AXI slave and the units uses a
 four-phase handshake, because ``axi_clk`` runs at half the core rate.
@@ -1092,6 +1120,16 @@ the request, and changes none of them, nor the data and mask, until the
 request has fallen. Only the requests are cleared by the AXI reset, so an
 AXI reset can drop a request but never change what it qualifies. These
 paths are timed like any other core path.
+
+The resets are asserted asynchronously, and neither the flow nor
+sign-off times the paths from their assertion. A register that takes a
+value from a register of the other domain, which that domain's reset
+clears at once, is allowed only where the reset crossing check (``make
+check-reset-crossings``) lists it with its reason. The listed cases are
+the synchronizer of the domain resets, the core copy of the enables, the
+host requests, per-channel configuration, the root gate request, ``ARM``
+and its clears, the ``STICKY`` clears, and the single-bit reads of
+``BANK`` and ``DOMAIN.gate_en``.
 
 
 Restart and resynchronization
@@ -1111,23 +1149,28 @@ reference model can be aligned with it.
      - rx is held in reset. The core side flushes and pops nothing, so
        ``N_IN`` read while rx is in reset is the index n of the first
        sample taken after rx returns, which is offered sample 0 of the new
-       count. The channels keep their state, their buffers underflow, and
-       each restarts a RUN segment recorded in ``SYNC_c``.
+       count. The channels keep their state while rx is stopped, and a
+       buffer that runs empty underflows. When the core sees rx leave
+       reset, every channel in RUN empties its buffer and starts a new RUN
+       segment, recorded in ``SYNC_c``.
    * - tx stop
      - tx is held in reset. The core side empties the output FIFO and
        runs no output slot, so ``N_OUT`` read 100 ns or more after the tx
        reset is asserted, while tx is still in reset, is the slot index
-       of the first sample on ``dac_data`` after tx returns.
-       The buffers overflow and each channel restarts a RUN segment
-       recorded in ``SYNC_c``.
+       of the first sample on ``dac_data`` after tx returns. A buffer
+       that fills while tx is stopped overflows. When the core sees tx
+       leave reset, every channel in RUN empties its buffer and starts a
+       new RUN segment, recorded in ``SYNC_c``.
    * - core stop
      - Core state is kept and the clock resumes on an ``axi_clk`` edge.
-       The input FIFO fills and the rx side drops samples. ``RX_RESUME``
-       and the difference ``RX_OFFERED`` - ``RX_ACCEPTED`` give the
-       gap. The output FIFO drains, and the output continues with the
-       next slot index and no lost sample. The dropped input lowers each
-       channel's buffer, which can underflow and start a new RUN segment
-       recorded in ``SYNC_c``.
+       The output FIFO drains, and the output continues with the next
+       slot index and no lost sample. A stop short enough that the rx
+       side drops no sample leaves every channel in its segment. In a
+       longer stop the input FIFO fills and the rx side drops samples.
+       ``RX_RESUME`` and the difference ``RX_OFFERED`` - ``RX_ACCEPTED``
+       give the gap. When the rx side accepts again, every channel in RUN
+       empties its buffer and starts a new RUN segment, recorded in
+       ``SYNC_c``.
    * - root gate closed
      - The same as a core stop for the input FIFO. When a channel is
        enabled again, the stale samples in the FIFO are popped first.
@@ -1140,9 +1183,19 @@ reference model can be aligned with it.
        slot on the new bank.
 
 A drop episode must be read (``RX_RESUME``) before the next one begins,
-because the register holds only the latest. After a resynchronization
-every enabled channel matches the model from slot t_s, which comes
-shortly after the fifth decimated sample of the FILL state. Every effect
+because the register holds only the latest.
+
+An rx stop, a tx stop or a drop of input moves the lag of every buffer,
+however short it is, and with tracking off nothing moves it back. A
+channel that kept its segment would reach a buffer limit long after the
+restart. Every channel in RUN therefore starts a new segment at the
+restart itself, when the core sees rx or tx leave reset and when the rx
+side accepts again after a drop. This sets no sticky bit. After a
+resynchronization every enabled channel matches the model from slot t_s,
+which comes shortly after the fifth decimated sample of the FILL state,
+within six channel samples of the restart at D = U = 32. The refill of
+the output FIFO after a tx stop then lowers the new segment's lag by less
+than the five-sample start allows for (see Buffer and states). Every effect
 of a restart on a channel, a re-alignment included, is over within eight
 channel samples of the restart, as the specification's restart test
 requires.

@@ -1177,7 +1177,10 @@ reference model can be aligned with it.
    * - core reset
      - ``N_IN``, ``N_OUT``, pointers and records restart from 0, and the
        channels are disabled. Each channel's start is recorded in
-       ``START_c``.
+       ``START_c``. The rx side counts the reset as a drop, so
+       ``RX_RESUME`` gives the offered index of sample 0 until the next
+       drop episode. If rx is held in reset until ``DOMAIN`` bit 0 reads
+       0, sample 0 is offered sample 0, as after an rx stop.
    * - swap
      - ``SWAP_c`` gives the first decimated index and the first output
        slot on the new bank.

@@ -546,12 +546,15 @@ module src_resampler
 
   // Resynchronization records, taken when the segment's first sample is
   // used. They are written a cycle after the take, when the read point is
-  // still that of the segment start.
+  // still that of the segment start. The take already shows that the channel
+  // was in RUN, so the record is not gated by the state again. A disable in
+  // the cycle after the take would otherwise drop the record of a sample
+  // that was used.
   always_ff @(posedge core_gclk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       record_valid <= 1'b0;
     end else begin
-      record_valid <= take_valid && take_first && (channel_state[take_channel] == STATE_RUN);
+      record_valid <= take_valid && take_first;
     end
   end
 

@@ -13,7 +13,70 @@
     back_pressure = 0;
   endtask
 
+  // Channel 0 runs at D = U = 32 beside channels 1 to 3. In each round RATIO_0 is written twice at random
+  // moments, so that U grows and then grows or shrinks, and channel 0 is then disabled, set back and enabled
+  // again. From the first write to the disable its slots are not compared, and after the new enable it must
+  // match the model again.
   task automatic port_ratio_write();
+    logic [10:0] ratios [0:3];
+    logic [31:0] data;
+    logic [7:0] counts [1:3];
+    longint slot;
+    watchdog_ns = $realtime + 700000.0;
+    quiet_bench();
+    rx_period = 58.8;
+    tx_period = 58.8;
+    ratios[0] = 11'h100;
+    ratios[1] = 11'h101;
+    ratios[2] = 11'h303;
+    ratios[3] = 11'h300;
+    bring_up(0, 8'h0f);
+    for (int c = 0; c < 4; c++)
+      configure_channel(c, 0, 0, 24'h400000);
+    enable_channels(8'h0f);
+    wait_running(8'h0f, 60000.0);
+    for (int c = 1; c < 4; c++) begin
+      read_register(channel_address(c, 16'h10), data);
+      counts[c] = data[15:8];
+    end
+
+    for (int round = 0; round < 20; round++) begin
+      wait_ns(random_real(0.0, 2000.0));
+
+      // from here the poll leaves channel 0 alone and its slots are not compared
+      poll_pause = 1;
+      wait (!polling);
+      read_output_slot(slot);
+      close_segment(0, slot - 2, slot - 2);
+      add_segment(0, slot - 2, 0, -1, 1, slot - 2, slot - 2);
+      tracked[0] = 0;
+      known_through[0] = FOREVER;
+      poll_pause = 0;
+      write_register(channel_address(0, 16'h0c), {21'd0, ratios[round % 4]});
+      wait_ns(random_real(1000.0, 8000.0));
+      write_register(channel_address(0, 16'h0c), {21'd0, ratios[(round + 2) % 4]});
+      wait_ns(8000.0);
+
+      // channel 0 gives 0 from the disable until its new segment
+      disable_channels(8'h01);
+      read_output_slot(slot);
+      add_segment(0, slot + 4, 0, -1, 0, slot + 4, slot + 4);
+      write_register(channel_address(0, 16'h0c), 32'h0);
+      enable_channels(8'h01);
+      wait_running(8'h01, 60000.0);
+    end
+    wait_ns(4000.0);
+    wait_checked(observed_next - 1, 100000.0, "ratio write");
+
+    for (int c = 1; c < 4; c++) begin
+      read_register(channel_address(c, 16'h10), data);
+      if (data[15:8] != counts[c] || segment_count[c] != 1)
+        fail($sformatf("channel %0d realigned while RATIO_0 was written (resync_count %0d, was %0d)", c, data[15:8],
+                       counts[c]));
+    end
+    read_register(16'h0018, data);
+    if ((data & 32'h0e0e) != 0)
+      fail($sformatf("STICKY %h: channels 1 to 3 overflowed or underflowed while RATIO_0 was written", data[15:0]));
   endtask
 
   // Eight channels at a step of 2 underflow and start a new segment every 160 slots, each in its own slot.

@@ -206,6 +206,7 @@ module src_resampler
   logic [CHANNELS-1:0]                    sum_hit;
   logic [CHANNELS-1:0]                    trim_hit;
   logic [CHANNELS-1:0]                    record_hit;
+  logic [CHANNELS-1:0]                    in_engine;
 
   logic                                   lag_valid;
   logic                                   lag_live;
@@ -777,20 +778,36 @@ module src_resampler
 
   assign next_valid = next_ready;
 
-  // every branch-0 use of a running channel finds its next sample ready,
-  // and a result never overwrites one that is still unused. The trim stays
-  // within its bound, a lag is taken with a sample held, and a channel is
-  // not picked again before its own trim is written.
+  // requests in the engine, counted until the cycle after the result is
+  // written, in which a take that read the register before it is seen here
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      in_engine[c] = pending[c]
+                     || (job_valid && (job_channel == 3'(c)))
+                     || (work_valid && (work_channel == 3'(c)) && (phase != PHASE_UPDATE))
+                     || (horner_valid && (horner_channel == 3'(c)))
+                     || (result_valid && (result_channel == 3'(c))
+                         && ((phase == PHASE_UPDATE) || (phase == PHASE_PROGRESS)));
+    end
+  end
+
+  // A running channel's request is answered before its next branch-0 use,
+  // and a channel has at most one request in the engine, whatever the order
+  // of requests and takes. A RATIO write to a running channel moves both at
+  // once, so that channel can drop a sample or use one twice, which is its
+  // unspecified output. The trim stays within its bound, a lag is taken
+  // with a sample held, and a channel is not picked again before its own
+  // trim is written.
   always @(posedge core_gclk) begin
     if (core_rst_n) begin
       if (job_valid) begin
         assert (fraction_carry == (fraction_sum[MU_WIDTH] && !job_start));
       end
       if (take_valid && (channel_state[take_channel] == STATE_RUN)) begin
-        assert (next_ready[take_channel]);
+        answered_before_take: assert (!in_engine[take_channel]);
       end
-      if (|result_hit) begin
-        assert (!(|(result_hit & next_ready)));
+      if (|request_hit) begin
+        one_request: assert (!(|(request_hit & in_engine)));
       end
       for (int c = 0; c < CHANNELS; c++) begin
         assert (trim[c] != TRIM_WIDTH'(-TRIM_LIMIT - 1));

@@ -279,3 +279,30 @@ lag-settle-bad:
 	@grep -qE "^BENCH FAIL: $$(cat tests/cases/lag_settle/expected)" $(LAG_SETTLE)/run.log \
 	  || { echo "missing failure: $$(cat tests/cases/lag_settle/expected)"; exit 1; }
 	@echo "the drift run failed on trigger_bit_stuck.patch, as it should"
+
+# Two copies of the RTL with the interpolator's requests out of step with its takes. The workload run must
+# stop on the resampler assertion named in each expected file.
+HANDSHAKE := $(VERIFY)/resampler_handshake
+
+define handshake_bad_rtl
+	@rm -rf $(HANDSHAKE)/$(1) && mkdir -p $(HANDSHAKE)/$(1)
+	@cp -r rtl $(HANDSHAKE)/$(1)/
+	@patch -s -d $(HANDSHAKE)/$(1) -p1 --no-backup-if-mismatch < tests/cases/resampler_handshake/$(1).patch \
+	  || { echo "the bad case no longer applies to the RTL"; exit 1; }
+	@echo "building the bench on the RTL of $(1).patch in $(HANDSHAKE)/$(1)"
+	@verilator $(VERILATOR_FLAGS) --Mdir $(HANDSHAKE)/$(1)/obj --top-module $(BENCH_TOP) -o bench -Itb \
+	  $(SRAM_MODELS) tests/cases/drift/clock_gate.sv $(addprefix $(HANDSHAKE)/$(1)/,$(DESIGN_FILES)) \
+	  $(BENCH_FILES) > $(HANDSHAKE)/$(1)/build.log 2>&1 || { tail -n 40 $(HANDSHAKE)/$(1)/build.log; exit 1; }
+	@$(HANDSHAKE)/$(1)/obj/bench +test=workload +period_ns=$(CORE_PERIOD) > $(HANDSHAKE)/$(1)/run.log 2>&1 || true
+	@grep -E '^BENCH|Assertion failed' $(HANDSHAKE)/$(1)/run.log || true
+	@if grep -q '^BENCH PASS' $(HANDSHAKE)/$(1)/run.log; then echo "the workload run passed $(1).patch"; exit 1; fi
+	@grep -qE "$$(cat tests/cases/resampler_handshake/$(1).expected)" $(HANDSHAKE)/$(1)/run.log \
+	  || { echo "missing failure: $$(cat tests/cases/resampler_handshake/$(1).expected)"; exit 1; }
+	@echo "the workload run stopped on $(1).patch, as it should"
+endef
+
+.PHONY: resampler-handshake-bad
+
+resampler-handshake-bad:
+	$(call handshake_bad_rtl,request_late)
+	$(call handshake_bad_rtl,request_twice)

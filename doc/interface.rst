@@ -809,7 +809,9 @@ Channel registers
        read on the new bank, for the latest interpolator swap.
 
 A swap that changes both pointers of a channel updates both halves of
-``SWAP_c``. ``SYNC_c`` and ``resync_count`` change together.
+``SWAP_c``. ``SYNC_c`` and ``resync_count`` change together, at most 10
+core cycles after ``N_OUT`` passes t_s (specification, Resampler, Buffer
+and states).
 
 
 Requests that meet
@@ -927,7 +929,10 @@ both outcomes are correct.
        stops the channel within two core cycles of the response, holds its
        input-side state at the start values and sets its output side to
        OFF. The channel gives P = 0 from the second output slot that
-       starts after the write's response at the latest.
+       starts after the write's response at the latest. A segment whose
+       first sample the output side has already used is still recorded in
+       ``SYNC_c`` and ``resync_count``, which can step up to 3 core cycles
+       after the bit clears, when ``STATUS_c`` already reads OFF.
    * - ``DOWN_FCW_c`` or ``UP_FCW_c`` written while channel c runs
      - The new word is added from the next accumulator update of the
        channel. The phase stays continuous. Which sample first uses it is
@@ -946,7 +951,8 @@ both outcomes are correct.
    * - ``RATIO_c`` written while channel c runs
      - The write completes with OKAY, but the channel's output is not
        specified until the channel has been disabled and enabled again.
-       Software changes ``RATIO_c`` only while the channel is disabled.
+       The other channels are not affected. Software changes ``RATIO_c``
+       only while the channel is disabled.
    * - Soft core reset while a memory access is in progress
      - The access completes normally if the unit finishes before the
        AXI domain sees the reset, and otherwise ends with SLVERR (order

@@ -375,9 +375,11 @@ decimated index of the oldest sample held plus one, so the window
 v(i-1), v(i), v(i+1), v(i+2) is the four oldest samples, and mu is 0. The
 first resampled sample r_0 is computed into the channel's next-sample
 register. The segment's first output slot t_s is the first output slot in
-which the channel's branch 0 uses r_0. At that point ``SYNC_c`` records
-the low 16 bits of i_s and t_s, and ``RESYNC_COUNT_c`` (8 bits) is
-incremented.
+which the channel's branch 0 uses r_0. ``SYNC_c`` then records the low 16
+bits of i_s and t_s, and ``RESYNC_COUNT_c`` (8 bits) is incremented in the
+same core cycle, 3 + c core cycles after ``N_OUT`` passes t_s for channel
+c, so at most 10 cycles after it. The record is made whenever r_0 has been
+used, also when the channel is disabled within those cycles.
 
 Five samples are held before the start because the output side can run
 ahead of ``tx_clk`` while the output FIFO fills. It can run ahead by at
@@ -438,8 +440,12 @@ slot, and eight cubic interpolations take longer than one slot. The
 resampler therefore works one sample ahead. It computes r_(k+1) into the
 channel's next-sample register, channels in turn, during the U slots
 before the channel's branch counter wraps, once v(i_(k+1)+2) is in the
-buffer. An RTL assertion checks that every RUN channel's next sample is
-ready at its branch-0 cycle.
+buffer. RTL assertions check that the resampler answers every request of
+a RUN channel before the channel's next branch-0 cycle and holds at most
+one request of a channel. Both hold for any input. After a ``RATIO_c``
+write to a running channel the interpolator requests and takes at the new
+ratio at once, so that channel can skip a resampled sample or use one
+twice until it is disabled.
 
 Underflow, overflow and re-alignment
 ------------------------------------
@@ -559,8 +565,8 @@ offset exceeds the trim range.
    * - segment start (at enable, after every overflow or underflow, and at
        a restart)
      - the window sum and the window position are cleared with the
-       segment's first sample, and W when ``resync_count`` steps in slot
-       t_s, so that W and the segment count in ``TRIM_c`` always name one
+       segment's first sample, and W when ``resync_count`` steps (see
+       Buffer and states), so that W and the segment count in ``TRIM_c`` always name one
        window. I and the trim are kept, and the first window ends at
        update 16 of the segment
    * - update that overflows or underflows

@@ -185,7 +185,7 @@ signoff: $(FINAL_DIR)/done
 	  ( signoff run signoff/src_translator.toml $(SIGNOFF_FLAGS) --out build/signoff/full \
 	    > $(SIGNOFF_LOGS)/signoff.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/signoff.rc ) & \
 	  ( $(CHECKS_MAKE) -k check-clock-tree check-accumulator-path four-state load-power-run idle-power-run check-idle-power \
-	    check-electrical-margin CHECK_DB=$(FINAL_DIR)/results/6_final.odb \
+	    check-electrical-margin check-reset-crossings CHECK_DB=$(FINAL_DIR)/results/6_final.odb \
 	    SPEF=$(FINAL_DIR)/results/6_final.spef > $(SIGNOFF_LOGS)/checks.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/checks.rc ) & \
 	  ( $(CHECKS_MAKE) -k -f mk/verify.mk icarus-restart icarus-restart-netlist scan-shift \
 	    NETLIST_DB=$(FINAL_DIR)/results/6_final.odb RUN_NAME=icarus_restart_final \

@@ -8,7 +8,7 @@ logs=build/ci-logs
 rm -rf "$logs"
 mkdir -p "$logs"
 
-# The function checks and the flow to global placement share no files, so they run side by side
+# The function checks, the flow to global placement and the reset crossing check share no files, so they run side by side
 # to keep a landing near 20 minutes. Each writes its own log, printed when both have ended.
 run() {
   local name=$1
@@ -24,12 +24,13 @@ run() {
 
 run function signoff run signoff/src_translator.toml --only "$groups" --out build/signoff/ci-function &
 run placement make ci-place &
+run crossings make check-reset-crossings check-reset-crossings-bad &
 wait
 run early make early
 
 passed=0
 failed=0
-for name in function placement early; do
+for name in function placement crossings early; do
   echo "== $name"
   cat "$logs/$name.log"
   status=$(cat "$logs/$name.status" 2>/dev/null || echo missing)

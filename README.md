@@ -23,12 +23,16 @@ testbench (runs/trim-tests-2.rst), passed on the same database with the same fig
 current runs/signoff.csv (runs/signoff-5.rst, Second record). The table below gives release 1.1's
 figures and names the run that gave each.
 
-Release 1.2 is in progress and not signed off. It rebuilds the block with the margins that a chip
-team needs, each at its cause: the trimmed step of the resampler added in carry-select blocks, the
-wire estimates fitted to the routed extraction, the AXI root chain aimed ahead of the core tree,
-setup repaired to margins before routing, Metal5 straps over the rows, spare cells for metal-only
-fixes, decap cells, and a repair stage that stops only on setup, hold and the electrical margins
-(see Status).
+Release 1.2 was to rebuild the block with the margins that a chip team needs. Its design and flow
+changes are in the tree (the trimmed step added in carry-select blocks, wire estimates fitted to the
+routed extraction, the AXI root chain aimed ahead of the core tree, setup repaired to margins before
+routing, Metal5 straps over the rows, spare cells, decap cells and a repair stage that stops on
+setup, hold and the electrical margins), but it was not released, and its own targets are deferred.
+
+Release 1.3 is in progress and not signed off. It mends eight defects at the block's ports and two
+reset crossings between the core and AXI domains, each with a test that fails on the RTL before the
+mend (runs/ports-1.rst). Its RTL, tests and documents are closed. The new layout with the flow as it
+stands and the recorded sign-off run are still to come (see Status).
 
 ## Targets and results
 
@@ -61,14 +65,15 @@ review case S3 (converter drift), reviewed before its RTL was written (doc/desig
 Rate-tracking review), and for release 1.2 the trimmed step's add in carry-select blocks with the
 STEP write pulse selecting after it, which holds the same value in every cycle (specification, Rate
 tracking). The unchanged testbench passes all ten runs on it with the same figures, and coverage and
-mutants pass.
+mutants pass. For release 1.3 the RTL mends the port defects and reset crossings of runs/ports-1.rst,
+which adds about 0.8% to the synthesized area; the outline stays fixed.
 
 ## Status
 
 Closed: the specification, the interface document and the review table, with the rate-tracking trim
 and its review; the RTL of every unit; the reference model, which follows the trims read back and
-fails on a read of a memory word never loaded; the self-checking testbench, whose ten runs pass in
-12 s with coverage and mutants in CI, and whose drift run drives both trim bounds, writes `STEP_c`
+fails on a read of a memory word never loaded; the self-checking testbench, whose twelve runs pass in
+11 s (commit dfbb9e9) with coverage and mutants in CI, and whose drift run drives both trim bounds, writes `STEP_c`
 while a channel tracks and holds each tracking channel's buffer fill to the lag that its trims
 report; the constraints of both modes; the flow from RTL to GDS through make on the fixed outline,
 with scan in 20 chains, clock trees, routing, a repair stage on the routed database that runs in
@@ -92,24 +97,36 @@ final database to 97% of every slew and capacitance limit and fails on release 1
 pins; sign-off goals of +0.050 ns setup and +0.020 ns hold; the asynchronous group's two figures
 explained (runs/async-1.rst); the specification's timing budgets measured.
 
+Closed for release 1.3 (runs/ports-1.rst): the `STEP_c` range check on its 24-bit field; a read and
+a write engine in the AXI slave, each with its own time-out, so that a register access is answered
+within 2 axi cycles whatever the other direction does (the interface document gives 4); close frame
+strobes, whose second swap leaves out the bits that the first has used; a new segment in every
+running channel when rx or tx returns or the rx side accepts again after a drop; resampler
+assertions that hold after a `RATIO_c` write; the record of a segment start that a take used, also
+across a disable; the core registers that the AXI domain reads cleared only on a core clock edge;
+one core copy of `CTRL.enable`; the host payload off the AXI reset; `make check-reset-crossings`,
+a structural check of the reset crossings between the core and AXI domains, in CI with its bad
+case; the Icarus runs elaborate the resampler again (its carry-select add as generate assigns). The
+bench has twelve runs, the new `ports` and `stops` among them, and passes with coverage and mutants.
+The documents state the bounds that the interface document and specification had left open.
+
 Open and noted:
 
-- Release 1.2 has no final database yet. Its first flow run routed cleanly, but the saturation
-  select of the interpolator's four-term add crossed about 550 um past the interpolator banks
-  (global route -0.655 ns, extracted -0.431 ns), and the repair stage's first round made it worse
-  by sizing (runs/route-3.rst, runs/repair-3.rst). The place stage now draws that round-and-saturate
-  stage towards its products (flow/registers.tcl), which brought global route to -0.297 ns with the
-  accumulator update (`job_step` to `base`) as the worst path, by an estimate that reads about
-  0.26 ns pessimistic on average (runs/place-3.rst). Detailed routing, the repair stage, the final
-  database and the recorded sign-off run on this global route are the next steps, and the setup
-  (+0.050 ns), hold (+0.020 ns) and electrical (97%) targets of release 1.2 are not yet measured by
-  sign-off. Sign-off's DRC has not run on a layout with decap cells, nor its IR check on the new
-  grid.
+- Release 1.3 has no layout yet. The flow is run as it stands on the mended RTL (commit dfbb9e9).
+  Its layout, `make signoff` on a clean clone and the release run are next. The bench figures of
+  the mended RTL differ from release 1.1's in the table above: `bench_cycles` 19,578 (one more axi
+  cycle a table access), restart match rx 5.2, tx 4.9, core 4.5 channel samples over 39,722 cycles
+  (runs/ports-1.rst).
+- The margin targets of release 1.2 are deferred: setup +0.050 ns and hold +0.020 ns (the goals in
+  signoff/src_translator.toml), 97% of every slew and capacitance limit (`make
+  check-electrical-margin`) and the correlation window below, both listed in tb/pending. Release 1.2
+  has no final database. On its last global route the worst path was the accumulator update
+  (`job_step` to `base`, -0.297 ns by an estimate that reads about 0.26 ns pessimistic on average,
+  runs/place-3.rst).
 - The correlation target is missed: 3 of the worst 100 global-route endpoints of the release 1.2 flow
   lie within 0.1 ns of the extraction (14 on release 1.1), although the estimate is pessimistic on
   average as asked. Three fits of the layer values were tried, and the remaining errors are those of
-  single nets (runs/correlation-1.rst). The testbench's pending list is locked and takes only rows
-  of the sign-off command, so this miss of an own check is listed here.
+  single nets (runs/correlation-1.rst). It stands in tb/pending.
 - The grid script's comment on the Metal5 strap offset swaps "odd" and "even" (the offset of 7.56 um
   is an even multiple of the row height and the half pitch of 34.02 um an odd one). It is left as it
   is until the floorplan is built again, because any edit of the file rebuilds every stage.
@@ -159,8 +176,8 @@ The checks of every landing run with
     make ci
 
 which runs `signoff run signoff/src_translator.toml --only lock,design,bench,coverage,mutants` and,
-beside it, the flow through global placement with the floorplan and scan check and its bad case,
-then `signoff run --early` on the placed database. Each part writes its log to `build/ci-logs/`.
+beside it, the flow through global placement with the floorplan and scan check and its bad case
+and the reset crossing check with its bad case, then `signoff run --early` on the placed database. Each part writes its log to `build/ci-logs/`.
 
 ## Build
 
@@ -174,11 +191,13 @@ in up to three rounds until setup is at +0.06 ns, hold at +0.03 ns and no slew o
 over 96% of its limit nor any fanout over 8) and the final database with its GDS into `build/flow/`,
 each stage in a folder keyed on the content of its inputs. `make signoff` adds the full sign-off run
 and the project's own checks of the final layout: `make check-clock-tree check-accumulator-path
-four-state check-electrical-margin`, the idle power check and `make -f mk/verify.mk icarus-restart
+four-state check-electrical-margin check-reset-crossings`, the idle power check and `make -f mk/verify.mk icarus-restart
 icarus-restart-netlist scan-shift`, each with a `-bad` target that shows it failing on a bad input.
 `make -f mk/verify.mk model-unloaded-bad` shows the reference model failing the bench when a bank is
 swapped in before it was loaded, and `make -f mk/verify.mk branch-alignment-bad` the rates run
-failing a resampler that is late when every channel's branch 0 falls in one slot.
+failing a resampler that is late when every channel's branch 0 falls in one slot. `make -f
+mk/verify.mk resampler-handshake-bad` shows the resampler's handshake assertions stopping the bench
+on two faulty interpolators.
 
 The place stage adds the spare cells for metal-only fixes (flow/spares.tcl). `make spare-map` lists
 the spares of the placed database (or of `SPARE_DB`), their largest distance from a register and a

@@ -292,3 +292,11 @@ Runs
      - 0
      - not run
      - 1.597
+   * - `Port defects: tests before and after the mends <ports-1.rst>`_
+     - RTL simulation, coverage, mutants, reset crossing check, commit dfbb9e9
+     -
+     -
+     -
+     -
+     -
+     -

@@ -103,6 +103,11 @@ Bench run of commit dfbb9e9 (``signoff run --only design,bench``), against e4fd9
      - -27,504, 26,416, 22,720, -21,680
      - the bring-up's later start
 
+Coverage and mutants of commit dfbb9e9 (``signoff run --only coverage,mutants``): 99.64% of lines
+and 99.69% of branches, 27 of 30 mutants over all modules and 18 of 20 in control logic (bars 26 and
+14). The survivors 1, 4, 12, 96 and 104 are the same mutants as survivors 1, 3, 11, 96 and 102 of
+runs/mutants-1.rst, which gives the reason for each, renumbered by the new draw.
+
 Not run or not covered
 ----------------------
 

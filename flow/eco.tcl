@@ -70,6 +70,10 @@ puts "eco: $removed_fill fill cells removed"
 global_route -start_incremental
 
 # repairs, design rules first
+# A buffer that a repair adds here is chosen before its wire exists, by wire load, and routed only
+# afterwards. Fanout buffers of size 1 then drove 0.2 pF of routed wire at 1.3 ns, so the two
+# smallest buffers are left out of every repair of this stage.
+set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
 repair_design -slew_margin [eco_margin ECO_SLEW_MARGIN 10] -cap_margin [eco_margin ECO_CAP_MARGIN 10] -verbose
 
 # long wires left over a limit
@@ -150,7 +154,14 @@ dict for {name net} $long_nets {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $out
-  $buffer setLocation [expr {int($dx + ($cx - $dx) / 3.0)}] [expr {int($dy + ($cy - $dy) / 3.0)}]
+
+  # A driver that the kit has in one size only (o21ai_1 and the like) goes on seeing 200 um or more
+  # of a long wire from a third of the way, so its buffer is placed beside it instead.
+  if {[eco_next_size [[[$driver getInst] getMaster] getName]] eq "NULL"} {
+    $buffer setLocation [expr {int($dx)}] [expr {int($dy)}]
+  } else {
+    $buffer setLocation [expr {int($dx + ($cx - $dx) / 3.0)}] [expr {int($dy + ($cy - $dy) / 3.0)}]
+  }
   $buffer setPlacementStatus PLACED
 }
 puts "eco: [dict size $long_nets] nets over a limit after the design repair, $wire_buffers long wires split, $upsized drivers sized up"

@@ -300,3 +300,11 @@ Runs
      -
      -
      -
+   * - `Repair stage on the routed release 1.2 database <repair-4.rst>`_
+     - detailed route and repair round 1 of commit e4fd97a, stopped
+     - -0.900 (repair stage, from -0.143)
+     -
+     - +0.050 (repair stage)
+     - 0
+     - 0 (router)
+     -

@@ -22,8 +22,8 @@ the cause:
      8    0.205    1.293    1.292    4.022 ^ fanout42932/X (sg13g2_buf_1)
      8    0.047    0.309    0.683    4.705 ^ fanout42931/X (sg13g2_buf_1)
 
-The routed database had 19 nets over the fanout limit of 8, most of them antenna diodes added by
-the router, and the design repair split them with buffers of size 1. It chooses a buffer by wire
+The design repair found 19 fanout, 7 capacitance and 4 slew violations on the routed database (the
+fanout count takes in the router's antenna diodes) and split the nets with buffers of size 1. It chooses a buffer by wire
 load, because the nets that it builds have no parasitics until they are routed (EST-0027), and
 once routed, ``fanout42932`` drove 0.205 pF of wire at a 1.29 ns edge. The long-wire split of the
 same round placed ``eco_wire_buf_1_1`` a third of the way from its driver, an ``sg13g2_o21ai_1``,

@@ -108,6 +108,10 @@ and 99.69% of branches, 27 of 30 mutants over all modules and 18 of 20 in contro
 14). The survivors 1, 4, 12, 96 and 104 are the same mutants as survivors 1, 3, 11, 96 and 102 of
 runs/mutants-1.rst, which gives the reason for each, renumbered by the new draw.
 
+On the synthesized netlist of commit dfbb9e9, sign-off's gate-level check (``signoff run --only
+gatesim``) passed all twelve runs from three random starts and from all ones. Its final-netlist part
+could not run, because there is no final database yet.
+
 Not run or not covered
 ----------------------
 

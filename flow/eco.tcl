@@ -71,9 +71,10 @@ global_route -start_incremental
 
 # repairs, design rules first
 # A buffer that a repair adds here is chosen before its wire exists, by wire load, and routed only
-# afterwards. Fanout buffers of size 1 then drove 0.2 pF of routed wire at 1.3 ns, so the two
-# smallest buffers are left out of every repair of this stage.
-set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
+# afterwards. Fanout buffers of size 1 then drove 0.2 pF of routed wire at 1.3 ns, and with those
+# left out the repair took delay cells instead, so the two smallest buffers stay out of every repair
+# of this stage and the delay cells out of all but the hold repair.
+set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_dlygate*}]
 repair_design -slew_margin [eco_margin ECO_SLEW_MARGIN 10] -cap_margin [eco_margin ECO_CAP_MARGIN 10] -verbose
 
 # long wires left over a limit
@@ -166,7 +167,9 @@ dict for {name net} $long_nets {
 }
 puts "eco: [dict size $long_nets] nets over a limit after the design repair, $wire_buffers long wires split, $upsized drivers sized up"
 
+unset_dont_use [get_lib_cells */sg13g2_dlygate*]
 repair_timing -hold -hold_margin [eco_margin ECO_HOLD_MARGIN 0.05] -verbose
+set_dont_use [get_lib_cells */sg13g2_dlygate*]
 
 # weak drivers on failing setup paths
 # The setup repair below can only resize here: its buffering move needs estimated parasitics for

@@ -308,3 +308,11 @@ Runs
      - 0
      - 0 (router)
      -
+   * - `Release 1.3 flow: repair stage, first round <repair-4.rst>`_
+     - detailed route and repair round 1 of commit dc8ef19, stopped
+     - -0.204 (repair stage, from -0.143)
+     -
+     - +0.050 (repair stage)
+     - 0
+     - 0 (router)
+     -

@@ -30,8 +30,30 @@ same round placed ``eco_wire_buf_1_1`` a third of the way from its driver, an ``
 which the kit has in one size only. The gate then still drove about 210 um of wire, at 3.27 ns on
 the register input behind it.
 
-flow/eco.tcl now leaves ``sg13g2_buf_1`` and ``sg13g2_buf_2`` out of every repair of the stage,
-and places a long-wire buffer beside a driver that has no larger size, a third of the way for any
-other. Both change the stage's key, so the release 1.3 flow on commit dc8ef19 runs the stage anew
-on its own detailed route. Not measured yet: whether these two changes alone bring the stage to its
-targets.
+flow/eco.tcl then left ``sg13g2_buf_1`` and ``sg13g2_buf_2`` out of every repair of the stage,
+and placed a long-wire buffer beside a driver that has no larger size, a third of the way for any
+other (commit dc8ef19).
+
+Release 1.3 flow, first round
+-----------------------------
+
+The release 1.3 flow of commit dc8ef19 (RTL of dfbb9e9) routed in 3,036 s with no router violation.
+Its repair stage started at -0.143 ns (``u_resampler/base[59]``, the accumulator update) and its
+first round ended here:
+
+.. code-block:: text
+
+   eco: round 1: setup -0.204 ns (target 0.060), hold 0.050 ns (target 0.030), 23 electrical misses at 96%
+   after   u_interpolator/z_q[13]$_DFF_PN0_/D   8.534   8.737   -0.204 (VIOLATED)
+   slew         u_down_mixer/table_write_data[26]$_DFF_PN0_/D   2.50740   3.05362   121.8%
+   capacitance  fanout43554/X                                   0.30000   0.47654   158.8%
+
+With the small buffers left out, the design repair split the fanout of the host write data nets
+(``host_wdata[26]`` runs from the AXI slave to the down mixer and the decimator, about 1 mm apart)
+with ``sg13g2_dlygate4sd3_1`` delay cells, which then drove 0.47 pF. The worst setup path is now the
+interpolator's four-term add and saturate, about 6.3 ns of logic from ``new_low_q[9]`` to
+``z_q[13]``, which the stage can only size.
+
+flow/eco.tcl now also keeps the delay cells out of every repair but the hold repair (commit
+2684385), and the stage runs anew on the same detailed route. The interpolator's add is a limit of
+the logic and its placement that the repair stage does not reach.

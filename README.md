@@ -114,11 +114,14 @@ Open and noted:
 
 - Release 1.3 has no layout yet. The flow runs as it stands on the mended RTL (commit dfbb9e9):
   its global route reads -0.301 ns setup (TNS -4.8 ns) and +0.049 ns hold with no overflow, as
-  release 1.2's did on the old RTL. The repair stage's first round on the routed release 1.2
-  database made setup worse (-0.143 to -0.900 ns) with fanout buffers of size 1 and a long-wire
-  buffer too far from a one-size driver, and flow/eco.tcl no longer does either (runs/repair-4.rst);
-  whether the stage now reaches its targets is not yet measured. The repair stage, the final
-  database, `make signoff` on a clean clone and the release run are next. The bench figures of
+  release 1.2's did on the old RTL. Detailed routing ended with no router violation and -0.143 ns
+  extracted. The repair stage as it stood made setup worse in its first round, on the routed
+  release 1.2 database (-0.143 to -0.900 ns) and on release 1.3's (-0.143 to -0.204 ns, with 23
+  electrical misses), because its design repair chose fanout buffers of size 1, and then delay
+  cells, by wire load for nets that the router made long (runs/repair-4.rst). flow/eco.tcl now
+  keeps those cells out of its repairs. The limit after the repair is the interpolator's
+  four-term add and saturate, which the stage can only size. The repair stage, the final database,
+  `make signoff` on a clean clone and the release run are next. The bench figures of
   the mended RTL differ from release 1.1's in the table above: `bench_cycles` 19,578 (one more axi
   cycle a table access), restart match rx 5.2, tx 4.9, core 4.5 channel samples over 39,722 cycles
   (runs/ports-1.rst).

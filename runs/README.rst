@@ -316,3 +316,11 @@ Runs
      - 0
      - 0 (router)
      -
+   * - `Release 1.3 flow: repair stage without small buffers and delay cells <repair-4.rst>`_
+     - repair rounds 1 and 2 of commit 2684385
+     - -0.437 (round 2, from -0.143)
+     -
+     - +0.050 (repair stage)
+     - 0
+     - 0 (router)
+     -

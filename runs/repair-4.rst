@@ -54,6 +54,35 @@ with ``sg13g2_dlygate4sd3_1`` delay cells, which then drove 0.47 pF. The worst s
 interpolator's four-term add and saturate, about 6.3 ns of logic from ``new_low_q[9]`` to
 ``z_q[13]``, which the stage can only size.
 
-flow/eco.tcl now also keeps the delay cells out of every repair but the hold repair (commit
-2684385), and the stage runs anew on the same detailed route. The interpolator's add is a limit of
-the logic and its placement that the repair stage does not reach.
+flow/eco.tcl then also kept the delay cells out of every repair but the hold repair (commit
+2684385), and the stage ran anew on the same detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit 2684385
+     - Setup (ns), worst endpoint
+     - Hold (ns)
+     - Electrical misses at 96%
+   * - detailed route
+     - -0.143, ``u_resampler/base[59]``
+     -
+     -
+   * - round 1
+     - -0.252, ``u_interpolator/z_q[8]``
+     - +0.050
+     - 2 (96.8% and 96.3% of 0.3 pF, none over a limit)
+   * - round 2
+     - -0.437, ``u_interpolator/z_q[8]``
+     - +0.050
+     - 2
+
+The electrical misses are gone, but every round makes setup worse. In round 2 the setup repair
+resized 19 gates and reported -0.015 ns against its 0.08 ns margin, and once the 45 touched nets
+were routed again and extracted the same path read -0.437 ns. The path is the interpolator's
+four-term add and saturate, 6.9 ns of gates from ``new_low_q[9]`` with short wires, captured 0.21 ns
+earlier than it is launched. In round 2 the upsized ``_18869_`` (inv_1 to inv_4) and ``_18870_``
+loaded ``_19002_`` (xnor2_1) from 0.018 to 0.029 pF, and the worst path moved to a side branch
+through ``_19004_`` and ``_19005_``. The stage's own timing of the changed nets misjudges them, and
+the add itself is a limit of the logic that sizing does not reach. Round 3 and the final database
+of this commit had not ended when the work stopped.

@@ -119,9 +119,12 @@ Open and noted:
   release 1.2 database (-0.143 to -0.900 ns) and on release 1.3's (-0.143 to -0.204 ns, with 23
   electrical misses), because its design repair chose fanout buffers of size 1, and then delay
   cells, by wire load for nets that the router made long (runs/repair-4.rst). flow/eco.tcl now
-  keeps those cells out of its repairs. The limit after the repair is the interpolator's
-  four-term add and saturate, which the stage can only size. The repair stage, the final database,
-  `make signoff` on a clean clone and the release run are next. The bench figures of
+  keeps those cells out of its repairs, which cleared the electrical misses, but each round still
+  makes setup worse (-0.252 ns after round 1, -0.437 ns after round 2 of commit 2684385): the
+  stage's timing of the nets it changes misjudges them once they are routed again, and the worst
+  path is the interpolator's four-term add and saturate, 6.9 ns of gates that sizing does not
+  reach. Setup closure of the routed database, the final database, `make signoff` on a clean
+  clone and the release run are next. The bench figures of
   the mended RTL differ from release 1.1's in the table above: `bench_cycles` 19,578 (one more axi
   cycle a table access), restart match rx 5.2, tx 4.9, core 4.5 channel samples over 39,722 cycles
   (runs/ports-1.rst).

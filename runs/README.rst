@@ -324,3 +324,11 @@ Runs
      - 0
      - 0 (router)
      -
+   * - `Setup limits of the release 1.3 detailed route <timing-1.rst>`_
+     - detailed route of commit dc8ef19, read again with what-if changes in memory
+     - -0.143 (x 1.12), +0.075 (extracted)
+     - -1.438
+     -
+     - 0
+     - 0 (router)
+     -

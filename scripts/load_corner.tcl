@@ -97,9 +97,15 @@ proc load_parasitics {} {
     sta::set_path_divider /
     return "read from $spef"
   }
+  # The extraction reaches the timer only through a SPEF, so it is written and read back.
   if {[routed $::block]} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
+    set folder [expr {[info exists ::env(TMPDIR)] && $::env(TMPDIR) ne "" ? $::env(TMPDIR) : "/tmp"}]
+    set extracted [file join $folder "load_corner_[pid].spef"]
+    write_spef $extracted
+    read_spef $extracted
+    file delete $extracted
     return "extracted with [file join $::platform_dir rcx_patterns.rules]"
   }
   source [file join $::platform_dir setRC.tcl]

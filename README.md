@@ -109,6 +109,8 @@ a structural check of the reset crossings between the core and AXI domains, in C
 case; the Icarus runs elaborate the resampler again (its carry-select add as generate assigns). The
 bench has twelve runs, the new `ports` and `stops` among them, and passes with coverage and mutants.
 The documents state the bounds that the interface document and specification had left open.
+scripts/load_corner.tcl, which the own checks use, times an extraction of its own through a SPEF
+written and read back, where it had timed without wires (runs/timing-1.rst).
 
 Open and noted:
 
@@ -123,8 +125,12 @@ Open and noted:
   makes setup worse (-0.252 ns after round 1, -0.437 ns after round 2 of commit 2684385): the
   stage's timing of the nets it changes misjudges them once they are routed again, and the worst
   path is the interpolator's four-term add and saturate, 6.9 ns of gates that sizing does not
-  reach. Setup closure of the routed database, the final database, `make signoff` on a clean
-  clone and the release run are next. The bench figures of
+  reach. Read again at the slow corner, the detailed route itself is at +0.075 ns extracted and
+  -0.143 ns with the stage's 1.12 capacitance scale, limited by the resampler's accumulator update,
+  the interpolator's add and one weak gate before `v2_i`. A buffer beside one xor2, one nand2 sized
+  up, clock delay on the 16 `z_q` registers and 11 cells sized up gave +0.055 ns in memory, an
+  estimate (runs/timing-1.rst). Setup closure of the routed database, the final database, `make
+  signoff` on a clean clone and the release run are next. The bench figures of
   the mended RTL differ from release 1.1's in the table above: `bench_cycles` 19,578 (one more axi
   cycle a table access), restart match rx 5.2, tx 4.9, core 4.5 channel samples over 39,722 cycles
   (runs/ports-1.rst).

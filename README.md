@@ -167,10 +167,10 @@ Open and noted:
   the same database, timed with the same wire values, reads -0.655 ns (runs/route-3.rst). Not
   explained.
 - Sign-off's power check runs at the typical corner only, and the SRAM power figures are estimates.
-- CI aims at 20 minutes. Dry runs on clean clones passed in 1,053 s (commit 7556438, beside the
-  release 1.2 flow run) and in 906 s (commit 050d4f7, with an empty environment apart from PATH and
-  the kit's path: function checks 223 s, flow to global placement 807 s beside them, early run
-  98 s).
+- CI aims at 20 minutes. A dry run of commit a9cb3c4 on a clean clone, with an empty environment
+  apart from PATH and the kit's path and beside the repair stage's run, passed in 625 s: function
+  checks 198 s, flow to global placement 565 s and the reset crossing check 7 s beside them, early
+  run 59 s.
 
 ## Documents
 

@@ -247,6 +247,78 @@ dict for {pin fields} $weak {
 }
 puts "eco: [dict size $weak] slow stages on paths within $slack_margin ns, $wider sized up, $weak_buffers buffered, $weak_skipped left"
 
+# useful skew at the ends of the longest adds
+# The worst setup paths left are long adds whose gates are sized already (the interpolator's
+# four-term add and saturate, 41 levels), captured by registers whose clock arrives earlier than
+# that of the registers launching into them, while the paths that these registers launch have
+# slack to spare. Such a register gets its clock later: the registers of one leaf net that qualify
+# move to a new net behind one clock buffer. A register qualifies only if its setup slack at D is
+# under the target, its own paths keep the target after the shift, and its hold slack at D keeps
+# the hold target after it. The shift is taken as the buffer's delay at the slow corner, which is
+# also an upper bound at the fast corner.
+set skew_target [eco_margin ECO_SETUP_TARGET 0.06]
+set skew_hold_target [eco_margin ECO_HOLD_TARGET 0.03]
+set skew_shift [eco_margin ECO_SKEW_SHIFT 0.12]
+set skew_master [eco_margin ECO_SKEW_BUFFER sg13g2_buf_8]
+proc eco_worst {args} {
+  set ends [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+set skew_groups [dict create]
+set skew_considered 0
+set skew_refused 0
+# Each search frees the path ends of the search before, so the endpoints are read out first.
+set skew_endpoints {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $skew_target -sort_by_slack] {
+  lappend skew_endpoints [get_property $path_end endpoint]
+}
+foreach pin $skew_endpoints {
+  if {[get_property $pin lib_pin_name] ne "D"} {
+    continue
+  }
+  set cell [$pin instance]
+  set cell_name [get_full_name $cell]
+  set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
+  if {$clock_pin eq ""} {
+    continue
+  }
+  incr skew_considered
+  set out [eco_worst -path_delay max -from $cell]
+  set hold [eco_worst -path_delay min -to $pin]
+  if {$out - $skew_shift < $skew_target || $hold - $skew_shift < $skew_hold_target} {
+    incr skew_refused
+    puts [format "eco: skew refused for %s: setup from it %.3f ns, hold at D %.3f ns" $cell_name $out $hold]
+    continue
+  }
+  dict lappend skew_groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+}
+set skew_buffers 0
+dict for {net_name pins} $skew_groups {
+  set sx 0.0
+  set sy 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set units [$block getDbUnitsPerMicron]
+  set location [list [expr {$sx / [llength $pins] / $units}] [expr {$sy / [llength $pins] / $units}]]
+  incr skew_buffers
+  insert_buffer -buffer_cell $skew_master -net [get_nets $net_name] -load_pins $pins -location $location \
+    -buffer_name eco_skew_buf_${round}_$skew_buffers -net_name eco_skew_net_${round}_$skew_buffers
+  foreach net [$block getNets] {
+    if {[string match eco_skew_net_${round}_$skew_buffers* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  puts "eco: skew buffer $skew_buffers on $net_name for [llength $pins] registers"
+}
+puts "eco: $skew_considered registers under $skew_target ns at D, $skew_refused refused, $skew_buffers skew buffers"
+
 # Pin swaps and buffer removal would change nets of cells that keep their place and master, whose
 # wires stay, so the setup repair leaves both out.
 repair_timing -setup -setup_margin [eco_margin ECO_SETUP_MARGIN 0.08] -skip_pin_swap -skip_buffer_removal -verbose
@@ -254,24 +326,141 @@ repair_timing -setup -setup_margin [eco_margin ECO_SETUP_MARGIN 0.08] -skip_pin_
 # design rules once more
 # The hold buffers and the setup repair come after the first design repair, and delay cells ahead
 # of a macro input left edges within 1% of the macro's limit, so the design repair runs again.
-repair_design -slew_margin [eco_margin ECO_SLEW_MARGIN 10] -cap_margin [eco_margin ECO_CAP_MARGIN 10] -verbose
+# In round 2 of release 1.3 this repair stopped with RSZ-0074 (no global route to all pins of a net
+# that the setup repair had just changed). Such a stop ends only this repair, with its message in
+# the log: the round goes on, and its end report counts every electrical miss that is left.
+if {[catch {repair_design -slew_margin [eco_margin ECO_SLEW_MARGIN 10] -cap_margin [eco_margin ECO_CAP_MARGIN 10] \
+    -verbose} message]} {
+  puts "eco: second design repair stopped: $message"
+}
 
-# legalization of the new and resized cells only
-set kept {}
+# room for the new and resized cells
+# Every cell that was there before stays locked, so the legalizer moves a new or resized cell to
+# the nearest free sites. In the dense interpolator those lay 30 to 110 um away (round 1 of release
+# 1.3), with the gates' nets then much longer than the repairs had timed them. The decap cells in a
+# cell's own row within a few microns of it therefore make way first; plain fill is out already.
+set decap_masters {}
+foreach {name capacitance} $::env(DECAP_CELLS) {
+  lappend decap_masters $name
+}
+set units [$block getDbUnitsPerMicron]
+set room [expr {int([eco_margin ECO_ROOM_UM 6] * $units)}]
+set changed_rows [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] ne "LOCKED" && [$inst getPlacementStatus] ne "FIRM"} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend changed_rows [$box yMin] [list [expr {[$box xMin] - $room}] [expr {[$box xMax] + $room}]]
+}
+set decaps_removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $decap_masters} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![dict exists $changed_rows [$box yMin]]} {
+    continue
+  }
+  foreach span [dict get $changed_rows [$box yMin]] {
+    lassign $span x0 x1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1} {
+      odb::dbInst_destroy $inst
+      incr decaps_removed
+      break
+    }
+  }
+}
+puts "eco: $decaps_removed decap cells removed beside [dict size $changed_rows] rows of new or resized cells"
+
+# legalization of the new and resized cells only
+# Each cell that was there before, with its master and place, stays locked.
+proc eco_legalize {block before} {
+  set kept {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]
+        && [$inst getPlacementStatus] ni {LOCKED FIRM}} {
       lappend kept $inst [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
     }
   }
+  detailed_placement
+  foreach {inst status} $kept {
+    $inst setPlacementStatus $status
+  }
+  check_placement -verbose
 }
-detailed_placement
-foreach {inst status} $kept {
-  $inst setPlacementStatus $status
+
+# cells that the legalizer moved, the farthest first
+proc eco_moves {block placed_at units} {
+  set moves {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed_at $name]} {
+      continue
+    }
+    lassign [dict get $placed_at $name] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($units)}]
+    if {$distance > 0} {
+      lappend moves [list $distance $name]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $moves]
 }
-check_placement -verbose
+
+proc eco_report_moves {moves limit} {
+  set far 0
+  foreach move $moves {
+    if {[lindex $move 0] > $limit} {
+      incr far
+    }
+  }
+  puts "eco: legalization moved [llength $moves] cells, $far of them over $limit um"
+  foreach move [lrange $moves 0 9] {
+    puts [format "eco:   moved %.1f um: %s" {*}$move]
+  }
+}
+
+set placed_at [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_at [$inst getName] [$inst getLocation]
+}
+eco_legalize $block $before
+set move_limit [eco_margin ECO_MOVE_LIMIT_UM 10]
+set moves [eco_moves $block $placed_at $units]
+eco_report_moves $moves $move_limit
+
+# A resized cell that found no room near its place was timed by the repairs where it stood, and in
+# round 1 of release 1.3 such cells landed 30 to 110 um away, which made setup worse than before the
+# repairs. Such a resize is undone: the cell gets its old master and place back, and the new and
+# resized cells are legalized again around it.
+set undone 0
+foreach move $moves {
+  lassign $move distance name
+  if {$distance <= $move_limit || ![dict exists $before $name]} {
+    continue
+  }
+  set inst [$block findInst $name]
+  lassign [dict get $before $name] master location
+  if {$master eq [[$inst getMaster] getName]} {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setLocation {*}$location
+  incr undone
+}
+puts "eco: $undone resizes undone, each of a cell moved over $move_limit um"
+if {$undone > 0} {
+  eco_legalize $block $before
+  eco_report_moves [eco_moves $block $placed_at $units] $move_limit
+}
 
 # nets whose pins changed or moved are routed again
 set touched [dict create]

@@ -50,8 +50,12 @@ ECO_ROUNDS := 3
 ECO_KEY := $(call key,$(ECO_INPUTS),$(ROUTE_KEY) $(ECO_ROUNDS))
 ECO_DIR := $(BUILD)/eco-$(ECO_KEY)
 
+TRIM_INPUTS := flow/trim.tcl
+TRIM_KEY := $(call key,$(TRIM_INPUTS),$(ECO_KEY))
+TRIM_DIR := $(BUILD)/trim-$(TRIM_KEY)
+
 FINAL_INPUTS := flow/stage_report.tcl flow/scan_list.tcl
-FINAL_KEY := $(call key,$(FINAL_INPUTS),$(ECO_KEY))
+FINAL_KEY := $(call key,$(FINAL_INPUTS),$(TRIM_KEY))
 FINAL_DIR := $(BUILD)/final-$(FINAL_KEY)
 
 # The flow's own folders stand in for the work folders of the stock flow.
@@ -63,7 +67,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 start = rm -rf $(1) && mkdir -p $(1)/results $(1)/logs $(1)/reports && date +%s > $(1)/started
 finish = echo $$(( $$(date +%s) - $$(cat $(1)/started) )) > $(1)/seconds && touch $(1)/done && ln -sfn $(notdir $(1)) $(BUILD)/$(2)
 
-.PHONY: all synth floorplan global place cts grt route eco final gds signoff ci-place check-floorplan \
+.PHONY: all synth floorplan global place cts grt route eco trim final gds signoff ci-place check-floorplan \
   check-floorplan-bad early clean-stale
 
 all: place
@@ -76,6 +80,7 @@ cts: $(CTS_DIR)/done
 grt: $(GRT_DIR)/done
 route: $(ROUTE_DIR)/done
 eco: $(ECO_DIR)/done
+trim: $(TRIM_DIR)/done
 final: $(FINAL_DIR)/done
 gds: final
 ci-place: global check-floorplan check-floorplan-bad
@@ -152,16 +157,34 @@ $(ECO_DIR)/done: | $(ROUTE_DIR)/done
 	$(call orfs,$(ECO_DIR)) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_extract \
 	  > $(ECO_DIR)/logs/extract.log 2>&1
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	  ECO_ROUND=$$round $(call orfs,$(ECO_DIR)) CORNERS="slow typ fast" run RUN_SCRIPT=$(abspath flow/eco.tcl) \
-	    RUN_LOG_NAME_STEM=5_4_eco_$$round > $(ECO_DIR)/logs/make_$$round.log 2>&1; \
+	  if ! ECO_ROUND=$$round $(call orfs,$(ECO_DIR)) CORNERS="slow typ fast" run RUN_SCRIPT=$(abspath flow/eco.tcl) \
+	    RUN_LOG_NAME_STEM=5_4_eco_$$round > $(ECO_DIR)/logs/make_$$round.log 2>&1; then \
+	    echo "round $$round stopped: $$(grep -h -m 1 '^\[ERROR' $(ECO_DIR)/logs/5_4_eco_$$round.log)" \
+	      > $(ECO_DIR)/results/eco_stopped; \
+	    cat $(ECO_DIR)/results/eco_stopped; break; fi; \
 	  if [ -e $(ECO_DIR)/results/eco_met ]; then break; fi; \
 	done
 	$(call finish,$(ECO_DIR),eco)
 
+# one more round on the database of the repair stage's last complete round, in which a repair that
+# stops with an error ends only itself (flow/trim.tcl); none once the stage has met its targets
+$(TRIM_DIR)/done: | $(ECO_DIR)/done
+	$(call start,$(TRIM_DIR))
+	cp $(ECO_DIR)/results/5_route.odb $(ECO_DIR)/results/5_route.sdc $(TRIM_DIR)/results/
+	if [ -e $(ECO_DIR)/results/eco_met ]; then \
+	  cp $(ECO_DIR)/results/eco_met $(TRIM_DIR)/results/; \
+	else \
+	  cp $(ECO_DIR)/results/eco_routed_*.spef $(TRIM_DIR)/results/; \
+	  ECO_ROUND=$$(( $$(ls $(ECO_DIR)/logs/5_4_eco_*.log | wc -l) + 1 )) $(call orfs,$(TRIM_DIR)) CORNERS="slow typ fast" \
+	    run RUN_SCRIPT=$(abspath flow/trim.tcl) RUN_LOG_NAME_STEM=5_5_trim > $(TRIM_DIR)/logs/make.log 2>&1; \
+	  rm -f $(TRIM_DIR)/results/eco_routed_*.spef; \
+	fi
+	$(call finish,$(TRIM_DIR),trim)
+
 # final database, extraction and GDS
-$(FINAL_DIR)/done: | $(ECO_DIR)/done
+$(FINAL_DIR)/done: | $(TRIM_DIR)/done
 	$(call start,$(FINAL_DIR))
-	cp $(ECO_DIR)/results/5_route.odb $(ECO_DIR)/results/5_route.sdc $(FINAL_DIR)/results/
+	cp $(TRIM_DIR)/results/5_route.odb $(TRIM_DIR)/results/5_route.sdc $(FINAL_DIR)/results/
 	$(call orfs,$(FINAL_DIR)) do-finish > $(FINAL_DIR)/logs/make.log 2>&1
 	$(call orfs,$(FINAL_DIR)) do-gds > $(FINAL_DIR)/logs/gds.log 2>&1
 	REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc REPORT_SPEF=$(abspath $(FINAL_DIR))/results/6_final.spef \
@@ -223,8 +246,8 @@ early: $(GLOBAL_DIR)/done
 # Folders of earlier keys are kept for comparison until removed here.
 clean-stale:
 	for dir in $(BUILD)/synth-* $(BUILD)/floorplan-* $(BUILD)/global-* $(BUILD)/place-* $(BUILD)/cts-* \
-	  $(BUILD)/grt-* $(BUILD)/route-* $(BUILD)/eco-* $(BUILD)/final-*; do \
-	  case $$dir in $(SYNTH_DIR)|$(FLOORPLAN_DIR)|$(GLOBAL_DIR)|$(PLACE_DIR)|$(CTS_DIR)|$(GRT_DIR)|$(ROUTE_DIR)|$(ECO_DIR)|$(FINAL_DIR)) ;; \
+	  $(BUILD)/grt-* $(BUILD)/route-* $(BUILD)/eco-* $(BUILD)/trim-* $(BUILD)/final-*; do \
+	  case $$dir in $(SYNTH_DIR)|$(FLOORPLAN_DIR)|$(GLOBAL_DIR)|$(PLACE_DIR)|$(CTS_DIR)|$(GRT_DIR)|$(ROUTE_DIR)|$(ECO_DIR)|$(TRIM_DIR)|$(FINAL_DIR)) ;; \
 	  *) rm -rf $$dir ;; esac; done
 
 # checks of every landing

@@ -106,3 +106,19 @@ The clock buffers follow one rule, so the registers they delay are all at the en
 long paths: 27 in round 1 (``base`` words of the resampler's accumulator update and ``z_q`` of the
 interpolator's add), 6 in round 2, 2 in round 4. No register was refused for lack of room on its
 own paths or its hold.
+
+Correlation on the release 1.3 flow
+-----------------------------------
+
+``make correlate`` on the release 1.3 global route (folder ``grt-15bdc4bac8ca``) and its detailed
+route, before the repair stage:
+
+::
+
+   PASS endpoints: 100 of 100 found on the routed side
+   FAIL window: 5 of 100 within 0.1 ns
+   PASS bias: mean difference -0.211 ns
+
+The estimate stays pessimistic on average, as the release 1.2 target asks, and the window is still
+missed (3 of 100 on release 1.2, runs/correlation-1.rst). The worst endpoint, ``base[59]``, reads
+-0.301 ns estimated and -0.143 ns extracted. The row stays in tb/pending.

@@ -29,10 +29,12 @@ routed extraction, the AXI root chain aimed ahead of the core tree, setup repair
 routing, Metal5 straps over the rows, spare cells, decap cells and a repair stage that stops on
 setup, hold and the electrical margins), but it was not released, and its own targets are deferred.
 
-Release 1.3 is in progress and not signed off. It mends eight defects at the block's ports and two
-reset crossings between the core and AXI domains, each with a test that fails on the RTL before the
-mend (runs/ports-1.rst). Its RTL, tests and documents are closed. The new layout with the flow as it
-stands and the recorded sign-off run are still to come (see Status).
+Release 1.3 mends eight defects at the block's ports and two reset crossings between the core and
+AXI domains, each with a test that fails on the RTL before the mend (runs/ports-1.rst), and lays the
+block out again with the flow as it stands, changed only in the repair stage (runs/repair-5.rst).
+Its recorded full sign-off run of commit e21f38d gave SIGNOFF PASS with 28 checks passing and every
+own check passing (runs/signoff-6.rst), and its release run is next. Until that run passes,
+release 1.1 stays the signed-off release.
 
 ## Targets and results
 
@@ -114,26 +116,9 @@ written and read back, where it had timed without wires (runs/timing-1.rst).
 
 Open and noted:
 
-- Release 1.3 has no layout yet. The flow runs as it stands on the mended RTL (commit dfbb9e9):
-  its global route reads -0.301 ns setup (TNS -4.8 ns) and +0.049 ns hold with no overflow, as
-  release 1.2's did on the old RTL. Detailed routing ended with no router violation and -0.143 ns
-  extracted. The repair stage as it stood made setup worse in its first round, on the routed
-  release 1.2 database (-0.143 to -0.900 ns) and on release 1.3's (-0.143 to -0.204 ns, with 23
-  electrical misses), because its design repair chose fanout buffers of size 1, and then delay
-  cells, by wire load for nets that the router made long (runs/repair-4.rst). flow/eco.tcl now
-  keeps those cells out of its repairs, which cleared the electrical misses, but each round still
-  makes setup worse (-0.252 ns after round 1, -0.437 ns after round 2 of commit 2684385): the
-  stage's timing of the nets it changes misjudges them once they are routed again, and the worst
-  path is the interpolator's four-term add and saturate, 6.9 ns of gates that sizing does not
-  reach. Read again at the slow corner, the detailed route itself is at +0.075 ns extracted and
-  -0.143 ns with the stage's 1.12 capacitance scale, limited by the resampler's accumulator update,
-  the interpolator's add and one weak gate before `v2_i`. A buffer beside one xor2, one nand2 sized
-  up, clock delay on the 16 `z_q` registers and 11 cells sized up gave +0.055 ns in memory, an
-  estimate (runs/timing-1.rst). Setup closure of the routed database, the final database, `make
-  signoff` on a clean clone and the release run are next. The bench figures of
-  the mended RTL differ from release 1.1's in the table above: `bench_cycles` 19,578 (one more axi
-  cycle a table access), restart match rx 5.2, tx 4.9, core 4.5 channel samples over 39,722 cycles
-  (runs/ports-1.rst).
+- The bench figures of the mended RTL differ from release 1.1's: `bench_cycles` 19,578 (one more
+  axi cycle a table access), restart match rx 5.2, tx 4.9, core 4.5 channel samples over 39,722
+  cycles (runs/ports-1.rst).
 - The margin targets of release 1.2 are deferred: setup +0.050 ns and hold +0.020 ns (the goals in
   signoff/src_translator.toml), 97% of every slew and capacitance limit (`make
   check-electrical-margin`) and the correlation window below, both listed in tb/pending. Release 1.2
@@ -202,11 +187,16 @@ and the reset crossing check with its bad case, then `signoff run --early` on th
 routing, decap cells and detailed routing, a repair stage on the routed database (flow/eco_extract.tcl
 and flow/eco.tcl: extracted wires with capacitance scaled for the slow, typical and fast corners by
 flow/eco_spef.tcl, design-rule repair, long two-pin wires split and other drivers over a limit sized
-up, hold repair, the slow stages of failing setup paths sized up or buffered, setup repair, design
-rules once more, new cells legalized around locked ones, the changed nets routed again on the rest,
-in up to three rounds until setup is at +0.06 ns, hold at +0.03 ns and no slew or capacitance is
-over 96% of its limit nor any fanout over 8) and the final database with its GDS into `build/flow/`,
-each stage in a folder keyed on the content of its inputs. `make signoff` adds the full sign-off run
+up, hold repair, the slow stages of failing setup paths sized up or buffered, a clock buffer ahead
+of the registers that miss the setup target where their own paths and hold keep the targets, setup
+repair, design rules once more, decap cells beside new or resized cells removed, new cells
+legalized around locked ones, resizes that the legalizer moved over 10 um undone, the changed nets
+routed again on the rest, in up to three rounds until setup is at +0.06 ns, hold at +0.03 ns and no
+slew or capacitance is over 96% of its limit nor any fanout over 8; a round that stops with an error
+ends the rounds and leaves the database of the round before), a trim stage that runs one more such
+round with a stopped repair ending only itself (flow/trim.tcl, runs/repair-5.rst), and the final
+database with its GDS into `build/flow/`, each stage in a folder keyed on the content of its
+inputs. `make signoff` adds the full sign-off run
 and the project's own checks of the final layout: `make check-clock-tree check-accumulator-path
 four-state check-electrical-margin check-reset-crossings`, the idle power check and `make -f mk/verify.mk icarus-restart
 icarus-restart-netlist scan-shift`, each with a `-bad` target that shows it failing on a bad input.

@@ -332,3 +332,27 @@ Runs
      - 0
      - 0 (router)
      -
+   * - `Repair stage with clock delay and undone far moves <repair-5.rst>`_
+     - repair rounds 1 and 2 of commit 85e3a0d, round 3 stopped, trim round 4 of commit b053d3b
+     - +0.061 (round 4, from -0.143)
+     - 0
+     - +0.054 (repair stage)
+     - 0
+     - 0 (router)
+     -
+   * - `Recorded full sign-off of release 1.3 <signoff-6.rst>`_
+     - final, full sign-off PASS, own checks pass, commit e21f38d
+     - +0.0606
+     - 0
+     - +0.0536 (fast)
+     - 0
+     - no marker
+     - 1.625
+   * - `Release 1.3 <release-3.rst>`_
+     - release run on commit dbf395a
+     - +0.0606
+     - 0
+     - +0.0536 (fast)
+     - 0
+     - no marker
+     - 1.625

@@ -10,53 +10,50 @@ SRAM macros.
 
 <img src="runs/routed.png" width="450" alt="routed layout">
 
-The routed layout of the recorded full sign-off run (runs/signoff-5.rst, commit 491e29d): delay lines
+The routed layout of release 1.3 (runs/signoff-6.rst, commit e21f38d): delay lines
 on the north edge, the decimator coefficient banks in the south-west and the up table in the
 south-east corner with the AXI, clock, reset and scan pins in the gap between them, the down table
 on the west edge and the interpolator banks on the east edge, with rows cut 5 um around every macro.
 
-Release 1.1 (commit ac2d8f1) is the signed-off release. Its recorded full sign-off run of commit
-491e29d (runs/signoff-5.rst, runs/signoff.csv) gave SIGNOFF PASS with 29 checks passing, DRC, LVS,
-IR drop, power, equivalence and the gate-level runs among them, and every own check passed on the
-same database. A second recorded run of commit ff22ab2, which adds the lag settle check to the
-testbench (runs/trim-tests-2.rst), passed on the same database with the same figures and wrote the
-current runs/signoff.csv (runs/signoff-5.rst, Second record). The table below gives release 1.1's
-figures and names the run that gave each.
+Release 1.3 (commit dbf395a, tag `v1.3`) is the signed-off release. It mends eight defects at the
+block's ports and two reset crossings between the core and AXI domains, each with a test that fails
+on the RTL before the mend (runs/ports-1.rst), and lays the block out again with the flow as it
+stands, changed only in the repair stage (runs/repair-5.rst). Its recorded full sign-off run of
+commit e21f38d (runs/signoff-6.rst, runs/signoff.csv) gave SIGNOFF PASS with 28 checks passing,
+DRC, LVS, IR drop, power, equivalence and the gate-level runs among them, the goals of +0.050 ns
+setup and +0.020 ns hold met, and every own check passed on the same database. Its release run
+passed (runs/release-3.rst). The table below gives release 1.3's figures and names the run that
+gave each. The signal pins lie at other places than in release 1.1 (doc/integration.rst, Pins).
 
+Release 1.1 (commit ac2d8f1, tag `v1.1`, runs/release-2.rst) was the signed-off release before it.
 Release 1.2 was to rebuild the block with the margins that a chip team needs. Its design and flow
 changes are in the tree (the trimmed step added in carry-select blocks, wire estimates fitted to the
 routed extraction, the AXI root chain aimed ahead of the core tree, setup repaired to margins before
 routing, Metal5 straps over the rows, spare cells, decap cells and a repair stage that stops on
-setup, hold and the electrical margins), but it was not released, and its own targets are deferred.
-
-Release 1.3 mends eight defects at the block's ports and two reset crossings between the core and
-AXI domains, each with a test that fails on the RTL before the mend (runs/ports-1.rst), and lays the
-block out again with the flow as it stands, changed only in the repair stage (runs/repair-5.rst).
-Its recorded full sign-off run of commit e21f38d gave SIGNOFF PASS with 28 checks passing and every
-own check passing (runs/signoff-6.rst), and its release run is next. Until that run passes,
-release 1.1 stays the signed-off release.
+setup, hold and the electrical margins), but it was not released. Release 1.3 meets its setup and
+hold goals and its electrical margin of 97%; its correlation window is still missed.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| input and output rate, all eight channels at D = U = 32 | 17.0 Msps or more | 17.007 Msps each | runs/signoff-5.rst (bench workload) |
-| bench runs on the RTL | all pass | 10 of 10 pass in 12.4 s | runs/trim-tests-2.rst, runs/signoff-5.rst |
-| mutants caught | 85% over all modules, 70% in control | 27 of 30 (90%), 18 of 20 (90%) | runs/trim-tests-2.rst, runs/signoff-5.rst (Second record) |
-| line and branch coverage | 90% each | 100% of 1,617 lines, 100% of 600 branches | runs/trim-tests-2.rst |
-| buffer held between its limits at a converter offset of 0.1% or more, both directions | no re-alignment after lock | drift run passes at channel offsets from -1.0% to +0.5% with no re-alignment and every sample checked, and reaches both trim bounds in phases whose offsets lie beyond the trim range; fails with tracking off on an overflow and two underflows; each tracking channel's buffer sits where its trims put it | runs/trim-tests-1.rst, runs/trim-tests-2.rst, runs/restart-2.rst |
-| restart, 18 stops, match within eight channel samples, 50,000 core cycles | passes, no unknown output | Verilator on the RTL and both netlists: rx 6.3, tx 0.0, core 4.8 channel samples, 15,164 cycles; Icarus on the RTL and the final netlist: 6.2, 3.8, 4.9, 19,342 cycles | runs/restart-2.rst, runs/signoff-5.rst |
-| planned size | about 79,000 cells (corrected from 32,000; limit 158,000) | 83,493 cells, 11,005 flops at synthesis; 78,163 counted by sign-off's size check | runs/synthesis-2.rst, runs/signoff-5.rst |
-| outline | fixed at RTL freeze, die area 3,387,342 um2 at most | core 2,225.76 x 1,485.54 um, die 3,387,341 um2, 62.24% utilization after routing | runs/signoff-5.rst |
-| core and AXI insertion delay and skew, with the macros | 2.7 ns and 0.6 ns or less | 2.081 ns and 0.415 ns (extracted, slow corner) | runs/signoff-5.rst |
-| rx and tx insertion delay and skew | 2.7 ns and 0.5 ns or less | rx 1.063 and 0.132 ns, tx 0.420 and 0.015 ns | runs/signoff-5.rst |
-| Farrow accumulator update | one cycle, no exception | single-cycle, +0.375 ns from the job registers, no exception on it | runs/signoff-5.rst |
+| input and output rate, all eight channels at D = U = 32 | 17.0 Msps or more | 17.007 Msps each | runs/signoff-6.rst (bench workload) |
+| bench runs on the RTL | all pass | 12 of 12 pass in 13.9 s | runs/signoff-6.rst |
+| mutants caught | 85% over all modules, 70% in control | 27 of 30 (90%), 18 of 20 (90%) | runs/signoff-6.rst, runs/mutants-1.rst |
+| line and branch coverage | 90% each | 99.64% of 1,658 lines, 99.69% of 651 branches | runs/signoff-6.rst |
+| buffer held between its limits at a converter offset of 0.1% or more, both directions | no re-alignment after lock | drift run passes at channel offsets from -1.0% to +0.5% with no re-alignment and every sample checked, and reaches both trim bounds in phases whose offsets lie beyond the trim range; fails with tracking off on an overflow and two underflows; each tracking channel's buffer sits where its trims put it | runs/trim-tests-1.rst, runs/trim-tests-2.rst, runs/restart-2.rst, runs/signoff-6.rst |
+| restart, 18 stops, match within eight channel samples, 50,000 core cycles | passes, no unknown output | Verilator on the RTL: rx 5.2, tx 4.9, core 4.5 channel samples, 39,722 cycles; Icarus on the RTL and the final netlist: 5.2, 4.9, 4.5, 40,174 cycles; sign-off's gate-level runs of both netlists pass | runs/ports-1.rst, runs/signoff-6.rst |
+| planned size | about 79,000 cells (corrected from 32,000; limit 158,000) | 92,004 cells, 11,021 flops at synthesis; 79,600 counted by sign-off's size check | runs/signoff-6.rst |
+| outline | fixed at RTL freeze, die area 3,387,342 um2 at most | core 2,225.76 x 1,485.54 um, die 3,387,341 um2, 63.95% utilization after routing | runs/signoff-6.rst |
+| core and AXI insertion delay and skew, with the macros | 2.7 ns and 0.6 ns or less | 2.068 ns and 0.396 ns (extracted, slow corner) | runs/signoff-6.rst |
+| rx and tx insertion delay and skew | 2.7 ns and 0.5 ns or less | rx 0.991 and 0.229 ns, tx 0.509 and 0.008 ns | runs/signoff-6.rst |
+| Farrow accumulator update | one cycle, no exception | single-cycle, +0.267 ns from the job registers, no exception on it | runs/signoff-6.rst |
 | frame strobe to first read of the new bank | 5 core cycles or less | 5 by construction, RTL assertion in the bench, swap run passes | bench swap, runs/mutants-1.rst |
-| setup and hold, both modes, slow and fast corners | no violation | setup +0.0012 ns (slow, ``step_eff[191]``), hold +0.053 ns (fast) | runs/signoff-5.rst |
-| electrical (slew, capacitance, fanout) | no violation | none; worst macro input slew 0.5930 ns against 0.5952 | runs/signoff-5.rst |
-| static IR drop | 3% or less per rail | VDD 0.159%, VSS 0.139% | runs/signoff-5.rst |
-| DRC and LVS | clean | no DRC marker, LVS passes | runs/signoff-5.rst |
-| idle standard-cell power | 15% of full load or less | 9.45% (14.23 mW against 150.6 mW, typical corner) | runs/signoff-5.rst, doc/integration.rst |
+| setup and hold, both modes, slow and fast corners | no violation | setup +0.0606 ns (slow, `z_q[5]`), hold +0.0536 ns (fast, `A_DIN[18]` of a delay line) | runs/signoff-6.rst |
+| electrical (slew, capacitance, fanout) | no violation | none; worst capacitance 290.3 fF against 300, worst macro input slew 0.5272 ns against 0.5952 | runs/signoff-6.rst |
+| static IR drop | 3% or less per rail | VDD 0.187%, VSS 0.179% | runs/signoff-6.rst |
+| DRC and LVS | clean | no DRC marker, LVS passes | runs/signoff-6.rst |
+| idle standard-cell power | 15% of full load or less | 10.11% (15.56 mW against 153.9 mW, typical corner) | runs/signoff-6.rst, doc/integration.rst |
 
 ## RTL freeze
 
@@ -83,8 +80,9 @@ rounds, and a final report that reads the parasitics per corner; the floorplan a
 own checks for the clock tree, the accumulator path, idle power by clock branch and four-state
 outputs, the Icarus restart run on the RTL and the final netlist, the scan shift simulation and the
 bad cases of the drift run and the lag settle check, each seen to fail on its bad case; the
-hand-off views with their read-back; the recorded full sign-off runs of commits 491e29d and ff22ab2,
-SIGNOFF PASS with every own check passing (runs/signoff-5.rst).
+hand-off views with their read-back; the recorded full sign-off runs of commits 491e29d and ff22ab2
+for release 1.1 (runs/signoff-5.rst) and of commit e21f38d for release 1.3 (runs/signoff-6.rst),
+SIGNOFF PASS with every own check passing.
 
 Closed for release 1.2 (each with its record): the trimmed step's add (specification, Rate
 tracking); the wire values of flow/rc.tcl and the correlation check `make correlate`
@@ -113,30 +111,41 @@ bench has twelve runs, the new `ports` and `stops` among them, and passes with c
 The documents state the bounds that the interface document and specification had left open.
 scripts/load_corner.tcl, which the own checks use, times an extraction of its own through a SPEF
 written and read back, where it had timed without wires (runs/timing-1.rst).
+The layout of the mended RTL: the flow as it stands through detailed routing (-0.143 ns extracted
+with the slow corner's capacitance scale), then a repair stage that delays the clock of registers at
+the ends of the two longest adds where their own paths and hold allow, removes decap cells beside new
+or resized cells, undoes resizes that the legalizer moved over 10 um and ends its rounds at a round
+that stops with an error, and a trim stage with one more round (+0.061 ns, runs/repair-5.rst); the
+recorded full sign-off (runs/signoff-6.rst) and the release run (runs/release-3.rst).
 
 Open and noted:
 
 - The bench figures of the mended RTL differ from release 1.1's: `bench_cycles` 19,578 (one more
   axi cycle a table access), restart match rx 5.2, tx 4.9, core 4.5 channel samples over 39,722
   cycles (runs/ports-1.rst).
-- The margin targets of release 1.2 are deferred: setup +0.050 ns and hold +0.020 ns (the goals in
-  signoff/src_translator.toml), 97% of every slew and capacitance limit (`make
-  check-electrical-margin`) and the correlation window below, both listed in tb/pending. Release 1.2
-  has no final database. On its last global route the worst path was the accumulator update
-  (`job_step` to `base`, -0.297 ns by an estimate that reads about 0.26 ns pessimistic on average,
-  runs/place-3.rst).
-- The correlation target is missed: 3 of the worst 100 global-route endpoints of the release 1.2 flow
-  lie within 0.1 ns of the extraction (14 on release 1.1), although the estimate is pessimistic on
-  average as asked. Three fits of the layer values were tried, and the remaining errors are those of
-  single nets (runs/correlation-1.rst). It stands in tb/pending.
+- Of release 1.2's margin targets, release 1.3 meets the sign-off goals (setup +0.0606 ns against
+  +0.050, hold +0.0536 ns against +0.020) and `make check-electrical-margin` (worst 96.8% of a
+  limit against 97%), both on runs/signoff-6.rst. The repair stage's own stop test, which asks for
+  96%, is not met on the two capacitances at 96.8% and 96.3%, so it ran every round.
+- The correlation target is missed: 5 of the worst 100 global-route endpoints of the release 1.3
+  flow lie within 0.1 ns of the extraction, with a mean of -0.211 ns (runs/repair-5.rst), and 3 of
+  100 on release 1.2's, although the estimate is pessimistic on average as asked. Three fits of the
+  layer values were tried, and the remaining errors are those of single nets
+  (runs/correlation-1.rst). It stands in tb/pending.
 - The grid script's comment on the Metal5 strap offset swaps "odd" and "even" (the offset of 7.56 um
   is an even multiple of the row height and the half pitch of 34.02 um an odd one). It is left as it
   is until the floorplan is built again, because any edit of the file rebuilds every stage.
-- Release 1.1's margins are thin: setup +0.0012 ns on `step_eff[191]`, whose register the repair
-  stage clocked as late as its hold at the fast corner allows, and the `A_DIN[29]` slew of one
-  interpolator coefficient macro 2.2 ps under its limit (runs/signoff-5.rst).
-- Listed test weaknesses: mutant survivors 1, 3, 11, 96 and 102 with their reasons
-  (runs/mutants-1.rst); the lag settle check allows the specification's 0.2 samples of
+- Release 1.3's margins: setup +0.0606 ns at `z_q[5]`, whose register and those of the other
+  `z_q` and `base` endpoints the repair stage clocks later, by one to two `sg13g2_buf_8` each; the
+  capacitance of `u_interpolator/_18615_/Y` at 290.3 fF of 300 (runs/signoff-6.rst).
+- OpenROAD's repairs stopped with RSZ-0074 in the repair stage's round 3 and in both repairs of the
+  trim round, on nets that an earlier round had rerouted (runs/repair-5.rst). The cause in the
+  incremental global route was not traced. Round 3's stop ended the rounds under the new recipe,
+  and the stage folder of that run was completed by that rule by hand rather than run again.
+- The pin placer put the signal pins of release 1.3 at other places than release 1.1's
+  (doc/integration.rst, Pins).
+- Listed test weaknesses: mutant survivors 1, 4, 12, 96 and 104 of runs/signoff-6.rst, which are
+  those of runs/mutants-1.rst renumbered, with their reasons there; the lag settle check allows the specification's 0.2 samples of
   trigger-to-write time at every D, so it catches a lag that reads high from about 0.06 samples but
   one that reads low only from 0.12 to 0.23, and it runs in the drift run only
   (runs/trim-tests-2.rst); the drift run writes `STEP_c` only in branches 1 to 6 of the channel's
@@ -147,15 +156,15 @@ Open and noted:
   (runs/async-1.rst). Sign-off does not time it.
 - Synthesis merges the three regional copies of the core reset's last synchronizer stage into one
   flop, and stage 2 of the frame strobe is one register where the specification gives one copy
-  beside each filter (runs/async-1.rst). Both meet timing on release 1.1; neither was changed.
+  beside each filter (runs/async-1.rst). Both meet timing on releases 1.1 and 1.3; neither was changed.
 - The global-route setup repair logs a worst slack of -2.6 to -3.0 ns where the stage report of
   the same database, timed with the same wire values, reads -0.655 ns (runs/route-3.rst). Not
   explained.
 - Sign-off's power check runs at the typical corner only, and the SRAM power figures are estimates.
-- CI aims at 20 minutes. A dry run of commit a9cb3c4 on a clean clone, with an empty environment
-  apart from PATH and the kit's path and beside the repair stage's run, passed in 625 s: function
-  checks 198 s, flow to global placement 565 s and the reset crossing check 7 s beside them, early
-  run 59 s.
+- CI aims at 20 minutes. A dry run of commit dbf395a on a clean clone, with an empty environment
+  apart from PATH and the kit's path and beside the release run, passed in 976 s: function checks
+  312 s, flow to global placement 900 s and the reset crossing check 8 s beside them, early run
+  75 s.
 
 ## Documents
 
@@ -230,8 +239,9 @@ doc/integration.rst gives the results and what the chip must provide.
 
 ## Release
 
-Release 1.1 is commit ac2d8f1, tagged `v1.1`, with the signed-off database of runs/signoff-5.rst.
-Its release run (`signoff run signoff/src_translator.toml --release`) on a clean clone gave SIGNOFF
-PASS with 30 checks passing and the record check finding all 57 recorded figures
-(runs/release-2.rst). Release 1.0, from the database of commit d64b525, was not signed off
-(runs/release-1.rst).
+Release 1.3 is commit dbf395a, tagged `v1.3`, with the signed-off database of runs/signoff-6.rst
+(final stage folder `final-ee461eda1313`). Its release run (`signoff run signoff/src_translator.toml
+--release`) on a clean clone gave SIGNOFF PASS (runs/release-3.rst). Release 1.1 is commit ac2d8f1,
+tagged `v1.1`, with the database of runs/signoff-5.rst (runs/release-2.rst). Release 1.0, from the
+database of commit d64b525, was not signed off (runs/release-1.rst), and release 1.2 was not
+released.

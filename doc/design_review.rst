@@ -148,7 +148,9 @@ First review
        with the macros reads 0.415 ns and the macros' spread 0.061 ns),
        sign-off timing with hold at every corner and the macro input
        slews (pass on the final database of 491e29d, hold +0.053 ns,
-       worst slew 2.2 ps under its limit, runs/signoff-5.rst)
+       worst slew 2.2 ps under its limit, runs/signoff-5.rst; pass on
+       that of release 1.3, core group 0.396 ns, hold +0.0536 ns, worst
+       macro input slew 0.5272 ns against 0.5952, runs/signoff-6.rst)
 
 The first review found these sound: the 8-cycle slot (17.19 against 17.0
 Msps), the multiplier counts, one table word per NCO per cycle, the

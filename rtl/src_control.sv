@@ -69,6 +69,7 @@ module src_control
   output logic [31:0]                    host_wdata,
   output logic [31:0]                    host_wmask,
   output logic                           dec_host_req,
+  output logic                           dec_host_expiring,
   output logic                           dec_host_we,
   output logic [7:0]                     dec_host_addr,
   output logic                           dec_host_sel,
@@ -76,6 +77,7 @@ module src_control
   input  logic                           dec_host_err,
   input  logic [31:0]                    dec_host_rdata,
   output logic                           int_host_req,
+  output logic                           int_host_expiring,
   output logic                           int_host_we,
   output logic [7:0]                     int_host_addr,
   output logic                           int_host_sel,
@@ -83,12 +85,14 @@ module src_control
   input  logic                           int_host_err,
   input  logic [31:0]                    int_host_rdata,
   output logic                           down_host_req,
+  output logic                           down_host_expiring,
   output logic                           down_host_we,
   output logic [7:0]                     down_host_addr,
   input  logic                           down_host_done,
   input  logic                           down_host_err,
   input  logic [31:0]                    down_host_rdata,
   output logic                           up_host_req,
+  output logic                           up_host_expiring,
   output logic                           up_host_we,
   output logic [7:0]                     up_host_addr,
   input  logic                           up_host_done,
@@ -212,12 +216,15 @@ module src_control
   logic                     read_timeout;
   logic [1:0]               ticks_start;
   logic                     ticks_elapsed;
+  logic [2*CHANNELS-1:0]    sticky_hold;
+  logic                     sticky_expiring;
 
   // host memory port
   logic [UNITS-1:0]         unit_done;
   logic [UNITS-1:0]         unit_err;
   logic [31:0]              unit_rdata [UNITS];
   logic [UNITS-1:0]         unit_request;
+  logic [UNITS-1:0]         unit_expiring;
   logic [UNITS-1:0]         unit_we;
   logic [7:0]               unit_addr [UNITS];
   logic [UNITS-1:0]         unit_sel;
@@ -577,6 +584,12 @@ module src_control
   assign write_drop = (write_state == WRITE_REQ) & (write_done | core_in_reset | write_timeout);
   assign read_drop = (read_state == READ_REQ) & (read_done | core_in_reset | read_timeout);
 
+  // A timed-out request is dropped at an axi edge that can also be the first edge of a resumed core
+  // clock, which still sees the request. The expiring flag is set in the cycle before the time-out edge,
+  // and a unit starts no request under it.
+  assign unit_expiring = ({UNITS{(write_state == WRITE_REQ) & write_timeout}} & write_unit)
+                         | ({UNITS{(read_state == READ_REQ) & read_timeout}} & read_unit);
+
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       unit_request <= '0;
@@ -608,27 +621,35 @@ module src_control
   assign host_wmask = {{8{write_strobe[3]}}, {8{write_strobe[2]}}, {8{write_strobe[1]}}, {8{write_strobe[0]}}};
 
   assign dec_host_req = unit_request[UNIT_DEC];
+  assign dec_host_expiring = unit_expiring[UNIT_DEC];
   assign dec_host_we = unit_we[UNIT_DEC];
   assign dec_host_addr = unit_addr[UNIT_DEC];
   assign dec_host_sel = unit_sel[UNIT_DEC];
   assign int_host_req = unit_request[UNIT_INT];
+  assign int_host_expiring = unit_expiring[UNIT_INT];
   assign int_host_we = unit_we[UNIT_INT];
   assign int_host_addr = unit_addr[UNIT_INT];
   assign int_host_sel = unit_sel[UNIT_INT];
   assign down_host_req = unit_request[UNIT_DOWN];
+  assign down_host_expiring = unit_expiring[UNIT_DOWN];
   assign down_host_we = unit_we[UNIT_DOWN];
   assign down_host_addr = unit_addr[UNIT_DOWN];
   assign up_host_req = unit_request[UNIT_UP];
+  assign up_host_expiring = unit_expiring[UNIT_UP];
   assign up_host_we = unit_we[UNIT_UP];
   assign up_host_addr = unit_addr[UNIT_UP];
 
   assign access_pending = (write_state != WRITE_IDLE) | (read_state != READ_IDLE);
 
+  // the clear is withheld in the cycle before a time-out, for the same reason as a unit request
+  assign sticky_expiring = (write_state == WRITE_STICKY) & write_timeout;
+  assign sticky_clear = sticky_hold & ~{2*CHANNELS{sticky_expiring}};
+
   // write engine
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       write_state <= WRITE_IDLE;
-      sticky_clear <= '0;
+      sticky_hold <= '0;
       ticks_start <= '0;
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= RESP_OKAY;
@@ -648,7 +669,7 @@ module src_control
               end
             end else if (write_sticky) begin
               write_state <= WRITE_STICKY;
-              sticky_clear <= write_data[15:0] & {{8{write_strobe[1]}}, {8{write_strobe[0]}}};
+              sticky_hold <= write_data[15:0] & {{8{write_strobe[1]}}, {8{write_strobe[0]}}};
               ticks_start <= gclk_ticks;
             end else begin
               s_axi_bvalid <= 1'b1;
@@ -690,7 +711,7 @@ module src_control
         WRITE_STICKY: begin
           if (ticks_elapsed || core_in_reset || write_timeout) begin
             write_state <= WRITE_IDLE;
-            sticky_clear <= '0;
+            sticky_hold <= '0;
             s_axi_bvalid <= 1'b1;
             s_axi_bresp <= (ticks_elapsed || core_in_reset) ? RESP_OKAY : RESP_SLVERR;
           end

@@ -28,6 +28,7 @@ module src_decimator
   output logic [CHANNELS*16-1:0] swap_j,
 
   input  logic                   dec_host_req,
+  input  logic                   dec_host_expiring,
   input  logic                   dec_host_we,
   input  logic [7:0]             dec_host_addr,
   input  logic                   dec_host_sel,
@@ -206,7 +207,7 @@ module src_decimator
   logic        host_data_ready;
 
   assign host_channel = dec_host_addr[7:5];
-  assign host_start = (host_state == HOST_IDLE) && dec_host_req;
+  assign host_start = (host_state == HOST_IDLE) && dec_host_req && !dec_host_expiring;
 
   // a job reads its latched bank in every cycle, so the busy test below also
   // holds a write to the old bank off until a job started before a swap ends.

@@ -29,6 +29,7 @@ module src_down_mixer
   output logic [CHANNELS*16-1:0]         start_n,
 
   input  logic                           down_host_req,
+  input  logic                           down_host_expiring,
   input  logic                           down_host_we,
   input  logic [7:0]                     down_host_addr,
   input  logic [31:0]                    down_host_wdata,
@@ -477,7 +478,7 @@ module src_down_mixer
     end
   end
 
-  assign host_start = (host_state == HOST_IDLE) && down_host_req && request_seen;
+  assign host_start = (host_state == HOST_IDLE) && down_host_req && request_seen && !down_host_expiring;
   assign host_issue = host_start && (chan_enable == '0);
 
   always_ff @(posedge core_gclk or negedge core_rst_n) begin

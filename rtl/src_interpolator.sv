@@ -34,6 +34,7 @@ module src_interpolator
   output logic [SAMPLE_WIDTH-1:0]       z_q,
 
   input  logic                          int_host_req,
+  input  logic                          int_host_expiring,
   input  logic                          int_host_we,
   input  logic [7:0]                    int_host_addr,
   input  logic                          int_host_sel,
@@ -343,7 +344,7 @@ module src_interpolator
   // host access: shadow writes and reads take a cycle in which the datapath
   // leaves the macro alone; writes to a channel in its swap wait
   assign host_channel = int_host_addr[7:5];
-  assign host_request = int_host_req && (host_state == HOST_IDLE);
+  assign host_request = int_host_req && !int_host_expiring && (host_state == HOST_IDLE);
   assign host_held = int_host_we && int_swap_busy[host_channel];
   assign host_refuse = host_request && int_host_we && !host_held && (int_bank[host_channel] == int_host_sel);
   assign host_go = host_request && !host_held && !host_refuse && !(read_now && (bank_now == int_host_sel));

@@ -87,6 +87,7 @@ module src_translator
   logic [31:0]                    host_wdata;
   logic [31:0]                    host_wmask;
   logic                           dec_host_req;
+  logic                           dec_host_expiring;
   logic                           dec_host_we;
   logic [7:0]                     dec_host_addr;
   logic                           dec_host_sel;
@@ -94,6 +95,7 @@ module src_translator
   logic                           dec_host_err;
   logic [31:0]                    dec_host_rdata;
   logic                           int_host_req;
+  logic                           int_host_expiring;
   logic                           int_host_we;
   logic [7:0]                     int_host_addr;
   logic                           int_host_sel;
@@ -101,12 +103,14 @@ module src_translator
   logic                           int_host_err;
   logic [31:0]                    int_host_rdata;
   logic                           down_host_req;
+  logic                           down_host_expiring;
   logic                           down_host_we;
   logic [7:0]                     down_host_addr;
   logic                           down_host_done;
   logic                           down_host_err;
   logic [31:0]                    down_host_rdata;
   logic                           up_host_req;
+  logic                           up_host_expiring;
   logic                           up_host_we;
   logic [7:0]                     up_host_addr;
   logic                           up_host_done;
@@ -267,6 +271,7 @@ module src_translator
     .host_wdata(host_wdata),
     .host_wmask(host_wmask),
     .dec_host_req(dec_host_req),
+    .dec_host_expiring(dec_host_expiring),
     .dec_host_we(dec_host_we),
     .dec_host_addr(dec_host_addr),
     .dec_host_sel(dec_host_sel),
@@ -274,6 +279,7 @@ module src_translator
     .dec_host_err(dec_host_err),
     .dec_host_rdata(dec_host_rdata),
     .int_host_req(int_host_req),
+    .int_host_expiring(int_host_expiring),
     .int_host_we(int_host_we),
     .int_host_addr(int_host_addr),
     .int_host_sel(int_host_sel),
@@ -281,12 +287,14 @@ module src_translator
     .int_host_err(int_host_err),
     .int_host_rdata(int_host_rdata),
     .down_host_req(down_host_req),
+    .down_host_expiring(down_host_expiring),
     .down_host_we(down_host_we),
     .down_host_addr(down_host_addr),
     .down_host_done(down_host_done),
     .down_host_err(down_host_err),
     .down_host_rdata(down_host_rdata),
     .up_host_req(up_host_req),
+    .up_host_expiring(up_host_expiring),
     .up_host_we(up_host_we),
     .up_host_addr(up_host_addr),
     .up_host_done(up_host_done),
@@ -373,6 +381,7 @@ module src_translator
     .n_in(n_in),
     .start_n(start_n),
     .down_host_req(down_host_req),
+    .down_host_expiring(down_host_expiring),
     .down_host_we(down_host_we),
     .down_host_addr(down_host_addr),
     .down_host_wdata(host_wdata),
@@ -405,6 +414,7 @@ module src_translator
     .dec_q(dec_q),
     .swap_j(swap_j),
     .dec_host_req(dec_host_req),
+    .dec_host_expiring(dec_host_expiring),
     .dec_host_we(dec_host_we),
     .dec_host_addr(dec_host_addr),
     .dec_host_sel(dec_host_sel),
@@ -482,6 +492,7 @@ module src_translator
     .z_i(z_i),
     .z_q(z_q),
     .int_host_req(int_host_req),
+    .int_host_expiring(int_host_expiring),
     .int_host_we(int_host_we),
     .int_host_addr(int_host_addr),
     .int_host_sel(int_host_sel),
@@ -508,6 +519,7 @@ module src_translator
     .z_i(z_i),
     .z_q(z_q),
     .up_host_req(up_host_req),
+    .up_host_expiring(up_host_expiring),
     .up_host_we(up_host_we),
     .up_host_addr(up_host_addr),
     .up_host_wdata(host_wdata),

@@ -17,6 +17,7 @@ module src_up_mixer
   input  logic [SAMPLE_WIDTH-1:0]  z_q,
 
   input  logic                     up_host_req,
+  input  logic                     up_host_expiring,
   input  logic                     up_host_we,
   input  logic [7:0]               up_host_addr,
   input  logic [31:0]              up_host_wdata,
@@ -155,7 +156,7 @@ module src_up_mixer
 
   // host access only while every channel is disabled, in a cycle with no
   // datapath read
-  assign host_request = up_host_req && request_seen && (host_state == HOST_IDLE);
+  assign host_request = up_host_req && request_seen && !up_host_expiring && (host_state == HOST_IDLE);
   assign host_refuse = host_request && (|chan_enable);
   assign host_go = host_request && !(|chan_enable) && !read_now;
 

@@ -306,3 +306,31 @@ endef
 resampler-handshake-bad:
 	$(call handshake_bad_rtl,request_late)
 	$(call handshake_bad_rtl,request_twice)
+
+# Three copies of the RTL in which a unit or the STICKY clear acts on a request in the cycle before its
+# time-out edge. The ports run must fail on the line of each expected file.
+TIMEOUT_EDGE := $(VERIFY)/timeout_edge
+
+define timeout_edge_bad_rtl
+	@rm -rf $(TIMEOUT_EDGE)/$(1) && mkdir -p $(TIMEOUT_EDGE)/$(1)
+	@cp -r rtl $(TIMEOUT_EDGE)/$(1)/
+	@patch -s -d $(TIMEOUT_EDGE)/$(1) -p1 --no-backup-if-mismatch < tests/cases/timeout_edge/$(1).patch \
+	  || { echo "the bad case no longer applies to the RTL"; exit 1; }
+	@echo "building the bench on the RTL of $(1).patch in $(TIMEOUT_EDGE)/$(1)"
+	@verilator $(VERILATOR_FLAGS) --Mdir $(TIMEOUT_EDGE)/$(1)/obj --top-module $(BENCH_TOP) -o bench -Itb \
+	  $(SRAM_MODELS) tests/cases/drift/clock_gate.sv $(addprefix $(TIMEOUT_EDGE)/$(1)/,$(DESIGN_FILES)) \
+	  $(BENCH_FILES) > $(TIMEOUT_EDGE)/$(1)/build.log 2>&1 || { tail -n 40 $(TIMEOUT_EDGE)/$(1)/build.log; exit 1; }
+	@$(TIMEOUT_EDGE)/$(1)/obj/bench +test=ports +seed=9 +period_ns=$(CORE_PERIOD) > $(TIMEOUT_EDGE)/$(1)/run.log 2>&1 || true
+	@grep -E '^BENCH' $(TIMEOUT_EDGE)/$(1)/run.log || true
+	@if grep -q '^BENCH PASS' $(TIMEOUT_EDGE)/$(1)/run.log; then echo "the ports run passed $(1).patch"; exit 1; fi
+	@grep -qE "^BENCH FAIL: $$(cat tests/cases/timeout_edge/$(1).expected)" $(TIMEOUT_EDGE)/$(1)/run.log \
+	  || { echo "missing failure: $$(cat tests/cases/timeout_edge/$(1).expected)"; exit 1; }
+	@echo "the ports run failed on $(1).patch, as it should"
+endef
+
+.PHONY: timeout-edge-bad
+
+timeout-edge-bad:
+	$(call timeout_edge_bad_rtl,units)
+	$(call timeout_edge_bad_rtl,mixers)
+	$(call timeout_edge_bad_rtl,sticky)

@@ -19,4 +19,6 @@
     port_ratio_write();
     restart_observation();
     port_disable_at_start();
+    restart_observation();
+    port_timeout_edge();
   endtask

@@ -307,3 +307,152 @@
     memory_expect(DOWN_TABLE, 11, "down table word after a timed-out write");
     memory_expect(DEC_B, 5, "shadow word after a timed-out write");
   endtask
+
+  // time-out edge: writes that time out while the core clock is stopped, with the clock back at or
+  // around the time-out edge E + 512
+  localparam int EDGE_TRIALS = 11;
+
+  int edge_resumed;
+
+  // Trials 0 to 2 stop the clock before the write and resume it at E + 511, E + 512 and E + 513. Later
+  // trials keep it running at the write, stop it after core edge (trial - 3) counted from E, and
+  // resume it at E + 512, so that a unit can be left with a request it saw before the stop.
+  task automatic edge_clock(input int trial);
+    longint target;
+    wait (engine_write_accept >= 0);
+    if (trial >= 3) begin
+      for (int k = 0; k <= trial - 3; k++)
+        @(posedge core_clk);
+      core_run = 0;
+      target = engine_write_accept + TIMEOUT_RESPONSE;
+    end else
+      target = engine_write_accept + TIMEOUT_RESPONSE - 1 + trial;
+    wait (axi_cycles >= target - 1);
+    core_run = 1;
+    @(posedge core_clk);
+    edge_resumed = axi_cycles;
+    if (edge_resumed != target)
+      fail($sformatf("time-out edge: the core clock resumed at axi edge %0d, meant for %0d", edge_resumed, target));
+  endtask
+
+  task automatic edge_drive(input int trial, input logic [15:0] address, input logic [31:0] data);
+    if (trial < 3)
+      stop_core();
+    engine_write_accept = -1;
+    fork
+      engine_drive(address, data, 4'hf, 0, -1, -1);
+      edge_clock(trial);
+    join
+    core_wait(20);
+  endtask
+
+  // The answer and the effect must agree. With the clock stopped through the time-out edge the
+  // write has not completed, so it ends with SLVERR.
+  task automatic edge_expect(input int trial, input bit changed, input string what);
+    string answer;
+    string effect;
+    answer = engine_write_response === OKAY ? "OKAY" : "SLVERR";
+    effect = changed ? "was" : "was not";
+    if (engine_write_response !== OKAY && engine_write_response !== SLVERR)
+      fail($sformatf("%s, trial %0d: answered %b", what, trial, engine_write_response));
+    else if ((engine_write_response === OKAY) != changed)
+      fail($sformatf("%s, clock back at axi edge E + %0d (trial %0d): answered %s, but the write %s done", what,
+                     edge_resumed - engine_write_accept, trial, answer, effect));
+    if (engine_write_response === SLVERR && engine_write_answer - engine_write_accept != TIMEOUT_RESPONSE)
+      fail($sformatf("%s, trial %0d: SLVERR after %0d axi cycles from the held request, expected %0d", what, trial,
+                     engine_write_answer - engine_write_accept, TIMEOUT_RESPONSE));
+    if ((trial == 1 || trial == 2) && engine_write_response !== SLVERR)
+      fail($sformatf("%s, clock back at axi edge E + %0d: answered %b, expected SLVERR", what,
+                     edge_resumed - engine_write_accept, engine_write_response));
+  endtask
+
+  // underflow on channels 0 and 1 at step 2, overflow on channels 2 and 3 at step 0.5
+  task automatic edge_sticky_fill(output logic [31:0] sticky);
+    longint started;
+    for (int c = 0; c < 4; c++)
+      configure_channel(c, 0, 0, c < 2 ? 24'h800000 : 24'h200000);
+    enable_mask = 8'h0f;
+    write_control();
+    started = axi_cycles;
+    forever begin
+      read_register(16'h0018, sticky);
+      if ((sticky[15:0] & 16'h030c) == 16'h030c)
+        break;
+      if (axi_cycles - started > 20000) begin
+        fail($sformatf("time-out edge: STICKY %h, expected 030c from four channels at the step limits", sticky[15:0]));
+        break;
+      end
+      axi_wait(64);
+    end
+    enable_mask = 0;
+    write_control();
+    core_wait(200);
+    read_register(16'h0018, sticky);
+  endtask
+
+  task automatic port_timeout_edge();
+    int regions [4];
+    string names [4];
+    int word;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] data;
+    logic [31:0] sticky;
+    logic [1:0] response;
+    int okay_count;
+    int slverr_count;
+    watchdog_ns = $realtime + 2.0e6;
+    regions = '{DEC_A, INT_A, DOWN_TABLE, UP_TABLE};
+    names = '{"DEC_COEF_A", "INT_COEF_A", "DOWN_TABLE", "UP_TABLE"};
+
+    // every channel off, root gate forced open, bank A the shadow of every channel
+    bring_up(0, 8'hff);
+    verify_on = 0;
+    poll_on = 0;
+    wait (!polling);
+    okay_count = 0;
+    slverr_count = 0;
+
+    // a write to each unit
+    for (int u = 0; u < 4; u++) begin
+      for (int t = 0; t < EDGE_TRIALS; t++) begin
+        word = 16 + 3 * t;
+        old_word = random_word();
+        new_word = ~old_word;
+        memory_load(regions[u], word, old_word);
+        edge_drive(t, address_of(regions[u], word), new_word);
+        axi_read(address_of(regions[u], word), data, response);
+        if (response !== OKAY || (data !== old_word && data !== new_word))
+          fail($sformatf("time-out edge: %s word %0d read %b with %h after trial %0d, expected %h or %h", names[u],
+                         word, response, data, t, old_word, new_word));
+        edge_expect(t, data === new_word, $sformatf("write to %s word %0d", names[u], word));
+        if (engine_write_response === OKAY)
+          okay_count++;
+        else
+          slverr_count++;
+        memory_load(regions[u], word, data);
+      end
+    end
+
+    // a STICKY write with bits set, refilled after each clear
+    edge_sticky_fill(sticky);
+    for (int t = 0; t < EDGE_TRIALS; t++) begin
+      if (sticky[15:0] == 16'h0000)
+        edge_sticky_fill(sticky);
+      edge_drive(t, 16'h0018, 32'h0000_ffff);
+      read_register(16'h0018, data);
+      if (data[15:0] !== sticky[15:0] && data[15:0] !== 16'h0000)
+        fail($sformatf("time-out edge: STICKY reads %h after trial %0d, expected %h or 0000", data[15:0], t,
+                       sticky[15:0]));
+      edge_expect(t, data[15:0] === 16'h0000, "STICKY write");
+      if (engine_write_response === OKAY)
+        okay_count++;
+      else
+        slverr_count++;
+      sticky = data;
+    end
+    note($sformatf("time-out edge: %0d writes answered OKAY and done, %0d answered SLVERR and not done",
+                   okay_count, slverr_count));
+    if (okay_count == 0 || slverr_count == 0)
+      fail("time-out edge: the trials gave only one kind of answer, so the case was not exercised");
+  endtask

@@ -879,7 +879,12 @@ both outcomes are correct.
      - SLVERR 512 ``axi_clk`` cycles after the slave holds the request,
        also when a read and a write are held together, and nothing
        changes. Register accesses of the other direction are answered
-       meanwhile.
+       meanwhile. If the clock resumes at the time-out edge or later, the
+       access still ends with SLVERR and nothing changes. If it resumes
+       earlier, an access that the unit takes on a core edge before the
+       time-out edge completes with OKAY, and any other ends with SLVERR
+       and changes nothing. The mixers take a request one core edge after
+       they first see it.
    * - Memory access while the root gate is closed
      - The pending access opens the gate, and the access completes
        normally.
@@ -891,8 +896,10 @@ both outcomes are correct.
      - SLVERR 512 ``axi_clk`` cycles after the slave holds the write, and
        every bit keeps its value. Reads are answered meanwhile, except a
        read of ``STICKY`` presented in the same cycle, which is answered
-       after the write. If the clock resumes within that time, the clear is done
-       and the write ends with OKAY.
+       after the write. If the clock resumes at the 511th edge or earlier, the
+       clear is done and the write ends with OKAY. If it resumes at the
+       time-out edge or later, the write ends with SLVERR and every bit
+       keeps its value.
    * - ``STICKY`` write while the root gate is closed
      - The pending write opens the gate, the clear is done, and the
        write ends with OKAY.

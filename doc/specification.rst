@@ -1127,13 +1127,22 @@ request has fallen. Only the requests are cleared by the AXI reset, so an
 AXI reset can drop a request but never change what it qualifies. These
 paths are timed like any other core path.
 
+A request that times out falls at an ``axi_clk`` edge that can also be
+the first edge of a resumed core clock, which still sees the request
+high. Each unit therefore gets an expiring flag as well, set in the
+cycle before the time-out edge of the request that it holds, and starts
+no request while it is set. The ``STICKY`` clear is withheld in the same
+cycle. A write that a unit starts before the time-out edge shows done at
+that edge, so the answer follows what the unit did, whatever state a
+stopped clock has left in the unit.
+
 The resets are asserted asynchronously, and neither the flow nor
 sign-off times the paths from their assertion. A register that takes a
 value from a register of the other domain, which that domain's reset
 clears at once, is allowed only where the reset crossing check (``make
 check-reset-crossings``) lists it with its reason. The listed cases are
 the synchronizer of the domain resets, the core copy of the enables, the
-host requests, per-channel configuration, the root gate request, ``ARM``
+host requests and their expiring flags, per-channel configuration, the root gate request, ``ARM``
 and its clears, the ``STICKY`` clears, and the single-bit reads of
 ``BANK`` and ``DOMAIN.gate_en``.
 

@@ -131,16 +131,19 @@ module src_resampler
   logic                                   fraction_carry;
   logic [1:0]                             whole_step;
   logic [MU_WIDTH-1:0]                    mu_next;
-  logic [15:0]                            base_stay;
-  logic [15:0]                            base_step;
   logic [15:0]                            base_next;
   logic [3:0]                             job_count;
-  logic [3:0]                             count_stay;
-  logic [3:0]                             count_step;
   logic [3:0]                             count_next;
-  logic                                   short_stay;
-  logic                                   short_step;
   logic                                   shortage;
+
+  // The two candidates of each carry select are kept as nets, because synthesis otherwise folds the
+  // select into the +1 carry chain and puts that chain in series after the fraction carry.
+  (* keep *) logic [15:0]                 base_stay;
+  (* keep *) logic [15:0]                 base_step;
+  (* keep *) logic [3:0]                  count_stay;
+  (* keep *) logic [3:0]                  count_step;
+  (* keep *) logic                        short_stay;
+  (* keep *) logic                        short_step;
 
   logic                                   work_valid;
   logic [2:0]                             work_channel;

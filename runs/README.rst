@@ -356,3 +356,19 @@ Runs
      - 0
      - no marker
      - 1.625
+   * - `Time-out mend, first layout <timeout-1.rst>`_
+     - repair round 1 of RTL 1fbf868, stopped in round 2
+     - -0.698 (from -0.718 extracted)
+     - -56.3
+     -
+     - 0
+     - 0 (router)
+     -
+   * - `Time-out mend, carry selects kept <timeout-1.rst>`_
+     - repair round 1 of RTL 9bda174
+     - -0.167 (from -0.173 extracted)
+     -
+     - -0.008 (repair stage)
+     - 0
+     - 0 (router)
+     -

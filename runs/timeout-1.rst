@@ -56,6 +56,57 @@ the mend (``int_host_expiring`` stuck at 1) and the workload run caught it. ``ma
 check-reset-crossings`` lists the flags' crossings from the AXI engines' state and timers into the
 units and the resampler with their reasons and passes with 0 failures. Its bad case still fails.
 
+Layout
+------
+
+The mended RTL went through the whole flow (``make final`` at 8 threads). Synthesis mapped the
+resampler afresh, although its RTL had not changed (504,108 um2 against 500,185 um2 in release
+1.3), and the base registers came out slow from placement on:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Core setup WNS (ns)
+     - placement
+     - global route
+     - detailed route, extracted
+     - repair round 1
+   * - release 1.3 (RTL dfbb9e9)
+     - -0.547
+     - -0.301
+     - -0.143
+     - +0.006
+   * - 1fbf868
+     - -0.870
+     - -0.618
+     - -0.718
+     - -0.698
+   * - 9bda174
+     - -0.357
+     - -0.265
+     - -0.173
+     - -0.167
+
+On 1fbf868 the worst path ran from ``job_mu[1]`` through the fraction carry (5.56 ns) and then
+through a chain of ``nor3``, ``nand4`` and a fanout-8 ``xnor2_1`` to ``base[14]`` (9.18 ns). Synthesis
+had folded the multiplexer that the carry drives into the +1 carry chain of the read point, so the
+chain's lookahead followed the carry. The setup repair of round 1 found nothing to size on it
+(RSZ-0075 on every driver of the path) and left -0.698 ns, so the run was stopped in round 2.
+
+Commit 9bda174 keeps the two candidates of each carry select (``base_stay`` and ``base_step``,
+the count and the shortage test) as nets with a keep attribute, so that the carry reaches the
+register through one multiplexer. At placement the base registers are no longer among the worst
+endpoints, which are now ``u_up_mixer/term[32]`` (-0.36 ns), ``u_resampler/v2_i[3]`` and
+``u_interpolator/z_i[0]``, and global route reads -0.265 ns with one hold miss of -0.026 ns before
+repair. The detailed route (folder ``route-7d2e4cbb6201``, 4,690 s, no violation left by the
+router) read -0.173 ns extracted at ``u_interpolator/z_i[0]``, near release 1.3's -0.143 ns. The
+first round of the repair stage (folder ``eco-b64fd60bee43``) added eleven clock buffers for 29
+registers at the ends of the interpolator's add and left -0.167 ns at ``u_interpolator/z_q[4]``,
+hold at -0.008 ns and three electrical misses at 96% of a limit. The figures come from the stage
+reports and the repair stage's log. The later rounds, the trim round and the final stage had not
+ended when this record was written.
+
 Not covered
 -----------
 

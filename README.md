@@ -25,6 +25,14 @@ setup and +0.020 ns hold met, and every own check passed on the same database. I
 passed (runs/release-3.rst). The table below gives release 1.3's figures and names the run that
 gave each. The signal pins lie at other places than in release 1.1 (doc/integration.rst, Pins).
 
+Main carries one more RTL mend since release 1.3. A memory write or `STICKY` write that timed out
+while the core clock was stopped could be done when the clock resumed at the time-out edge, although
+it was answered SLVERR. The AXI slave now flags each request in the cycle before its time-out edge,
+and no unit starts a request, nor is a `STICKY` clear applied, under that flag. The ports run has a
+case that fails on the RTL before the mend and passes after it (runs/timeout-1.rst). The layout of
+this RTL is not signed off yet, so release 1.3 stays the signed-off release, and the table below
+gives release 1.3's figures (state of the new layout under Status).
+
 Release 1.1 (commit ac2d8f1, tag `v1.1`, runs/release-2.rst) was the signed-off release before it.
 Release 1.2 was to rebuild the block with the margins that a chip team needs. Its design and flow
 changes are in the tree (the trimmed step added in carry-select blocks, wire estimates fitted to the
@@ -118,7 +126,26 @@ or resized cells, undoes resizes that the legalizer moved over 10 um and ends it
 that stops with an error, and a trim stage with one more round (+0.061 ns, runs/repair-5.rst); the
 recorded full sign-off (runs/signoff-6.rst) and the release run (runs/release-3.rst).
 
+Closed since release 1.3 (runs/timeout-1.rst): the host memory port's time-out at the edge where a
+stopped core clock resumes. The expiring flag of each unit request and the withheld `STICKY` clear
+(commit 1fbf868), the ports run's case `port_timeout_edge` with 55 trials, which fails 18 times on the
+RTL before the mend (commit bdf97b7), `make -f mk/verify.mk timeout-edge-bad` with three bad cases,
+the flags' reset crossings with their reasons, and the answer at the time-out edge in the interface
+document (Requests that meet). Function checks, coverage and mutants pass on commit 9bda174 with the
+five survivors of before, and the Icarus restart run on the RTL gives 5.2, 4.9 and 4.5 channel
+samples over 40,174 cycles with every output known.
+
 Open and noted:
+
+- The layout of the mended RTL is not signed off. Its first flow run (RTL 1fbf868) read -0.718 ns
+  of setup after detailed routing, because synthesis had folded the resampler's carry select into
+  the read point's +1 carry chain, and it was stopped in the repair stage. Commit 9bda174 keeps the
+  select's candidates as nets, which gave -0.357 ns at placement and -0.265 ns at global route
+  against release 1.3's -0.547 and -0.301 (runs/timeout-1.rst). Its detailed route (folder
+  `route-7d2e4cbb6201`, no violation left by the router) read -0.173 ns extracted, and the first
+  round of the repair stage left -0.167 ns at `u_interpolator/z_q[4]` with hold at -0.008 ns. The
+  later repair rounds, the trim round, the final stage, the recorded sign-off, the hand-off views and
+  the release run of this RTL remain.
 
 - The bench figures of the mended RTL differ from release 1.1's: `bench_cycles` 19,578 (one more
   axi cycle a table access), restart match rx 5.2, tx 4.9, core 4.5 channel samples over 39,722
@@ -213,7 +240,8 @@ icarus-restart-netlist scan-shift`, each with a `-bad` target that shows it fail
 swapped in before it was loaded, and `make -f mk/verify.mk branch-alignment-bad` the rates run
 failing a resampler that is late when every channel's branch 0 falls in one slot. `make -f
 mk/verify.mk resampler-handshake-bad` shows the resampler's handshake assertions stopping the bench
-on two faulty interpolators.
+on two faulty interpolators, and `make -f mk/verify.mk timeout-edge-bad` the ports run failing on
+three copies of the RTL that act on a request in the cycle before its time-out edge.
 
 The place stage adds the spare cells for metal-only fixes (flow/spares.tcl). `make spare-map` lists
 the spares of the placed database (or of `SPARE_DB`), their largest distance from a register and a

@@ -365,10 +365,10 @@ Runs
      - 0 (router)
      -
    * - `Time-out mend, carry selects kept <timeout-1.rst>`_
-     - repair round 1 of RTL 9bda174
-     - -0.167 (from -0.173 extracted)
+     - repair rounds 1 and 2 of RTL 9bda174
+     - -0.210 (round 2; -0.167 after round 1, -0.173 extracted)
      -
-     - -0.008 (repair stage)
+     - +0.052 (repair stage)
      - 0
      - 0 (router)
      -

@@ -103,9 +103,30 @@ repair. The detailed route (folder ``route-7d2e4cbb6201``, 4,690 s, no violation
 router) read -0.173 ns extracted at ``u_interpolator/z_i[0]``, near release 1.3's -0.143 ns. The
 first round of the repair stage (folder ``eco-b64fd60bee43``) added eleven clock buffers for 29
 registers at the ends of the interpolator's add and left -0.167 ns at ``u_interpolator/z_q[4]``,
-hold at -0.008 ns and three electrical misses at 96% of a limit. The figures come from the stage
-reports and the repair stage's log. The later rounds, the trim round and the final stage had not
-ended when this record was written.
+hold at -0.008 ns and three electrical misses at 96% of a limit. The second round sized up four
+slow stages and buffered one, mended hold to +0.052 ns, and left setup at -0.210 ns at the same
+endpoint, whose data arrived 0.17 ns later (8.938 ns against 8.767 ns) while its required time moved
+0.13 ns later. The stage therefore does not converge on this layout as it did on release 1.3's, and
+the cause of the later arrival was not traced. The figures come from the stage reports and the
+repair stage's logs (``eco: round 1`` and ``eco: round 2`` lines). The third round, the trim round and
+the final stage had not ended when this record was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - RTL 9bda174, repair stage
+     - Setup (ns), worst endpoint
+     - Hold (ns)
+   * - extracted, before round 1
+     - -0.173, ``z_i[0]``
+     - -
+   * - after round 1
+     - -0.167, ``z_q[4]``
+     - -0.008
+   * - after round 2
+     - -0.210, ``z_q[4]``
+     - +0.052
 
 Not covered
 -----------

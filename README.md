@@ -144,8 +144,10 @@ Open and noted:
   against release 1.3's -0.547 and -0.301 (runs/timeout-1.rst). Its detailed route (folder
   `route-7d2e4cbb6201`, no violation left by the router) read -0.173 ns extracted, and the first
   round of the repair stage left -0.167 ns at `u_interpolator/z_q[4]` with hold at -0.008 ns. The
-  later repair rounds, the trim round, the final stage, the recorded sign-off, the hand-off views and
-  the release run of this RTL remain.
+  second round mended hold (+0.052 ns) but left setup at -0.210 ns at the same endpoint, whose data
+  arrived 0.17 ns later than after round 1, so the stage does not converge on this layout as it did
+  on release 1.3's. The cause was not traced. The third round, the trim round, the final stage, the
+  recorded sign-off, the hand-off views and the release run of this RTL remain.
 
 - The bench figures of the mended RTL differ from release 1.1's: `bench_cycles` 19,578 (one more
   axi cycle a table access), restart match rx 5.2, tx 4.9, core 4.5 channel samples over 39,722

@@ -217,6 +217,22 @@ dict for {pin fields} $weak {
     continue
   }
 
+  # A gate whose only load is a buffer already drives no more than that buffer's input: another
+  # buffer would only add a stage. In round 2 of the second layout of the time-out mend (RTL
+  # 9bda174), an a221oi_1 whose only load was the buffer that round 1 had put beside it got a
+  # second buffer in front of the first, and the path to u_interpolator/z_q[4] lost 0.17 ns.
+  set loads {}
+  foreach load [$net getITerms] {
+    if {$load ne $iterm} {
+      lappend loads $load
+    }
+  }
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    incr weak_skipped
+    puts "eco: weak stage $pin left: its only load is a buffer"
+    continue
+  }
+
   # next size up, where the kit has one
   set target [eco_next_size $master_name]
   if {$target ne "NULL" && [regexp {_([12])$} $master_name]} {
@@ -226,12 +242,6 @@ dict for {pin fields} $weak {
   }
 
   # otherwise a buffer beside the gate
-  set loads {}
-  foreach load [$net getITerms] {
-    if {$load ne $iterm} {
-      lappend loads $load
-    }
-  }
   incr weak_buffers
   set buffer [odb::dbInst_create $block $buffer_master eco_weak_buf_${round}_$weak_buffers]
   set out [odb::dbNet_create $block eco_weak_net_${round}_$weak_buffers]
@@ -252,13 +262,19 @@ puts "eco: [dict size $weak] slow stages on paths within $slack_margin ns, $wide
 # four-term add and saturate, 41 levels), captured by registers whose clock arrives earlier than
 # that of the registers launching into them, while the paths that these registers launch have
 # slack to spare. Such a register gets its clock later: the registers of one leaf net that qualify
-# move to a new net behind one clock buffer. A register qualifies only if its setup slack at D is
-# under the target, its own paths keep the target after the shift, and its hold slack at D keeps
-# the hold target after it. The shift is taken as the buffer's delay at the slow corner, which is
-# also an upper bound at the fast corner.
+# move to a new net behind a chain of clock buffers. A register qualifies only if its setup slack
+# at D is under the target, its own paths keep the target after the shift, and its hold slack at D
+# keeps the hold target after it. Each buffer's shift is taken as its delay at the slow corner for
+# those two bounds (ECO_SKEW_SHIFT), which is also an upper bound at the fast corner, and as the
+# least shift that one buffer was measured to give for the count that the setup slack needs
+# (ECO_SKEW_STEP: 0.08 to 0.1 ns on the routed release 1.3 and time-out mend layouts). With one
+# buffer a register a round, registers of the time-out mend's layout that needed 0.2 ns and had
+# room for it on their own paths took three rounds and more.
 set skew_target [eco_margin ECO_SETUP_TARGET 0.06]
 set skew_hold_target [eco_margin ECO_HOLD_TARGET 0.03]
 set skew_shift [eco_margin ECO_SKEW_SHIFT 0.12]
+set skew_step [eco_margin ECO_SKEW_STEP 0.08]
+set skew_most [eco_margin ECO_SKEW_MOST 3]
 set skew_master [eco_margin ECO_SKEW_BUFFER sg13g2_buf_8]
 proc eco_worst {args} {
   set ends [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack]
@@ -274,9 +290,10 @@ set skew_refused 0
 set skew_endpoints {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $skew_target -sort_by_slack] {
-  lappend skew_endpoints [get_property $path_end endpoint]
+  lappend skew_endpoints [list [get_property $path_end endpoint] [get_property $path_end slack]]
 }
-foreach pin $skew_endpoints {
+foreach entry $skew_endpoints {
+  lassign $entry pin slack
   if {[get_property $pin lib_pin_name] ne "D"} {
     continue
   }
@@ -289,15 +306,22 @@ foreach pin $skew_endpoints {
   incr skew_considered
   set out [eco_worst -path_delay max -from $cell]
   set hold [eco_worst -path_delay min -to $pin]
-  if {$out - $skew_shift < $skew_target || $hold - $skew_shift < $skew_hold_target} {
+  set need [expr {int(ceil(($skew_target - $slack) / $skew_step))}]
+  set room_out [expr {int(floor(($out - $skew_target) / $skew_shift))}]
+  set room_hold [expr {int(floor(($hold - $skew_hold_target) / $skew_shift))}]
+  set count [expr {min($need, $room_out, $room_hold, $skew_most)}]
+  if {$count < 1} {
     incr skew_refused
     puts [format "eco: skew refused for %s: setup from it %.3f ns, hold at D %.3f ns" $cell_name $out $hold]
     continue
   }
-  dict lappend skew_groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+  puts [format "eco: skew of %d buffers for %s: setup at D %.3f ns, from it %.3f ns, hold at D %.3f ns" \
+    $count $cell_name $slack $out $hold]
+  dict lappend skew_groups [list [get_full_name [get_nets -of_objects $clock_pin]] $count] $clock_pin
 }
 set skew_buffers 0
-dict for {net_name pins} $skew_groups {
+dict for {key pins} $skew_groups {
+  lassign $key net_name count
   set sx 0.0
   set sy 0.0
   foreach pin $pins {
@@ -307,15 +331,15 @@ dict for {net_name pins} $skew_groups {
   }
   set units [$block getDbUnitsPerMicron]
   set location [list [expr {$sx / [llength $pins] / $units}] [expr {$sy / [llength $pins] / $units}]]
-  incr skew_buffers
-  insert_buffer -buffer_cell $skew_master -net [get_nets $net_name] -load_pins $pins -location $location \
-    -buffer_name eco_skew_buf_${round}_$skew_buffers -net_name eco_skew_net_${round}_$skew_buffers
-  foreach net [$block getNets] {
-    if {[string match eco_skew_net_${round}_$skew_buffers* [$net getName]]} {
-      $net setSigType CLOCK
-    }
+  set net [get_nets $net_name]
+  for {set k 0} {$k < $count} {incr k} {
+    incr skew_buffers
+    insert_buffer -buffer_cell $skew_master -net $net -load_pins $pins -location $location \
+      -buffer_name eco_skew_buf_${round}_$skew_buffers -net_name eco_skew_net_${round}_$skew_buffers
+    set net [get_nets -of_objects [lindex $pins 0]]
+    [sta::sta_to_db_net $net] setSigType CLOCK
   }
-  puts "eco: skew buffer $skew_buffers on $net_name for [llength $pins] registers"
+  puts "eco: $count skew buffers on $net_name for [llength $pins] registers"
 }
 puts "eco: $skew_considered registers under $skew_target ns at D, $skew_refused refused, $skew_buffers skew buffers"
 
@@ -343,8 +367,21 @@ set decap_masters {}
 foreach {name capacitance} $::env(DECAP_CELLS) {
   lappend decap_masters $name
 }
+# A cell that a repair adds stands where the repair put it, which is seldom on a row: it is counted
+# in the row that holds its centre. Up to the second layout of the time-out mend it was counted by
+# its own lower edge, which seldom matched a decap cell's, so mostly resized cells made room, and
+# new hold and clock buffers were legalized 45 to 170 um away. The rows above and below make way too, since
+# the legalizer looks for sites in both directions.
 set units [$block getDbUnitsPerMicron]
 set room [expr {int([eco_margin ECO_ROOM_UM 6] * $units)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_base ""
+foreach row [$block getRows] {
+  set y [lindex [$row getOrigin] 1]
+  if {$row_base eq "" || $y < $row_base} {
+    set row_base $y
+  }
+}
 set changed_rows [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -352,7 +389,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  dict lappend changed_rows [$box yMin] [list [expr {[$box xMin] - $room}] [expr {[$box xMax] + $room}]]
+  set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+  set row_y [expr {$row_base + (($centre - $row_base) / $row_height) * $row_height}]
+  foreach y [list [expr {$row_y - $row_height}] $row_y [expr {$row_y + $row_height}]] {
+    dict lappend changed_rows $y [list [expr {[$box xMin] - $room}] [expr {[$box xMax] + $room}]]
+  }
 }
 set decaps_removed 0
 foreach inst [$block getInsts] {

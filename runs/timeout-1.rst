@@ -100,33 +100,76 @@ register through one multiplexer. At placement the base registers are no longer 
 endpoints, which are now ``u_up_mixer/term[32]`` (-0.36 ns), ``u_resampler/v2_i[3]`` and
 ``u_interpolator/z_i[0]``, and global route reads -0.265 ns with one hold miss of -0.026 ns before
 repair. The detailed route (folder ``route-7d2e4cbb6201``, 4,690 s, no violation left by the
-router) read -0.173 ns extracted at ``u_interpolator/z_i[0]``, near release 1.3's -0.143 ns. The
-first round of the repair stage (folder ``eco-b64fd60bee43``) added eleven clock buffers for 29
-registers at the ends of the interpolator's add and left -0.167 ns at ``u_interpolator/z_q[4]``,
-hold at -0.008 ns and three electrical misses at 96% of a limit. The second round sized up four
-slow stages and buffered one, mended hold to +0.052 ns, and left setup at -0.210 ns at the same
-endpoint, whose data arrived 0.17 ns later (8.938 ns against 8.767 ns) while its required time moved
-0.13 ns later. The stage therefore does not converge on this layout as it did on release 1.3's, and
-the cause of the later arrival was not traced. The figures come from the stage reports and the
-repair stage's logs (``eco: round 1`` and ``eco: round 2`` lines). The third round, the trim round and
-the final stage had not ended when this record was written.
+router) read -0.173 ns extracted at ``u_interpolator/z_i[0]``, near release 1.3's -0.143 ns.
+
+Repair stage
+------------
+
+Each row below is a run of the repair stage on ``route-7d2e4cbb6201``, with the stage's own timing
+of its extraction (``eco: round`` lines of its logs, slow corner for setup, fast for hold):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
-   * - RTL 9bda174, repair stage
-     - Setup (ns), worst endpoint
-     - Hold (ns)
-   * - extracted, before round 1
-     - -0.173, ``z_i[0]``
-     - -
-   * - after round 1
-     - -0.167, ``z_q[4]``
-     - -0.008
-   * - after round 2
-     - -0.210, ``z_q[4]``
-     - +0.052
+   * - Folder, flow/eco.tcl
+     - round 1
+     - round 2
+     - round 3 and trim
+   * - ``eco-b64fd60bee43``, as in release 1.3
+     - -0.167 / -0.008
+     - -0.210 / +0.052
+     - cut by the end of a session
+   * - ``eco-be7e0fc9881e``, buffer rule and row room
+     - -0.154 / -0.007
+     - -0.108 / +0.051
+     - stopped in round 3
+   * - ``eco-be415baf606f``, also far-moved clock buffers taken out
+     - -0.226 / -0.007
+     - stopped
+     -
+   * - ``eco-6a4fb09c04ad``, also clock delay sized to the need (commit a9fa889)
+     - -0.114 / -0.007
+     - -0.034 / +0.051
+     - +0.064 / +0.051, trim +0.064 / +0.051
+
+Setup and hold in ns, worst of the core clock's paths. What each run showed:
+
+- ``eco-b64fd60bee43``: the path to ``u_interpolator/z_q[4]`` lost 0.17 ns in round 2 because the
+  weak-stage rule put a second buffer in front of the buffer that round 1 had put after the
+  ``a221oi_1`` at ``_19007_``, whose only load it was (read from the round's database in a session of
+  its own). The stage now leaves such a gate alone.
+- The same runs' logs show that new hold and clock buffers were legalized 45 to 170 um away. The
+  stage made room by removing decap cells in the row of a new cell's lower edge, but a new cell
+  stands where the repair put it, seldom on a row, so mostly resized cells got room. A new cell is
+  now counted in the row of its centre, and that row's neighbours make room too (201 decap cells
+  removed in round 1 against 8). Clock buffers still moved 38 to 69 um in the interpolator: within
+  20 um of ``z_q[4]`` and ``z_i[0]`` the cells are 83% and 94% logic by area, the rest decap and
+  fill (read from the detailed route's database).
+- ``eco-be415baf606f`` took the far-moved clock buffers out again (6 of 11 in round 1) and lost
+  their shift: -0.226 ns, so that change was dropped. Release 1.3's layout also met with clock
+  buffers moved 36 to 60 um (runs/repair-5.rst).
+- ``eco-be7e0fc9881e`` gained about 0.05 ns a round, one clock buffer of 0.08 to 0.1 ns a register
+  a round, and in round 2 refused ``z_q[3]`` for lack of room on its own paths; it was stopped in
+  round 3. The stage now gives a register as many buffers as its setup slack needs at 0.08 ns each,
+  bounded by its own paths and hold at 0.12 ns each and by three (commit a9fa889).
+- ``eco-6a4fb09c04ad`` gave 29 registers 31 buffers in round 1 (``z_i``, ``z_q``, five resampler
+  registers) and 18 in round 2; ``u_up_mixer/low_q[23]``, at the end of ``z_q[3]``'s own paths, took
+  one too, and in round 3 ``z_q[4]``, refused in round 2 with +0.176 ns on its own paths, had +0.247
+  and took its buffer. Round 3 met setup and hold; one fanout of 9 against 8 kept the stop test
+  from passing, and the trim round mended it (+0.064 / +0.051 ns, 0 electrical misses at 96%).
+  The make that drove this stage's rounds ended during round 2, when the processes of another run
+  were stopped; round 2's session ran to its end, round 3 was run by the recipe's own command, and
+  the stage's end marks were written as the recipe writes them, before ``make final`` went on with
+  the trim stage. Its round 1 gave the same figures as that of a second run with the same rounds
+  (-0.114 / -0.007 ns), which was stopped in round 2.
+- The final stage of that database stopped in its report with PSM-0069: four interpolator cells
+  (``_19131_``, ``_19239_``, ``_19403_``, ``_19640_``) stood flipped in their rows, VDD pin on the
+  VSS rail. Each was a resize that the repair stage had undone, giving back the old master and
+  place but not the old orientation. A new stage, flow/orient.tcl (commit 41d3a1c), turns every
+  standard cell to its row's orientation and routes the turned cells' nets again: 4 cells and
+  11 nets on this layout. The repair stage's undo itself is unchanged, since any edit of
+  flow/eco.tcl runs the stage again.
 
 Not covered
 -----------

@@ -372,3 +372,20 @@ Runs
      - 0
      - 0 (router)
      -
+   * - `Time-out mend, repair with one clock buffer a round <timeout-1.rst>`_
+     - repair rounds 1 and 2 of RTL 9bda174, stopped in round 3
+     - -0.108 (round 2; -0.154 after round 1)
+     -
+     - +0.051 (repair stage)
+     - 0
+     - 0 (router)
+     -
+   * - `Time-out mend, clock delay sized to the need <timeout-1.rst>`_
+     - repair rounds 1 to 3, trim, orientation stage and final of commit 6f11f68; recorded sign-off
+       fails the clock slew at one register and the own check of the core skew (0.666 ns)
+     - +0.064 (repair stage, trim round)
+     -
+     - +0.051 (repair stage)
+     - 0
+     - 0 (router)
+     -

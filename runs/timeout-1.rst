@@ -171,6 +171,40 @@ Setup and hold in ns, worst of the core clock's paths. What each run showed:
   11 nets on this layout. The repair stage's undo itself is unchanged, since any edit of
   flow/eco.tcl runs the stage again.
 
+Sign-off of the layout
+----------------------
+
+The orientation stage (folder ``orient-66d81f974bbb``, 890 s, no router violation) and the final
+stage (``final-6197c0e8c133``) ran, and ``make signoff SIGNOFF_FLAGS="--record -j 10"`` ran on a
+clean clone of commit 6f11f68 inside the project's parent folder, with ``build`` linked to the same
+stage folders. ``make views views-check`` on the same database read every view back (554 items
+passed). The layout is not signed off, for two clock-tree misses:
+
+- Sign-off's clocks check fails 2 of 28 items, the clock slew at
+  ``u_down_mixer/table_word[11]$_DFF_P_/CLK``: 225.04 ps against 150 ps at the typical corner, in
+  both modes (also seen alone with ``--only clocks --out build/signoff/clk14``). The clock tree
+  builder hung this register on ``clknet_8_28__leaf_core_gclk``, a net of the tree's upper level
+  whose other loads include leaf buffers about 100 um from the register, so its edge is slow. The repair stage did
+  not touch that net.
+- ``make check-clock-tree`` fails the core tree's skew: 0.666 ns from
+  ``u_decimator/dec_q[10]`` to ``u_interpolator/z_q[13]`` against the specification's 0.6 ns. The
+  latest sinks are the ``z_q`` registers behind the repair stage's chained clock buffers (latest
+  arrival 2.303 ns, within the 2.7 ns insertion limit). The stage bounds a register's clock delay by
+  its own paths and hold, but not by the tree's skew, and three buffers moved up to 85 um by the
+  legalizer gave more than the 0.12 ns each that the bound assumes.
+
+Every other group that had ended when this record was written passed, among them lock, design,
+bench, coverage, mutants, equivalence, structure, crossings, macros, power, LVS, routing, gatesim,
+rtl and IR drop, and the own checks of the accumulator path (+0.427 ns), four-state outputs, idle
+power (9.69%) and reset crossings (0 failures). runs/signoff.csv is not renewed from this run,
+since the layout is not signed off; it keeps release 1.3's figures.
+
+Both misses are for the next layout of this RTL. The repair stage needs a bound on each register's
+clock delay from the tree's earliest sink and the skew limit, read from the arrivals of the round,
+and the shift bound per buffer has to allow for a buffer that the legalizer moved away. The
+register on the upper-level net needs a leaf of its own, or a move to a nearby leaf net, before the
+repairs on the routed database.
+
 Not covered
 -----------
 

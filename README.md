@@ -30,8 +30,9 @@ while the core clock was stopped could be done when the clock resumed at the tim
 it was answered SLVERR. The AXI slave now flags each request in the cycle before its time-out edge,
 and no unit starts a request, nor is a `STICKY` clear applied, under that flag. The ports run has a
 case that fails on the RTL before the mend and passes after it (runs/timeout-1.rst). The layout of
-this RTL is not signed off yet, so release 1.3 stays the signed-off release, and the table below
-gives release 1.3's figures (state of the new layout under Status).
+this RTL is built to GDS and its recorded sign-off run of commit 6f11f68 fails two clock-tree
+items, so release 1.3 stays the signed-off release, and the table below gives release 1.3's
+figures (state of the new layout under Status).
 
 Release 1.1 (commit ac2d8f1, tag `v1.1`, runs/release-2.rst) was the signed-off release before it.
 Release 1.2 was to rebuild the block with the margins that a chip team needs. Its design and flow
@@ -134,20 +135,28 @@ the flags' reset crossings with their reasons, and the answer at the time-out ed
 document (Requests that meet). Function checks, coverage and mutants pass on commit 9bda174 with the
 five survivors of before, and the Icarus restart run on the RTL gives 5.2, 4.9 and 4.5 channel
 samples over 40,174 cycles with every output known.
+The repair stage's clock delay sized to the need, its buffer and room rules (commit a9fa889), and the
+orientation stage (commit 41d3a1c), both on the layout of 9bda174 (runs/timeout-1.rst).
 
 Open and noted:
 
-- The layout of the mended RTL is not signed off. Its first flow run (RTL 1fbf868) read -0.718 ns
-  of setup after detailed routing, because synthesis had folded the resampler's carry select into
-  the read point's +1 carry chain, and it was stopped in the repair stage. Commit 9bda174 keeps the
-  select's candidates as nets, which gave -0.357 ns at placement and -0.265 ns at global route
-  against release 1.3's -0.547 and -0.301 (runs/timeout-1.rst). Its detailed route (folder
-  `route-7d2e4cbb6201`, no violation left by the router) read -0.173 ns extracted, and the first
-  round of the repair stage left -0.167 ns at `u_interpolator/z_q[4]` with hold at -0.008 ns. The
-  second round mended hold (+0.052 ns) but left setup at -0.210 ns at the same endpoint, whose data
-  arrived 0.17 ns later than after round 1, so the stage does not converge on this layout as it did
-  on release 1.3's. The cause was not traced. The third round, the trim round, the final stage, the
-  recorded sign-off, the hand-off views and the release run of this RTL remain.
+- The layout of the mended RTL is not signed off (runs/timeout-1.rst). Commit 9bda174 keeps the
+  resampler's carry-select candidates as nets, after a first flow run had read -0.718 ns extracted
+  with the select folded into a +1 carry chain. Its detailed route read -0.173 ns extracted. The
+  repair stage now gives a register at the end of the longest adds as many clock buffers as its
+  setup slack needs (commit a9fa889), and with it rounds 1 to 3 and the trim round reached
+  +0.064 ns setup and +0.051 ns hold in the stage's own timing. A new orientation stage
+  (commit 41d3a1c) turns four cells that the repair stage's undone resizes had left flipped in their
+  rows. The recorded `make signoff` of commit 6f11f68 then failed two items:
+  - sign-off's clocks check, a clock slew of 225 ps against 150 ps at
+    `u_down_mixer/table_word[11]`, which the tree builder hung on an upper-level tree net;
+  - the own check of the core tree's skew, 0.666 ns against the specification's 0.6 ns, with the
+    `z_q` registers behind the repair stage's chained clock buffers as the latest sinks.
+  The repair stage needs a bound from the tree's skew, and that register a leaf of its own, before
+  the next layout. runs/signoff.csv keeps release 1.3's figures.
+- The repair stage undoes a far-moved resize without the cell's old orientation. The orientation
+  stage mends the result; the undo itself is unchanged, since any edit of flow/eco.tcl runs the
+  stage again.
 
 - The bench figures of the mended RTL differ from release 1.1's: `bench_cycles` 19,578 (one more
   axi cycle a table access), restart match rx 5.2, tx 4.9, core 4.5 channel samples over 39,722
@@ -225,14 +234,17 @@ and the reset crossing check with its bad case, then `signoff run --early` on th
 routing, decap cells and detailed routing, a repair stage on the routed database (flow/eco_extract.tcl
 and flow/eco.tcl: extracted wires with capacitance scaled for the slow, typical and fast corners by
 flow/eco_spef.tcl, design-rule repair, long two-pin wires split and other drivers over a limit sized
-up, hold repair, the slow stages of failing setup paths sized up or buffered, a clock buffer ahead
-of the registers that miss the setup target where their own paths and hold keep the targets, setup
-repair, design rules once more, decap cells beside new or resized cells removed, new cells
+up, hold repair, the slow stages of failing setup paths sized up or buffered (a gate whose only load is a buffer
+left alone), a chain of up to three clock buffers ahead of the registers that miss the setup
+target, as many as the slack needs and their own paths and hold allow, setup repair, design rules
+once more, decap cells in and beside the rows of new or resized cells removed, new cells
 legalized around locked ones, resizes that the legalizer moved over 10 um undone, the changed nets
 routed again on the rest, in up to three rounds until setup is at +0.06 ns, hold at +0.03 ns and no
 slew or capacitance is over 96% of its limit nor any fanout over 8; a round that stops with an error
 ends the rounds and leaves the database of the round before), a trim stage that runs one more such
-round with a stopped repair ending only itself (flow/trim.tcl, runs/repair-5.rst), and the final
+round with a stopped repair ending only itself (flow/trim.tcl, runs/repair-5.rst), an orientation
+stage that turns any cell flipped against its row and routes its nets again (flow/orient.tcl,
+runs/timeout-1.rst), and the final
 database with its GDS into `build/flow/`, each stage in a folder keyed on the content of its
 inputs. `make signoff` adds the full sign-off run
 and the project's own checks of the final layout: `make check-clock-tree check-accumulator-path

@@ -184,8 +184,8 @@ passed). The layout is not signed off, for two clock-tree misses:
   ``u_down_mixer/table_word[11]$_DFF_P_/CLK``: 225.04 ps against 150 ps at the typical corner, in
   both modes (also seen alone with ``--only clocks --out build/signoff/clk14``). The clock tree
   builder hung this register on ``clknet_8_28__leaf_core_gclk``, a net of the tree's upper level
-  whose other loads include leaf buffers about 100 um from the register, so its edge is slow. The repair stage did
-  not touch that net.
+  whose other loads include leaf buffers about 100 um from the register, so its edge is slow.
+  The repair stage's and trim round's logs do not name that net.
 - ``make check-clock-tree`` fails the core tree's skew: 0.666 ns from
   ``u_decimator/dec_q[10]`` to ``u_interpolator/z_q[13]`` against the specification's 0.6 ns. The
   latest sinks are the ``z_q`` registers behind the repair stage's chained clock buffers (latest
@@ -193,11 +193,43 @@ passed). The layout is not signed off, for two clock-tree misses:
   its own paths and hold, but not by the tree's skew, and three buffers moved up to 85 um by the
   legalizer gave more than the 0.12 ns each that the bound assumes.
 
-Every other group that had ended when this record was written passed, among them lock, design,
-bench, coverage, mutants, equivalence, structure, crossings, macros, power, LVS, routing, gatesim,
-rtl and IR drop, and the own checks of the accumulator path (+0.427 ns), four-state outputs, idle
-power (9.69%) and reset crossings (0 failures). runs/signoff.csv is not renewed from this run,
-since the layout is not signed off; it keeps release 1.3's figures.
+The run took 4,042 s and ended ``SIGNOFF FAIL src_translator (not signed off): 28 passed; failed:
+clocks``. Every other group passed, the goals among them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - This run (6f11f68)
+     - Release 1.3 (runs/signoff-6.rst)
+   * - setup, slow corner
+     - +0.0652 ns
+     - +0.0606 ns
+   * - hold, fast corner
+     - +0.0508 ns
+     - +0.0536 ns
+   * - static IR drop
+     - 0.140%
+     - 0.187%
+   * - power, typical corner
+     - 141.4 mW
+     - 142.8 mW
+   * - cells at synthesis, logic cells counted
+     - 91,912, 79,370
+     - 92,004, 79,600
+   * - cell area, wire length
+     - 1.6235 mm2, 5.154 m
+     - 1.6251 mm2, 5.227 m
+   * - DRC, LVS, routing
+     - pass (DRC 4,027 s)
+     - pass
+
+The own checks of the same run passed apart from the core skew: accumulator path +0.427 ns,
+four-state outputs known in 57,562 sampled core cycles, idle power 9.69% of the full load,
+electrical margin within 97% at both corners, reset crossings with 0 failures, Icarus restart on
+the RTL and the final netlist at 5.2, 4.9 and 4.5 channel samples over 40,174 cycles, scan shift
+through 20 chains (16,299 bits). runs/signoff.csv is not renewed from this run, since the layout is
+not signed off, and keeps release 1.3's figures.
 
 Both misses are for the next layout of this RTL. The repair stage needs a bound on each register's
 clock delay from the tree's earliest sink and the skew limit, read from the arrivals of the round,

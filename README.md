@@ -152,8 +152,9 @@ Open and noted:
     `u_down_mixer/table_word[11]`, which the tree builder hung on an upper-level tree net;
   - the own check of the core tree's skew, 0.666 ns against the specification's 0.6 ns, with the
     `z_q` registers behind the repair stage's chained clock buffers as the latest sinks.
-  The repair stage needs a bound from the tree's skew, and that register a leaf of its own, before
-  the next layout. runs/signoff.csv keeps release 1.3's figures.
+  Every other sign-off group passed, with setup at +0.0652 ns and hold at +0.0508 ns, and so did
+  the other own checks. The repair stage needs a bound from the tree's skew, and that register a
+  leaf of its own, before the next layout. runs/signoff.csv keeps release 1.3's figures.
 - The repair stage undoes a far-moved resize without the cell's old orientation. The orientation
   stage mends the result; the undo itself is unchanged, since any edit of flow/eco.tcl runs the
   stage again.
@@ -199,10 +200,10 @@ Open and noted:
   the same database, timed with the same wire values, reads -0.655 ns (runs/route-3.rst). Not
   explained.
 - Sign-off's power check runs at the typical corner only, and the SRAM power figures are estimates.
-- CI aims at 20 minutes. A dry run of commit dbf395a on a clean clone, with an empty environment
-  apart from PATH and the kit's path and beside the release run, passed in 976 s: function checks
-  312 s, flow to global placement 900 s and the reset crossing check 8 s beside them, early run
-  75 s.
+- CI aims at 20 minutes. A dry run of commit 21a2ed7 on a clean clone, with an empty environment
+  apart from PATH, HOME and the kit's path and beside the recorded sign-off's last DRC deck, passed
+  in 1,003 s: function checks 380 s, flow to global placement 914 s and the reset crossing check
+  9 s beside them, early run 89 s.
 
 ## Documents
 

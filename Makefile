@@ -58,8 +58,12 @@ ORIENT_INPUTS := flow/orient.tcl
 ORIENT_KEY := $(call key,$(ORIENT_INPUTS),$(TRIM_KEY))
 ORIENT_DIR := $(BUILD)/orient-$(ORIENT_KEY)
 
+LEAF_INPUTS := flow/leaf.tcl flow/eco_extract.tcl flow/eco_spef.tcl
+LEAF_KEY := $(call key,$(LEAF_INPUTS),$(ORIENT_KEY))
+LEAF_DIR := $(BUILD)/leaf-$(LEAF_KEY)
+
 FINAL_INPUTS := flow/stage_report.tcl flow/scan_list.tcl
-FINAL_KEY := $(call key,$(FINAL_INPUTS),$(ORIENT_KEY))
+FINAL_KEY := $(call key,$(FINAL_INPUTS),$(LEAF_KEY))
 FINAL_DIR := $(BUILD)/final-$(FINAL_KEY)
 
 # The flow's own folders stand in for the work folders of the stock flow.
@@ -71,7 +75,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 start = rm -rf $(1) && mkdir -p $(1)/results $(1)/logs $(1)/reports && date +%s > $(1)/started
 finish = echo $$(( $$(date +%s) - $$(cat $(1)/started) )) > $(1)/seconds && touch $(1)/done && ln -sfn $(notdir $(1)) $(BUILD)/$(2)
 
-.PHONY: all synth floorplan global place cts grt route eco trim orient final gds signoff ci-place check-floorplan \
+.PHONY: all synth floorplan global place cts grt route eco trim orient leaf final gds signoff ci-place check-floorplan \
   check-floorplan-bad early clean-stale
 
 all: place
@@ -86,6 +90,7 @@ route: $(ROUTE_DIR)/done
 eco: $(ECO_DIR)/done
 trim: $(TRIM_DIR)/done
 orient: $(ORIENT_DIR)/done
+leaf: $(LEAF_DIR)/done
 final: $(FINAL_DIR)/done
 gds: final
 ci-place: global check-floorplan check-floorplan-bad
@@ -194,10 +199,21 @@ $(ORIENT_DIR)/done: | $(TRIM_DIR)/done
 	  > $(ORIENT_DIR)/logs/make.log 2>&1
 	$(call finish,$(ORIENT_DIR),orient)
 
+# a clock buffer of its own for each register whose clock edge is slow (flow/leaf.tcl)
+$(LEAF_DIR)/done: | $(ORIENT_DIR)/done
+	$(call start,$(LEAF_DIR))
+	cp $(ORIENT_DIR)/results/5_route.odb $(ORIENT_DIR)/results/5_route.sdc $(LEAF_DIR)/results/
+	$(call orfs,$(LEAF_DIR)) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_7_extract \
+	  > $(LEAF_DIR)/logs/extract.log 2>&1
+	$(call orfs,$(LEAF_DIR)) CORNERS="slow typ fast" run RUN_SCRIPT=$(abspath flow/leaf.tcl) RUN_LOG_NAME_STEM=5_7_leaf \
+	  > $(LEAF_DIR)/logs/make.log 2>&1
+	rm -f $(LEAF_DIR)/results/eco_*.spef
+	$(call finish,$(LEAF_DIR),leaf)
+
 # final database, extraction and GDS
-$(FINAL_DIR)/done: | $(ORIENT_DIR)/done
+$(FINAL_DIR)/done: | $(LEAF_DIR)/done
 	$(call start,$(FINAL_DIR))
-	cp $(ORIENT_DIR)/results/5_route.odb $(ORIENT_DIR)/results/5_route.sdc $(FINAL_DIR)/results/
+	cp $(LEAF_DIR)/results/5_route.odb $(LEAF_DIR)/results/5_route.sdc $(FINAL_DIR)/results/
 	$(call orfs,$(FINAL_DIR)) do-finish > $(FINAL_DIR)/logs/make.log 2>&1
 	$(call orfs,$(FINAL_DIR)) do-gds > $(FINAL_DIR)/logs/gds.log 2>&1
 	REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc REPORT_SPEF=$(abspath $(FINAL_DIR))/results/6_final.spef \
@@ -259,8 +275,9 @@ early: $(GLOBAL_DIR)/done
 # Folders of earlier keys are kept for comparison until removed here.
 clean-stale:
 	for dir in $(BUILD)/synth-* $(BUILD)/floorplan-* $(BUILD)/global-* $(BUILD)/place-* $(BUILD)/cts-* \
-	  $(BUILD)/grt-* $(BUILD)/route-* $(BUILD)/eco-* $(BUILD)/trim-* $(BUILD)/orient-* $(BUILD)/final-*; do \
-	  case $$dir in $(SYNTH_DIR)|$(FLOORPLAN_DIR)|$(GLOBAL_DIR)|$(PLACE_DIR)|$(CTS_DIR)|$(GRT_DIR)|$(ROUTE_DIR)|$(ECO_DIR)|$(TRIM_DIR)|$(ORIENT_DIR)|$(FINAL_DIR)) ;; \
+	  $(BUILD)/grt-* $(BUILD)/route-* $(BUILD)/eco-* $(BUILD)/trim-* $(BUILD)/orient-* $(BUILD)/leaf-* \
+	  $(BUILD)/final-*; do \
+	  case $$dir in $(SYNTH_DIR)|$(FLOORPLAN_DIR)|$(GLOBAL_DIR)|$(PLACE_DIR)|$(CTS_DIR)|$(GRT_DIR)|$(ROUTE_DIR)|$(ECO_DIR)|$(TRIM_DIR)|$(ORIENT_DIR)|$(LEAF_DIR)|$(FINAL_DIR)) ;; \
 	  *) rm -rf $$dir ;; esac; done
 
 # checks of every landing

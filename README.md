@@ -245,7 +245,10 @@ slew or capacitance is over 96% of its limit nor any fanout over 8; a round that
 ends the rounds and leaves the database of the round before), a trim stage that runs one more such
 round with a stopped repair ending only itself (flow/trim.tcl, runs/repair-5.rst), an orientation
 stage that turns any cell flipped against its row and routes its nets again (flow/orient.tcl,
-runs/timeout-1.rst), and the final
+runs/timeout-1.rst), a clock leaf stage that gives each register whose clock slew at the typical
+corner is over 0.12 ns a clock buffer of its own in the nearest free span, in the register's
+placement region if it has one, and routes the changed nets again (flow/leaf.tcl, runs/leaf-1.rst),
+and the final
 database with its GDS into `build/flow/`, each stage in a folder keyed on the content of its
 inputs. `make signoff` adds the full sign-off run
 and the project's own checks of the final layout: `make check-clock-tree check-accumulator-path

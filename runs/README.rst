@@ -389,3 +389,12 @@ Runs
      - 0
      - 0 (router)
      -
+   * - `Clock leaf stage <leaf-1.rst>`_
+     - every stage of commit 5fc4d5b, clock leaf stage and final; recorded sign-off gives SIGNOFF
+       PASS, the own check of the core skew fails (0.666 ns)
+     - +0.0652 (sign-off, slow corner)
+     -
+     - +0.0461 (sign-off, fast corner)
+     - 0
+     - 0
+     - 1.6235

@@ -30,9 +30,11 @@ while the core clock was stopped could be done when the clock resumed at the tim
 it was answered SLVERR. The AXI slave now flags each request in the cycle before its time-out edge,
 and no unit starts a request, nor is a `STICKY` clear applied, under that flag. The ports run has a
 case that fails on the RTL before the mend and passes after it (runs/timeout-1.rst). The layout of
-this RTL is built to GDS and its recorded sign-off run of commit 6f11f68 fails two clock-tree
-items, so release 1.3 stays the signed-off release, and the table below gives release 1.3's
-figures (state of the new layout under Status).
+this RTL, with a clock leaf stage that gives a register on an upper-level tree net a clock buffer
+of its own, gave SIGNOFF PASS in the recorded sign-off run of commit 5fc4d5b (runs/leaf-1.rst), but
+the own clock-tree check reads a core skew of 0.666 ns against the specification's 0.6 ns. That miss
+stands in tb/pending, so the layout is not signed off, release 1.3 stays the signed-off release,
+and the table below gives release 1.3's figures (state of the new layout under Status).
 
 Release 1.1 (commit ac2d8f1, tag `v1.1`, runs/release-2.rst) was the signed-off release before it.
 Release 1.2 was to rebuild the block with the margins that a chip team needs. Its design and flow
@@ -137,24 +139,22 @@ five survivors of before, and the Icarus restart run on the RTL gives 5.2, 4.9 a
 samples over 40,174 cycles with every output known.
 The repair stage's clock delay sized to the need, its buffer and room rules (commit a9fa889), and the
 orientation stage (commit 41d3a1c), both on the layout of 9bda174 (runs/timeout-1.rst).
+The clock leaf stage (flow/leaf.tcl, commit 2d3f4af), which gives `u_down_mixer/table_word[11]` a
+clock buffer of its own. The worst register clock slew at the typical corner fell from 225.04 ps at
+that register to 93.5 ps at another, and sign-off's clocks check passes all 28 items
+(runs/leaf-1.rst).
 
 Open and noted:
 
-- The layout of the mended RTL is not signed off (runs/timeout-1.rst). Commit 9bda174 keeps the
-  resampler's carry-select candidates as nets, after a first flow run had read -0.718 ns extracted
-  with the select folded into a +1 carry chain. Its detailed route read -0.173 ns extracted. The
-  repair stage now gives a register at the end of the longest adds as many clock buffers as its
-  setup slack needs (commit a9fa889), and with it rounds 1 to 3 and the trim round reached
-  +0.064 ns setup and +0.051 ns hold in the stage's own timing. A new orientation stage
-  (commit 41d3a1c) turns four cells that the repair stage's undone resizes had left flipped in their
-  rows. The recorded `make signoff` of commit 6f11f68 then failed two items:
-  - sign-off's clocks check, a clock slew of 225 ps against 150 ps at
-    `u_down_mixer/table_word[11]`, which the tree builder hung on an upper-level tree net;
-  - the own check of the core tree's skew, 0.666 ns against the specification's 0.6 ns, with the
-    `z_q` registers behind the repair stage's chained clock buffers as the latest sinks.
-  Every other sign-off group passed, with setup at +0.0652 ns and hold at +0.0508 ns, and so did
-  the other own checks. The repair stage needs a bound from the tree's skew, and that register a
-  leaf of its own, before the next layout. runs/signoff.csv keeps release 1.3's figures.
+- The layout of the mended RTL is not signed off. Its recorded `make signoff` of commit 5fc4d5b
+  (runs/leaf-1.rst) gave SIGNOFF PASS with setup at +0.0652 ns and hold at +0.0461 ns, and every
+  own check passed except the core tree's skew in `make check-clock-tree`: 0.666 ns from
+  `u_decimator/dec_q[10]` to `u_interpolator/z_q[13]` against the specification's 0.6 ns. The `z_q`
+  registers behind the repair stage's chained clock buffers are the latest sinks. The repair stage
+  bounds a register's clock delay by its own paths and hold but not by the tree's skew, and three
+  buffers that the legalizer moved up to 85 um away gave more than the 0.12 ns each that its bound
+  assumes (runs/timeout-1.rst). The miss stands in tb/pending. runs/signoff.csv keeps release 1.3's
+  figures, and the integration notes give release 1.3's database.
 - The repair stage undoes a far-moved resize without the cell's old orientation. The orientation
   stage mends the result; the undo itself is unchanged, since any edit of flow/eco.tcl runs the
   stage again.
@@ -200,10 +200,10 @@ Open and noted:
   the same database, timed with the same wire values, reads -0.655 ns (runs/route-3.rst). Not
   explained.
 - Sign-off's power check runs at the typical corner only, and the SRAM power figures are estimates.
-- CI aims at 20 minutes. A dry run of commit 21a2ed7 on a clean clone, with an empty environment
-  apart from PATH, HOME and the kit's path and beside the recorded sign-off's last DRC deck, passed
-  in 1,003 s: function checks 380 s, flow to global placement 914 s and the reset crossing check
-  9 s beside them, early run 89 s.
+- CI aims at 20 minutes. A dry run of commit 2d3f4af on a clean clone, with an empty environment
+  apart from PATH, HOME and the kit's path and beside the repair stage's round 2 on seven cores,
+  passed in 663 s: function checks 291 s, flow to global placement 608 s and the reset crossing
+  check 6 s beside them, early run 54 s.
 
 ## Documents
 

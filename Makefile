@@ -45,7 +45,7 @@ ROUTE_INPUTS := flow/detail.mk flow/route_pre.tcl
 ROUTE_KEY := $(call key,$(ROUTE_INPUTS),$(GRT_KEY))
 ROUTE_DIR := $(BUILD)/route-$(ROUTE_KEY)
 
-ECO_INPUTS := flow/eco_spef.tcl flow/eco_extract.tcl flow/eco.tcl flow/electrical.tcl
+ECO_INPUTS := flow/eco_spef.tcl flow/eco_extract.tcl flow/eco.tcl flow/electrical.tcl flow/room.tcl flow/skew.tcl
 ECO_ROUNDS := 3
 ECO_KEY := $(call key,$(ECO_INPUTS),$(ROUTE_KEY) $(ECO_ROUNDS))
 ECO_DIR := $(BUILD)/eco-$(ECO_KEY)
@@ -58,7 +58,7 @@ ORIENT_INPUTS := flow/orient.tcl
 ORIENT_KEY := $(call key,$(ORIENT_INPUTS),$(TRIM_KEY))
 ORIENT_DIR := $(BUILD)/orient-$(ORIENT_KEY)
 
-LEAF_INPUTS := flow/leaf.tcl flow/eco_extract.tcl flow/eco_spef.tcl
+LEAF_INPUTS := flow/leaf.tcl flow/eco_extract.tcl flow/eco_spef.tcl flow/room.tcl flow/skew.tcl
 LEAF_KEY := $(call key,$(LEAF_INPUTS),$(ORIENT_KEY))
 LEAF_DIR := $(BUILD)/leaf-$(LEAF_KEY)
 

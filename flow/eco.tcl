@@ -3,9 +3,11 @@
 # (extracted in a session of their own by flow/eco_extract.tcl, scaled for each corner by
 # flow/eco_spef.tcl), times them at the slow, typical and fast corners, and repairs what they
 # miss: design rules (slew, capacitance, fanout), then the long wires that the design repair
-# leaves over a limit, then hold, then setup, then design rules once more. Only new and
-# resized cells move: every cell that was there before is locked through legalization. The nets
-# whose pins changed or moved lose their wires and get new global routes, and the detailed router
+# leaves over a limit, then hold, then setup, then design rules once more; before them, the
+# useful-skew buffers of earlier rounds that put a register over its clock tree's ceiling come out
+# again. Only new and resized cells move: every cell that was there before is locked through
+# legalization, and so is each new skew buffer, in the free span chosen for it. The nets whose
+# pins changed or moved lose their wires and get new global routes, and the detailed router
 # routes them on the routed rest. The stage runs in rounds, each a session of its own on the
 # database and parasitics that the round before left, until setup, hold and the electrical
 # margins are all met or the rounds run out.
@@ -13,6 +15,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join $::env(PROJECT_FLOW) lib.tcl]
 source [file join $::env(PROJECT_FLOW) eco_spef.tcl]
 source [file join $::env(PROJECT_FLOW) electrical.tcl]
+source [file join $::env(PROJECT_FLOW) room.tcl]
+source [file join $::env(PROJECT_FLOW) skew.tcl]
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set reports $::env(REPORTS_DIR)
@@ -68,6 +72,25 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $removed_fill fill cells removed"
 global_route -start_incremental
+
+# skew buffers over the tree's ceiling
+# The useful-skew step below counts each buffer that it adds at ECO_SKEW_TREE_SHIFT and places it
+# beside its registers, but only the round's extraction shows what the buffers gave. A register whose
+# arrival in the parasitics that this round starts from is over its tree's ceiling (flow/skew.tcl)
+# loses skew buffers of this stage that clock it (flow/skew.tcl, skew_plan_out). Each buffer's loads
+# go to the net that fed it, so every register below it loses that buffer's delay, and the repairs
+# below time the result.
+set skew_tree_shift [eco_margin ECO_SKEW_TREE_SHIFT 0.14]
+set decap_masters {}
+foreach {name capacitance} $::env(DECAP_CELLS) {
+  lappend decap_masters $name
+}
+set arrivals [skew_arrivals slow]
+set ceilings [skew_ceilings $arrivals]
+puts "eco: round start: [skew_summary $arrivals]"
+lassign [skew_plan_out $block $arrivals $ceilings eco] skew_out skew_over
+set skew_rerouted [skew_take_out $block $skew_out]
+puts "eco: $skew_over clock pins over their tree's ceiling, [llength $skew_out] skew buffers taken out"
 
 # repairs, design rules first
 # A buffer that a repair adds here is chosen before its wire exists, by wire load, and routed only
@@ -270,6 +293,16 @@ puts "eco: [dict size $weak] slow stages on paths within $slack_margin ns, $wide
 # (ECO_SKEW_STEP: 0.08 to 0.1 ns on the routed release 1.3 and time-out mend layouts). With one
 # buffer a register a round, registers of the time-out mend's layout that needed 0.2 ns and had
 # room for it on their own paths took three rounds and more.
+# Each buffer also adds to the spread of its clock tree, so the count is bounded as well by the
+# register's room under its tree's ceiling (flow/skew.tcl), with each buffer counted at
+# ECO_SKEW_TREE_SHIFT: above the late delay at the slow corner, 0.10 to 0.13 ns, that each skew
+# buffer of the four latest registers gave on the routed layout of commit 5fc4d5b. A buffer that the
+# legalizer moves far from its registers gives more, so each goes into the nearest free span of the
+# rows within ECO_SKEW_ROW_REACH of its registers, in their placement region if they have one, and a
+# chain ends where none is within ECO_SKEW_MOVE_LIMIT_UM. The interpolator is dense: within 4 rows
+# and 20 um, 9 of the 15 leaf nets of round 1 found no span, and the legalizer had taken such
+# buffers up to 85 um away and hold buffers up to 150 um. Whatever delay a farther buffer gives is
+# read by the next round's extraction, and the step above takes out what puts a register over.
 set skew_target [eco_margin ECO_SETUP_TARGET 0.06]
 set skew_hold_target [eco_margin ECO_HOLD_TARGET 0.03]
 set skew_shift [eco_margin ECO_SKEW_SHIFT 0.12]
@@ -283,6 +316,8 @@ proc eco_worst {args} {
   }
   return [get_property [lindex $ends 0] slack]
 }
+set arrivals [skew_arrivals slow]
+set ceilings [skew_ceilings $arrivals]
 set skew_groups [dict create]
 set skew_considered 0
 set skew_refused 0
@@ -309,10 +344,20 @@ foreach entry $skew_endpoints {
   set need [expr {int(ceil(($skew_target - $slack) / $skew_step))}]
   set room_out [expr {int(floor(($out - $skew_target) / $skew_shift))}]
   set room_hold [expr {int(floor(($hold - $skew_hold_target) / $skew_shift))}]
-  set count [expr {min($need, $room_out, $room_hold, $skew_most)}]
+  set sink [skew_sink $arrivals [get_full_name $clock_pin]]
+  if {[llength $sink]} {
+    lassign $sink tree arrival
+    set room_tree [expr {int(floor(([dict get $ceilings $tree] - $arrival) / $skew_tree_shift))}]
+  } else {
+    set tree none
+    set arrival 0
+    set room_tree 0
+  }
+  set count [expr {min($need, $room_out, $room_hold, $room_tree, $skew_most)}]
   if {$count < 1} {
     incr skew_refused
-    puts [format "eco: skew refused for %s: setup from it %.3f ns, hold at D %.3f ns" $cell_name $out $hold]
+    puts [format "eco: skew refused for %s: setup from it %.3f ns, hold at D %.3f ns, clock at %.3f ns in the %s tree (room for %d)" \
+      $cell_name $out $hold $arrival $tree $room_tree]
     continue
   }
   puts [format "eco: skew of %d buffers for %s: setup at D %.3f ns, from it %.3f ns, hold at D %.3f ns" \
@@ -320,26 +365,59 @@ foreach entry $skew_endpoints {
   dict lappend skew_groups [list [get_full_name [get_nets -of_objects $clock_pin]] $count] $clock_pin
 }
 set skew_buffers 0
+set ::eco_skew_placed {}
+set skew_cell [[ord::get_db] findMaster $skew_master]
+set skew_reach [eco_margin ECO_SKEW_ROW_REACH 24]
+set skew_move_limit [eco_margin ECO_SKEW_MOVE_LIMIT_UM 90]
+set units [$block getDbUnitsPerMicron]
 dict for {key pins} $skew_groups {
   lassign $key net_name count
   set sx 0.0
   set sy 0.0
+  set group NULL
+  set mixed 0
   foreach pin $pins {
-    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
+    set db_inst [sta::sta_to_db_inst [$pin instance]]
+    lassign [inst_box $db_inst] x0 y0 x1 y1
+    set sx [expr {$sx + ($x0 + $x1) / 2.0}]
+    set sy [expr {$sy + ($y0 + $y1) / 2.0}]
+    if {$pin ne [lindex $pins 0] && [$db_inst getGroup] ne $group} {
+      set mixed 1
+    }
+    set group [$db_inst getGroup]
   }
-  set units [$block getDbUnitsPerMicron]
-  set location [list [expr {$sx / [llength $pins] / $units}] [expr {$sy / [llength $pins] / $units}]]
+  if {$mixed} {
+    puts "eco: no skew buffers on $net_name: its [llength $pins] registers stand in different placement regions"
+    continue
+  }
+  set location [list [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]]
+  set aim_x [expr {int([lindex $location 0] * $units)}]
+  set aim_y [expr {int([lindex $location 1] * $units)}]
   set net [get_nets $net_name]
+  set added 0
   for {set k 0} {$k < $count} {incr k} {
+    set room [room_find $block $aim_x $aim_y [$skew_cell getWidth] $skew_reach $decap_masters NULL $group]
+    if {$room eq "" || [lindex $room 0] > $skew_move_limit * $units} {
+      puts [format "eco: no room for a skew buffer within %d rows and %.0f um of %.2f %.2f um: %d of %d on %s" \
+        $skew_reach $skew_move_limit {*}$location $added $count $net_name]
+      break
+    }
     incr skew_buffers
-    insert_buffer -buffer_cell $skew_master -net $net -load_pins $pins -location $location \
-      -buffer_name eco_skew_buf_${round}_$skew_buffers -net_name eco_skew_net_${round}_$skew_buffers
+    set buffer [insert_buffer -buffer_cell $skew_master -net $net -load_pins $pins -location $location \
+      -buffer_name eco_skew_buf_${round}_$skew_buffers -net_name eco_skew_net_${round}_$skew_buffers]
+    set db_buffer [sta::sta_to_db_inst $buffer]
+    if {$group ne "NULL"} {
+      $group addInst $db_buffer
+    }
+    room_place $block $db_buffer $room $decap_masters
+    lappend ::eco_skew_placed $db_buffer
     set net [get_nets -of_objects [lindex $pins 0]]
     [sta::sta_to_db_net $net] setSigType CLOCK
+    incr added
+    puts [format "eco: skew buffer %s at %.1f um from its registers' middle" [$db_buffer getName] \
+      [expr {double([lindex $room 0]) / $units}]]
   }
-  puts "eco: $count skew buffers on $net_name for [llength $pins] registers"
+  puts "eco: $added skew buffers on $net_name for [llength $pins] registers"
 }
 puts "eco: $skew_considered registers under $skew_target ns at D, $skew_refused refused, $skew_buffers skew buffers"
 
@@ -416,9 +494,14 @@ foreach inst [$block getInsts] {
 puts "eco: $decaps_removed decap cells removed beside [dict size $changed_rows] rows of new or resized cells"
 
 # legalization of the new and resized cells only
-# Each cell that was there before, with its master and place, stays locked.
+# Each cell that was there before, with its master and place, stays locked, and so do the skew
+# buffers, which stand in the free spans chosen for them.
 proc eco_legalize {block before} {
   set kept {}
+  foreach inst $::eco_skew_placed {
+    lappend kept $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
@@ -525,6 +608,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# and so are the nets that took over the loads of a skew buffer taken out
+foreach name $skew_rerouted {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
 puts "eco: $added cells added, $changed resized or moved, [dict size $touched] nets routed again"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
@@ -561,18 +651,23 @@ eco_delete_spefs $::env(RESULTS_DIR)/eco_routed
 
 # next round
 # The extracted parasitics of this round's database serve the next round, unless every target is
-# met: setup and hold with their margins, and no slew or capacitance over its share of the limit
-# and no fanout over the limit, at every corner.
+# met: setup and hold with their margins, no slew or capacitance over its share of the limit and no
+# fanout over the limit, at every corner, and every clock tree's skew within its limit less the
+# guard (flow/skew.tcl).
 set setup_target [eco_margin ECO_SETUP_TARGET 0.06]
 set hold_target [eco_margin ECO_HOLD_TARGET 0.03]
 set electrical_share [eco_margin ECO_ELECTRICAL_SHARE 0.96]
 set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set electrical [electrical_margin $electrical_share $reports/eco_electrical_$round.txt]
-set verdict [format "round %d: setup %.3f ns (target %.3f), hold %.3f ns (target %.3f), %d electrical misses at %.0f%%" \
-  $round $worst $setup_target $worst_hold $hold_target $electrical [expr {100.0 * $electrical_share}]]
+set arrivals [skew_arrivals slow]
+set trees_over [skew_over $arrivals]
+puts "eco: round end: [skew_summary $arrivals]"
+set verdict [format "round %d: setup %.3f ns (target %.3f), hold %.3f ns (target %.3f), %d electrical misses at %.0f%%, trees over their skew limit less %.3f ns: %s" \
+  $round $worst $setup_target $worst_hold $hold_target $electrical [expr {100.0 * $electrical_share}] $::skew_guard \
+  [expr {[llength $trees_over] ? [join $trees_over {, }] : "none"}]]
 puts "eco: $verdict"
-if {$worst >= $setup_target && $worst_hold >= $hold_target && $electrical == 0} {
+if {$worst >= $setup_target && $worst_hold >= $hold_target && $electrical == 0 && ![llength $trees_over]} {
   set flag [open $::env(RESULTS_DIR)/eco_met w]
   puts $flag $verdict
   close $flag

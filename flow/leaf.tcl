@@ -10,12 +10,17 @@
 # neighbours on the leaves below, has one stage after the upper-level net. The buffer goes into
 # the nearest free span of its width within a few rows of its registers, in their placement
 # region if they have one, where decap cells make way; every other cell keeps its place, and the
-# changed nets are routed again on the routed rest. The stage then extracts its database and
-# reports, at each corner, the worst clock slew at a register pin, the setup and hold of the
-# paths from and to the registers that it changed, and the worst setup and hold.
+# changed nets are routed again on the routed rest. A buffer adds clock delay, so a register that
+# it would put over its clock tree's ceiling (flow/skew.tcl) gets none, and the repair stage's skew
+# buffers that put a register over it come out. The stage then extracts its
+# database and reports each clock tree's skew, at each corner the worst clock slew at a register
+# pin, the setup and hold of the paths from and to the registers that it changed, and the worst
+# setup and hold.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join $::env(PROJECT_FLOW) lib.tcl]
 source [file join $::env(PROJECT_FLOW) eco_spef.tcl]
+source [file join $::env(PROJECT_FLOW) room.tcl]
+source [file join $::env(PROJECT_FLOW) skew.tcl]
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -101,10 +106,24 @@ dict for {scene entry} [leaf_slew_table $register_pins $scenes] {
 }
 
 # registers over the target, by the net that clocks them
+# A buffer adds clock delay to its registers, so a register whose arrival plus the buffer's delay
+# (LEAF_TREE_SHIFT, above the late delay at the slow corner that a buffer beside its registers
+# was measured to give) would pass its tree's ceiling (flow/skew.tcl) gets none: it is reported,
+# and its slew is left to sign-off's clocks check.
+set tree_shift [leaf_setting LEAF_TREE_SHIFT 0.14]
+set arrivals [skew_arrivals slow]
+set ceilings [skew_ceilings $arrivals]
+puts $report "before: [skew_summary $arrivals]"
 set groups [dict create]
 foreach pin $register_pins {
   set slew [leaf_slew $pin typ]
   if {$slew <= $slew_target} {
+    continue
+  }
+  set sink [skew_sink $arrivals [get_full_name $pin]]
+  if {[llength $sink] && [lindex $sink 1] + $tree_shift > [dict get $ceilings [lindex $sink 0]]} {
+    puts $report [format "refused: %s %.4f ns at typ: its arrival %.3f ns and a buffer would pass the %s tree's ceiling %.3f ns" \
+      [get_full_name $pin] $slew [lindex $sink 1] [lindex $sink 0] [dict get $ceilings [lindex $sink 0]]]
     continue
   }
   set net [get_nets -of_objects $pin]
@@ -156,10 +175,16 @@ proc leaf_print_timing {report label rows} {
 set timing_before [leaf_register_timing $changed_registers $scenes]
 leaf_print_timing $report before $timing_before
 
-if {![dict size $groups]} {
-  puts $report "no register over [format %.3f $slew_target] ns at typ: nothing changed"
+# The repair stage's skew buffers that put a register over its tree's ceiling, as this stage's
+# extraction reads it, come out (flow/skew.tcl, skew_plan_out): the repair stage's last round has no
+# round after it to take them out.
+lassign [skew_plan_out $block $arrivals $ceilings leaf] skew_out skew_over
+puts $report "skew: $skew_over clock pins over their tree's ceiling, [llength $skew_out] skew buffers to take out: $skew_out"
+
+if {![dict size $groups] && ![llength $skew_out]} {
+  puts $report "no register over [format %.3f $slew_target] ns at typ and none over its tree's ceiling: nothing changed"
   close $report
-  puts "leaf: no register clock slew over $slew_target ns at typ"
+  puts "leaf: no register clock slew over $slew_target ns at typ and no clock pin over its tree's ceiling"
   write_db $::env(RESULTS_DIR)/5_route.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
   return
@@ -178,99 +203,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-
-# room for a buffer: the free span of the given width nearest to a point (in dbu), in the rows
-# within LEAF_ROW_REACH rows of it, with plain fill gone and decap cells counted as free, as
-# {distance x y orient}, or {} where no row in reach has one. The legalizer keeps a group's cells
-# inside its region and every other cell out of all regions (the flops at the macros' pins stand in
-# such regions, flow/regions.tcl), so a buffer of a group's register stays in that group's region
-# and any other buffer stays out of them.
-proc leaf_find_room {block x y width reach_rows decap_masters exclude group} {
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set region_boxes {}
-  if {$group ne "NULL"} {
-    foreach box [[$group getRegion] getBoundaries] {
-      lappend region_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  } else {
-    foreach region [$block getRegions] {
-      foreach box [$region getBoundaries] {
-        lappend region_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  set best {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set row_y [$box yMin]
-    if {abs($row_y + $row_height / 2 - $y) > ($reach_rows + 0.5) * $row_height} {
-      continue
-    }
-    set site_width [[$row getSite] getWidth]
-    # spans that the regions close in this row
-    set taken {}
-    if {$group ne "NULL"} {
-      set allowed {}
-      foreach region_box $region_boxes {
-        lassign $region_box bx0 by0 bx1 by1
-        if {$by0 <= $row_y && $by1 >= [$box yMax]} {
-          lappend allowed [list $bx0 $bx1]
-        }
-      }
-      set from [$box xMin]
-      foreach span [lsort -integer -index 0 $allowed] {
-        lassign $span ax0 ax1
-        if {$ax0 > $from} {
-          lappend taken [list $from $ax0]
-        }
-        set from [expr {max($from, $ax1)}]
-      }
-      if {$from < [$box xMax]} {
-        lappend taken [list $from [$box xMax]]
-      }
-    } else {
-      foreach region_box $region_boxes {
-        lassign $region_box bx0 by0 bx1 by1
-        if {$by0 < [$box yMax] && $by1 > $row_y} {
-          lappend taken [list $bx0 $bx1]
-        }
-      }
-    }
-    # cells that stand in the row, other than decap cells
-    foreach inst [$block getInsts] {
-      if {$inst eq $exclude || [$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] getName] in $decap_masters} {
-        continue
-      }
-      set cell [$inst getBBox]
-      if {[$cell yMax] <= $row_y || [$cell yMin] >= [$box yMax]
-          || [$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax]} {
-        continue
-      }
-      lappend taken [list [$cell xMin] [$cell xMax]]
-    }
-    set taken [lsort -integer -index 0 $taken]
-    set free_from [$box xMin]
-    foreach span [concat $taken [list [list [$box xMax] [$box xMax]]]] {
-      lassign $span x0 x1
-      if {$x0 - $free_from >= $width} {
-        # the site-aligned place in this free span nearest to the point
-        set lowest [expr {[$box xMin] + (($free_from - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
-        set highest [expr {[$box xMin] + (($x0 - $width - [$box xMin]) / $site_width) * $site_width}]
-        if {$highest >= $lowest} {
-          set aim [expr {$x - $width / 2}]
-          set at [expr {[$box xMin] + int(round(double($aim - [$box xMin]) / $site_width)) * $site_width}]
-          set at [expr {min(max($at, $lowest), $highest)}]
-          set distance [expr {abs($at + $width / 2 - $x) + abs($row_y + $row_height / 2 - $y)}]
-          if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $at $row_y [$row getOrient] $row]
-          }
-        }
-      }
-      set free_from [expr {max($free_from, $x1)}]
-    }
-  }
-  return $best
-}
+set skew_fed [skew_take_out $block $skew_out]
 
 # one buffer a net, at the middle of its registers over the target
 set decap_masters {}
@@ -314,27 +247,14 @@ dict for {net_name pins} $groups {
   if {$group ne "NULL"} {
     $group addInst $db_buffer
   }
-  set room [leaf_find_room $block $aim_x $aim_y $width $reach_rows $decap_masters $db_buffer $group]
+  set room [room_find $block $aim_x $aim_y $width $reach_rows $decap_masters $db_buffer $group]
   if {$room eq ""} {
     error "leaf: no free span of [format %.2f [expr {double($width) / $units}]] um within $reach_rows rows of [format {%.2f %.2f} {*}$location] um"
   }
-  lassign $room distance room_x room_y orient
-  $db_buffer setOrient $orient
-  $db_buffer setLocation $room_x $room_y
+  set distance [lindex $room 0]
+  set orient [lindex $room 3]
+  incr removed [room_place $block $db_buffer $room $decap_masters]
   set box [$db_buffer getBBox]
-  $db_buffer setLocation [expr {2 * $room_x - [$box xMin]}] [expr {2 * $room_y - [$box yMin]}]
-  $db_buffer setPlacementStatus PLACED
-  set box [$db_buffer getBBox]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $decap_masters} {
-      continue
-    }
-    set cell [$inst getBBox]
-    if {[$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax] && [$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]} {
-      odb::dbInst_destroy $inst
-      incr removed
-    }
-  }
   set distance [expr {double($distance) / $units}]
   puts $report [format "buffer: %s (%s) on %s for %d registers, at %.2f %.2f um (%s), %.1f um from their middle, group %s" \
     [$db_buffer getName] $buffer_master $net_name [llength $pins] [expr {double([$box xMin]) / $units}] \
@@ -380,6 +300,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach name $skew_fed {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -413,6 +339,7 @@ eco_read_spefs $::env(RESULTS_DIR)/eco_final
 sta::worst_slack_cmd max
 
 set register_pins [leaf_register_pins]
+puts $report "after: [skew_summary [skew_arrivals slow]]"
 dict for {scene entry} [leaf_slew_table $register_pins $scenes] {
   puts $report [format "after: worst register clock slew at %s %.4f ns (%s)" $scene {*}$entry]
 }

@@ -18,7 +18,7 @@ proc skew_setting {name default} {
 }
 
 # groups, their clocks and skew limits in ns, as the own check has them, and the guard in ns
-set ::skew_groups {
+set ::skew_trees {
   core {clocks {core_clk axi_clk} limit 0.6}
   rx   {clocks {rx_clk}           limit 0.5}
   tx   {clocks {tx_clk}           limit 0.5}
@@ -26,7 +26,7 @@ set ::skew_groups {
 set ::skew_guard [skew_setting SKEW_GUARD 0.01]
 
 proc skew_group_of {clock} {
-  dict for {group settings} $::skew_groups {
+  dict for {group settings} $::skew_trees {
     if {$clock in [dict get $settings clocks]} {
       return $group
     }
@@ -97,7 +97,7 @@ proc skew_arrivals {scene} {
     }
     $paths finish
   }
-  foreach group [dict keys $::skew_groups] {
+  foreach group [dict keys $::skew_trees] {
     if {![dict exists $arrivals $group]} {
       error "skew: no sink of the $group tree has an arrival at $scene"
     }
@@ -124,7 +124,7 @@ proc skew_extremes {arrivals group} {
 # the limit, less the guard
 proc skew_ceilings {arrivals} {
   set ceilings [dict create]
-  dict for {group settings} $::skew_groups {
+  dict for {group settings} $::skew_trees {
     lassign [skew_extremes $arrivals $group] earliest
     dict set ceilings $group [expr {$earliest + [dict get $settings limit] - $::skew_guard}]
   }
@@ -144,7 +144,7 @@ proc skew_sink {arrivals pin_name} {
 # the groups whose skew is over their limit less the guard
 proc skew_over {arrivals} {
   set over {}
-  dict for {group settings} $::skew_groups {
+  dict for {group settings} $::skew_trees {
     lassign [skew_extremes $arrivals $group] earliest first latest last
     if {$latest - $earliest > [dict get $settings limit] - $::skew_guard} {
       lappend over $group
@@ -156,7 +156,7 @@ proc skew_over {arrivals} {
 # one line on each tree
 proc skew_summary {arrivals} {
   set parts {}
-  dict for {group settings} $::skew_groups {
+  dict for {group settings} $::skew_trees {
     lassign [skew_extremes $arrivals $group] earliest first latest last
     lappend parts [format "%s tree skew %.3f ns (limit %.3f): earliest %.3f ns at %s, latest %.3f ns at %s" \
       $group [expr {$latest - $earliest}] [dict get $settings limit] $earliest $first $latest $last]
@@ -166,7 +166,7 @@ proc skew_summary {arrivals} {
 
 # late arrival at a pin of a clock's rising edge at one scene, in ns, for the clocks of a group
 proc skew_pin_arrival {pin scene group} {
-  set clocks [dict get $::skew_groups $group clocks]
+  set clocks [dict get $::skew_trees $group clocks]
   set vertex [lindex [$pin vertices] 0]
   set latest ""
   set paths [$vertex path_iterator rise max]

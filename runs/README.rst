@@ -398,3 +398,12 @@ Runs
      - 0
      - 0
      - 1.6235
+   * - `Clock delay within the tree's skew limit <skew-1.rst>`_
+     - repair rounds 1 to 3, trim, orientation, clock leaf stage and final of commit 3a807b9;
+       recorded sign-off gives SIGNOFF PASS with every own check passing (core skew 0.526 ns)
+     - +0.0508 (sign-off, slow corner)
+     -
+     - +0.0461 (sign-off, fast corner)
+     - 0
+     - 0
+     - 1.6233

@@ -43,16 +43,16 @@ src_translator,bench_restart_cycles,39722
 src_translator,bench_restart_match_core,4.5
 src_translator,bench_restart_match_rx,5.2
 src_translator,bench_restart_match_tx,4.9
-src_translator,cell_area_um2,1.6251e+06
+src_translator,cell_area_um2,1.62328e+06
 src_translator,core_area_um2,3.30646e+06
 src_translator,die_area_um2,3.38734e+06
 src_translator,excepted_endpoints,10774
 src_translator,exceptions,24
-src_translator,hold_slack_ns,0.05364
+src_translator,hold_slack_ns,0.04614
 src_translator,max_delays_ns,27.2727
 src_translator,period_ns,7.2727
-src_translator,power_mw,142.776
-src_translator,setup_slack_ns,0.060592
-src_translator,synth_cells,92004
+src_translator,power_mw,141.223
+src_translator,setup_slack_ns,0.050827
+src_translator,synth_cells,91912
 src_translator,timed_endpoints,54996
-src_translator,wire_length_um,5.22703e+06
+src_translator,wire_length_um,5.15043e+06

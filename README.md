@@ -237,17 +237,23 @@ and flow/eco.tcl: extracted wires with capacitance scaled for the slow, typical 
 flow/eco_spef.tcl, design-rule repair, long two-pin wires split and other drivers over a limit sized
 up, hold repair, the slow stages of failing setup paths sized up or buffered (a gate whose only load is a buffer
 left alone), a chain of up to three clock buffers ahead of the registers that miss the setup
-target, as many as the slack needs and their own paths and hold allow, setup repair, design rules
+target, as many as the slack needs and their own paths, hold and their clock tree's skew limit
+allow, each placed in the nearest free span (flow/skew.tcl, flow/room.tcl, runs/skew-1.rst), setup
+repair, design rules
 once more, decap cells in and beside the rows of new or resized cells removed, new cells
 legalized around locked ones, resizes that the legalizer moved over 10 um undone, the changed nets
-routed again on the rest, in up to three rounds until setup is at +0.06 ns, hold at +0.03 ns and no
-slew or capacitance is over 96% of its limit nor any fanout over 8; a round that stops with an error
+routed again on the rest, and at the start of each round the clock buffers of earlier rounds that
+put a register over its tree's skew limit taken out, in up to three rounds until setup is at +0.06 ns, hold at +0.03 ns and no
+slew or capacitance is over 96% of its limit nor any fanout over 8 and every clock tree is within
+its skew limit less 0.01 ns; a round that stops with an error
 ends the rounds and leaves the database of the round before), a trim stage that runs one more such
 round with a stopped repair ending only itself (flow/trim.tcl, runs/repair-5.rst), an orientation
 stage that turns any cell flipped against its row and routes its nets again (flow/orient.tcl,
 runs/timeout-1.rst), a clock leaf stage that gives each register whose clock slew at the typical
 corner is over 0.12 ns a clock buffer of its own in the nearest free span, in the register's
-placement region if it has one, and routes the changed nets again (flow/leaf.tcl, runs/leaf-1.rst),
+placement region if it has one, unless that would put the register over its tree's skew limit,
+takes out the repair stage's clock buffers that put a register over it, and routes the changed nets
+again (flow/leaf.tcl, runs/leaf-1.rst, runs/skew-1.rst),
 and the final
 database with its GDS into `build/flow/`, each stage in a folder keyed on the content of its
 inputs. `make signoff` adds the full sign-off run

@@ -146,6 +146,23 @@ items passed, 1,105 s). The target passed in 4,188 s:
    * - cell area, wire length
      - 1.6233 mm2, 5.150 m
      - 1.6235 mm2, 5.154 m
+   * - cells at synthesis, logic cells counted, utilization after routing
+     - 91,912 (11,021 flops), 79,370, 63.90% (cells and macros)
+     - 79,370 counted
+   * - worst slew and capacitance, slow corner
+     - 0.5448 ns at ``A_MEN`` of ``u_decimator/u_dly_odd/u_macro`` (limit 0.5952), 287.2 fF at
+       ``u_down_mixer/table_address[5]/Q`` (limit 300)
+     -
+   * - static IR drop by rail
+     - VDD 0.140% (1.68 mV), VSS 0.137% (1.64 mV)
+     - 0.140%
+   * - bench, coverage, mutants
+     - 18 of 18 items in 74.5 s, workload 17.007 Msps in and out; 99.64% of 1,658 lines, 99.69% of
+       651 branches; 27 of 30, 18 of 20 in control (survivors 1, 4, 12, 96 and 104)
+     -
+   * - rx and tx trees (``make check-clock-tree``), insertion and skew
+     - rx 1.123 and 0.101 ns, tx 0.448 and 0.019 ns
+     -
 
 The setup goal of +0.050 ns passes by less than a picosecond. The skew buffers that no longer fit
 under the ceiling cost 0.014 ns of setup margin at the interpolator's ``z_q`` registers. Every own

@@ -8,63 +8,57 @@ resamples it by a ratio of 0.5 to 2 in a cubic Farrow interpolator, interpolates
 is one flat block in IHP SG13G2 with a 137.5 MHz core clock, an AXI4-Lite control port and eight
 SRAM macros.
 
-<img src="runs/routed.png" width="450" alt="routed layout">
+<img src="runs/skew-1.png" width="450" alt="routed layout">
 
-The routed layout of release 1.3 (runs/signoff-6.rst, commit e21f38d): delay lines
-on the north edge, the decimator coefficient banks in the south-west and the up table in the
-south-east corner with the AXI, clock, reset and scan pins in the gap between them, the down table
-on the west edge and the interpolator banks on the east edge, with rows cut 5 um around every macro.
+The routed layout of commit 3a807b9 (runs/skew-1.rst, final stage folder `final-e45348330a91`):
+delay lines on the north edge, the decimator coefficient banks in the south-west and the up table in
+the south-east corner with the AXI, clock, reset and scan pins in the gap between them, the down
+table on the west edge and the interpolator banks on the east edge, with rows cut 5 um around every
+macro.
 
-Release 1.3 (commit dbf395a, tag `v1.3`) is the signed-off release. It mends eight defects at the
-block's ports and two reset crossings between the core and AXI domains, each with a test that fails
-on the RTL before the mend (runs/ports-1.rst), and lays the block out again with the flow as it
-stands, changed only in the repair stage (runs/repair-5.rst). Its recorded full sign-off run of
-commit e21f38d (runs/signoff-6.rst, runs/signoff.csv) gave SIGNOFF PASS with 28 checks passing,
-DRC, LVS, IR drop, power, equivalence and the gate-level runs among them, the goals of +0.050 ns
-setup and +0.020 ns hold met, and every own check passed on the same database. Its release run
-passed (runs/release-3.rst). The table below gives release 1.3's figures and names the run that
-gave each. The signal pins lie at other places than in release 1.1 (doc/integration.rst, Pins).
+This layout is signed off, and it is the one handed off to the chip (doc/integration.rst). Its
+recorded full sign-off run of commit 3a807b9 (runs/skew-1.rst, runs/signoff.csv) gave SIGNOFF PASS
+with 29 checks passing, DRC, LVS, IR drop, power, equivalence and the gate-level runs among them,
+the goals of +0.050 ns setup and +0.020 ns hold met, and every own check passed on the same
+database. Its RTL (commit 9bda174) carries the port mends of runs/ports-1.rst and the host port's
+time-out mend: the AXI slave flags each request in the cycle before its time-out edge, and no unit
+starts a request, nor is a `STICKY` clear applied, under that flag, so a memory write or `STICKY`
+write answered SLVERR at its time-out edge is not done when a stopped core clock resumes at that
+edge (runs/timeout-1.rst). The table below gives the figures of that run of commit 3a807b9. The
+layout has no release run on record, so it has no release number (see Release below).
 
-Main carries one more RTL mend since release 1.3. A memory write or `STICKY` write that timed out
-while the core clock was stopped could be done when the clock resumed at the time-out edge, although
-it was answered SLVERR. The AXI slave now flags each request in the cycle before its time-out edge,
-and no unit starts a request, nor is a `STICKY` clear applied, under that flag. The ports run has a
-case that fails on the RTL before the mend and passes after it (runs/timeout-1.rst). The layout of
-this RTL, with a clock leaf stage that gives a register on an upper-level tree net a clock buffer
-of its own, gave SIGNOFF PASS in the recorded sign-off run of commit 5fc4d5b (runs/leaf-1.rst), but
-the own clock-tree check reads a core skew of 0.666 ns against the specification's 0.6 ns. That miss
-stands in tb/pending, so the layout is not signed off, release 1.3 stays the signed-off release,
-and the table below gives release 1.3's figures (state of the new layout under Status).
-
-Release 1.1 (commit ac2d8f1, tag `v1.1`, runs/release-2.rst) was the signed-off release before it.
-Release 1.2 was to rebuild the block with the margins that a chip team needs. Its design and flow
-changes are in the tree (the trimmed step added in carry-select blocks, wire estimates fitted to the
-routed extraction, the AXI root chain aimed ahead of the core tree, setup repaired to margins before
-routing, Metal5 straps over the rows, spare cells, decap cells and a repair stage that stops on
-setup, hold and the electrical margins), but it was not released. Release 1.3 meets its setup and
-hold goals and its electrical margin of 97%; its correlation window is still missed.
+Release 1.3 (commit dbf395a, tag `v1.3`, runs/release-3.rst) is the last release. It is laid out
+from the RTL before the time-out mend. Release 1.1 (commit ac2d8f1, tag `v1.1`, runs/release-2.rst)
+was the release before it. Release 1.2 was to rebuild the block with the margins that a chip team
+needs. Its design and flow changes are in the tree (the trimmed step added in carry-select blocks,
+wire estimates fitted to the routed extraction, the AXI root chain aimed ahead of the core tree,
+setup repaired to margins before routing, Metal5 straps over the rows, spare cells, decap cells and
+a repair stage that stops on setup, hold and the electrical margins), but it was not released. The
+signed-off layout meets release 1.2's setup and hold goals and its electrical margin of 97%; its
+correlation window is still missed. The signal pins of the signed-off layout stand at other places than those
+of releases 1.1 and 1.3, so a chip top must take its abstract (doc/integration.rst, Pins).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| input and output rate, all eight channels at D = U = 32 | 17.0 Msps or more | 17.007 Msps each | runs/signoff-6.rst (bench workload) |
-| bench runs on the RTL | all pass | 12 of 12 pass in 13.9 s | runs/signoff-6.rst |
-| mutants caught | 85% over all modules, 70% in control | 27 of 30 (90%), 18 of 20 (90%) | runs/signoff-6.rst, runs/mutants-1.rst |
-| line and branch coverage | 90% each | 99.64% of 1,658 lines, 99.69% of 651 branches | runs/signoff-6.rst |
-| buffer held between its limits at a converter offset of 0.1% or more, both directions | no re-alignment after lock | drift run passes at channel offsets from -1.0% to +0.5% with no re-alignment and every sample checked, and reaches both trim bounds in phases whose offsets lie beyond the trim range; fails with tracking off on an overflow and two underflows; each tracking channel's buffer sits where its trims put it | runs/trim-tests-1.rst, runs/trim-tests-2.rst, runs/restart-2.rst, runs/signoff-6.rst |
-| restart, 18 stops, match within eight channel samples, 50,000 core cycles | passes, no unknown output | Verilator on the RTL: rx 5.2, tx 4.9, core 4.5 channel samples, 39,722 cycles; Icarus on the RTL and the final netlist: 5.2, 4.9, 4.5, 40,174 cycles; sign-off's gate-level runs of both netlists pass | runs/ports-1.rst, runs/signoff-6.rst |
-| planned size | about 79,000 cells (corrected from 32,000; limit 158,000) | 92,004 cells, 11,021 flops at synthesis; 79,600 counted by sign-off's size check | runs/signoff-6.rst |
-| outline | fixed at RTL freeze, die area 3,387,342 um2 at most | core 2,225.76 x 1,485.54 um, die 3,387,341 um2, 63.95% utilization after routing | runs/signoff-6.rst |
-| core and AXI insertion delay and skew, with the macros | 2.7 ns and 0.6 ns or less | 2.068 ns and 0.396 ns (extracted, slow corner) | runs/signoff-6.rst |
-| rx and tx insertion delay and skew | 2.7 ns and 0.5 ns or less | rx 0.991 and 0.229 ns, tx 0.509 and 0.008 ns | runs/signoff-6.rst |
-| Farrow accumulator update | one cycle, no exception | single-cycle, +0.267 ns from the job registers, no exception on it | runs/signoff-6.rst |
+| input and output rate, all eight channels at D = U = 32 | 17.0 Msps or more | 17.007 Msps each | runs/skew-1.rst (bench workload) |
+| bench runs on the RTL | all pass | 18 of 18 items pass in 74.5 s | runs/skew-1.rst |
+| mutants caught | 85% over all modules, 70% in control | 27 of 30 (90%), 18 of 20 (90%) | runs/skew-1.rst, runs/mutants-1.rst |
+| line and branch coverage | 90% each | 99.64% of 1,658 lines, 99.69% of 651 branches | runs/skew-1.rst |
+| buffer held between its limits at a converter offset of 0.1% or more, both directions | no re-alignment after lock | drift run passes at channel offsets from -1.0% to +0.5% with no re-alignment and every sample checked, and reaches both trim bounds in phases whose offsets lie beyond the trim range; fails with tracking off on an overflow and two underflows; each tracking channel's buffer sits where its trims put it | runs/trim-tests-1.rst, runs/trim-tests-2.rst, runs/restart-2.rst, runs/skew-1.rst |
+| restart, 18 stops, match within eight channel samples, 50,000 core cycles | passes, no unknown output | Verilator on the RTL: rx 5.2, tx 4.9, core 4.5 channel samples, 39,722 cycles; Icarus on the RTL and the final netlist: 5.2, 4.9, 4.5 channel samples, 40,174 cycles; sign-off's gate-level runs of both netlists pass | runs/ports-1.rst, runs/skew-1.rst |
+| planned size | about 79,000 cells (corrected from 32,000; limit 158,000) | 91,912 cells, 11,021 flops at synthesis; 79,370 counted by sign-off's size check | runs/skew-1.rst |
+| outline | fixed at RTL freeze, die area 3,387,342 um2 at most | core 2,225.76 x 1,485.54 um, die 3,387,341 um2, 63.90% utilization after routing (cells and macros) | runs/skew-1.rst |
+| core and AXI insertion delay and skew, with the macros | 2.7 ns and 0.6 ns or less | 2.163 ns and 0.526 ns (extracted, slow corner) | runs/skew-1.rst |
+| rx and tx insertion delay and skew | 2.7 ns and 0.5 ns or less | rx 1.123 and 0.101 ns, tx 0.448 and 0.019 ns | runs/skew-1.rst |
+| Farrow accumulator update | one cycle, no exception | single-cycle, +0.427 ns from the job registers, no exception on it | runs/skew-1.rst |
 | frame strobe to first read of the new bank | 5 core cycles or less | 5 by construction, RTL assertion in the bench, swap run passes | bench swap, runs/mutants-1.rst |
-| setup and hold, both modes, slow and fast corners | no violation | setup +0.0606 ns (slow, `z_q[5]`), hold +0.0536 ns (fast, `A_DIN[18]` of a delay line) | runs/signoff-6.rst |
-| electrical (slew, capacitance, fanout) | no violation | none; worst capacitance 290.3 fF against 300, worst macro input slew 0.5272 ns against 0.5952 | runs/signoff-6.rst |
-| static IR drop | 3% or less per rail | VDD 0.187%, VSS 0.179% | runs/signoff-6.rst |
-| DRC and LVS | clean | no DRC marker, LVS passes | runs/signoff-6.rst |
-| idle standard-cell power | 15% of full load or less | 10.11% (15.56 mW against 153.9 mW, typical corner) | runs/signoff-6.rst, doc/integration.rst |
+| setup and hold, both modes, slow and fast corners | no violation | setup +0.0508 ns (slow, `z_q[14]`), hold +0.0461 ns (fast, `A_ADDR[6]` of the down table) | runs/skew-1.rst |
+| electrical (slew, capacitance, fanout) | no violation | none; worst capacitance 287.2 fF against 300, worst macro input slew 0.5448 ns against 0.5952 | runs/skew-1.rst |
+| static IR drop | 3% or less per rail | VDD 0.140%, VSS 0.137% | runs/skew-1.rst |
+| DRC and LVS | clean | no DRC marker, LVS passes | runs/skew-1.rst |
+| idle standard-cell power | 15% of full load or less | 9.70% (14.76 mW against 152.1 mW, typical corner) | runs/skew-1.rst, doc/integration.rst |
 
 ## RTL freeze
 
@@ -92,8 +86,9 @@ own checks for the clock tree, the accumulator path, idle power by clock branch 
 outputs, the Icarus restart run on the RTL and the final netlist, the scan shift simulation and the
 bad cases of the drift run and the lag settle check, each seen to fail on its bad case; the
 hand-off views with their read-back; the recorded full sign-off runs of commits 491e29d and ff22ab2
-for release 1.1 (runs/signoff-5.rst) and of commit e21f38d for release 1.3 (runs/signoff-6.rst),
-SIGNOFF PASS with every own check passing.
+for release 1.1 (runs/signoff-5.rst), of commit e21f38d for release 1.3 (runs/signoff-6.rst) and of
+commit 3a807b9 for the signed-off layout (runs/skew-1.rst), SIGNOFF PASS with every own check
+passing.
 
 Closed for release 1.2 (each with its record): the trimmed step's add (specification, Rate
 tracking); the wire values of flow/rc.tcl and the correlation check `make correlate`
@@ -143,29 +138,34 @@ The clock leaf stage (flow/leaf.tcl, commit 2d3f4af), which gives `u_down_mixer/
 clock buffer of its own. The worst register clock slew at the typical corner fell from 225.04 ps at
 that register to 93.5 ps at another, and sign-off's clocks check passes all 28 items
 (runs/leaf-1.rst).
+The clock delay that the repair stage and the clock leaf stage add bounded by each clock tree's
+skew limit, with the repair stage's clock buffers placed by the stage and taken out again where
+they put a register over the limit (flow/skew.tcl, flow/room.tcl, commits 2357587 and 3a807b9).
+The layout of the mended RTL with these stages: core skew 0.526 ns against 0.6 ns, and the recorded
+full sign-off of 3a807b9 with SIGNOFF PASS and every own check passing (runs/skew-1.rst).
 
 Open and noted:
 
-- The layout of the mended RTL is not signed off. Its recorded `make signoff` of commit 5fc4d5b
-  (runs/leaf-1.rst) gave SIGNOFF PASS with setup at +0.0652 ns and hold at +0.0461 ns, and every
-  own check passed except the core tree's skew in `make check-clock-tree`: 0.666 ns from
-  `u_decimator/dec_q[10]` to `u_interpolator/z_q[13]` against the specification's 0.6 ns. The `z_q`
-  registers behind the repair stage's chained clock buffers are the latest sinks. The repair stage
-  bounds a register's clock delay by its own paths and hold but not by the tree's skew, and three
-  buffers that the legalizer moved up to 85 um away gave more than the 0.12 ns each that its bound
-  assumes (runs/timeout-1.rst). The miss stands in tb/pending. runs/signoff.csv keeps release 1.3's
-  figures, and the integration notes give release 1.3's database.
+- The signed-off layout's setup margin is +0.0508 ns against the goal of +0.050 ns, at `z_q[14]`.
+  The interpolator's `z_q` registers take the latest clock of the core tree (2.163 ns at `z_q[3]`
+  against an earliest sink of 1.636 ns), so the skew limit leaves the repair stage little more clock
+  delay to give them, and their setup margin now rests on their data paths (runs/skew-1.rst). The
+  repair stage's skew bound counts a new buffer at 0.14 ns, above the 0.10 to 0.13 ns measured; it
+  was used on this one layout only.
+- In the signed-off layout, round 1 of the repair stage was run by the flow of 2357587 and its
+  routed database taken into the stage folder of 3a807b9, whose rounds 2 and 3 then ran by the
+  stage's recipe (runs/skew-1.rst). The two versions differ only after that database is written. A
+  rebuild from scratch runs round 1 in full.
 - The repair stage undoes a far-moved resize without the cell's old orientation. The orientation
   stage mends the result; the undo itself is unchanged, since any edit of flow/eco.tcl runs the
   stage again.
-
 - The bench figures of the mended RTL differ from release 1.1's: `bench_cycles` 19,578 (one more
   axi cycle a table access), restart match rx 5.2, tx 4.9, core 4.5 channel samples over 39,722
   cycles (runs/ports-1.rst).
-- Of release 1.2's margin targets, release 1.3 meets the sign-off goals (setup +0.0606 ns against
-  +0.050, hold +0.0536 ns against +0.020) and `make check-electrical-margin` (worst 96.8% of a
-  limit against 97%), both on runs/signoff-6.rst. The repair stage's own stop test, which asks for
-  96%, is not met on the two capacitances at 96.8% and 96.3%, so it ran every round.
+- Of release 1.2's margin targets, the signed-off layout meets the sign-off goals (setup +0.0508 ns
+  against +0.050, hold +0.0461 ns against +0.020) and `make check-electrical-margin` (worst 95.7% of
+  a limit against 97%), both on runs/skew-1.rst. The repair stage's own stop test, which asks for
+  96%, was not met on one electrical item after its last round, so it ran every round.
 - The correlation target is missed: 5 of the worst 100 global-route endpoints of the release 1.3
   flow lie within 0.1 ns of the extraction, with a mean of -0.211 ns (runs/repair-5.rst), and 3 of
   100 on release 1.2's, although the estimate is pessimistic on average as asked. Three fits of the
@@ -174,36 +174,38 @@ Open and noted:
 - The grid script's comment on the Metal5 strap offset swaps "odd" and "even" (the offset of 7.56 um
   is an even multiple of the row height and the half pitch of 34.02 um an odd one). It is left as it
   is until the floorplan is built again, because any edit of the file rebuilds every stage.
-- Release 1.3's margins: setup +0.0606 ns at `z_q[5]`, whose register and those of the other
-  `z_q` and `base` endpoints the repair stage clocks later, by one to two `sg13g2_buf_8` each; the
-  capacitance of `u_interpolator/_18615_/Y` at 290.3 fF of 300 (runs/signoff-6.rst).
+- The signed-off layout's worst capacitance is that of `u_down_mixer/table_address[5]` at 287.2 fF
+  of 300 (runs/skew-1.rst).
+- The repair stage's count of decap cells removed leaves out those under its skew buffers, so the
+  final database holds fewer decap cells than its logs imply (doc/integration.rst, Power).
 - OpenROAD's repairs stopped with RSZ-0074 in the repair stage's round 3 and in both repairs of the
   trim round, on nets that an earlier round had rerouted (runs/repair-5.rst). The cause in the
-  incremental global route was not traced. Round 3's stop ended the rounds under the new recipe,
-  and the stage folder of that run was completed by that rule by hand rather than run again.
-- The pin placer put the signal pins of release 1.3 at other places than release 1.1's
-  (doc/integration.rst, Pins).
-- Listed test weaknesses: mutant survivors 1, 4, 12, 96 and 104 of runs/signoff-6.rst, which are
-  those of runs/mutants-1.rst renumbered, with their reasons there; the lag settle check allows the specification's 0.2 samples of
-  trigger-to-write time at every D, so it catches a lag that reads high from about 0.06 samples but
-  one that reads low only from 0.12 to 0.23, and it runs in the drift run only
-  (runs/trim-tests-2.rst); the drift run writes `STEP_c` only in branches 1 to 6 of the channel's
-  period and at U = 32; the frame strobe latency and the delay line's port clash are checked only
-  in part at the ports (runs/trim-tests-1.rst).
+  incremental global route was not traced. Round 3's stop ended the rounds under the new recipe, and
+  the stage folder of that run was completed by that rule by hand rather than run again. In the
+  signed-off layout's trim round the setup repair and the second design repair stopped so again,
+  each ending only itself (runs/skew-1.rst).
+- Listed test weaknesses: mutant survivors 1, 4, 12, 96 and 104 of the sign-off run of
+  runs/skew-1.rst, which are those of runs/mutants-1.rst renumbered, with their reasons there; the
+  lag settle check allows the specification's 0.2 samples of trigger-to-write time at every D, so it
+  catches a lag that reads high from about 0.06 samples but one that reads low only from 0.12 to
+  0.23, and it runs in the drift run only (runs/trim-tests-2.rst); the drift run writes `STEP_c`
+  only in branches 1 to 6 of the channel's period and at U = 32; the frame strobe latency and the
+  delay line's port clash are checked only in part at the ports (runs/trim-tests-1.rst).
 - The flow's repairs time the soft-reset path through the test bypass, which no value of
   `test_mode` sensitizes, because the flow leaves `test_mode` free for the shift paths' hold repair
   (runs/async-1.rst). Sign-off does not time it.
 - Synthesis merges the three regional copies of the core reset's last synchronizer stage into one
   flop, and stage 2 of the frame strobe is one register where the specification gives one copy
-  beside each filter (runs/async-1.rst). Both meet timing on releases 1.1 and 1.3; neither was changed.
+  beside each filter (runs/async-1.rst). Both meet timing on releases 1.1 and 1.3 and on the
+  signed-off layout; neither was changed.
 - The global-route setup repair logs a worst slack of -2.6 to -3.0 ns where the stage report of
   the same database, timed with the same wire values, reads -0.655 ns (runs/route-3.rst). Not
   explained.
 - Sign-off's power check runs at the typical corner only, and the SRAM power figures are estimates.
-- CI aims at 20 minutes. A dry run of commit 2d3f4af on a clean clone, with an empty environment
+- CI aims at 20 minutes. A dry run of commit 3a807b9 on a clean clone, with an empty environment
   apart from PATH, HOME and the kit's path and beside the repair stage's round 2 on seven cores,
-  passed in 663 s: function checks 291 s, flow to global placement 608 s and the reset crossing
-  check 6 s beside them, early run 54 s.
+  passed in 832 s: function checks 359 s, flow to global placement 772 s and the reset crossing
+  check 8 s beside them, early run 59 s. The later commits change only records and documents.
 
 ## Documents
 
@@ -291,9 +293,13 @@ doc/integration.rst gives the results and what the chip must provide.
 
 ## Release
 
+The signed-off layout is that of runs/skew-1.rst (final stage folder `final-e45348330a91`, flow of
+commit 3a807b9, RTL of commit 9bda174). It has no release run on record, and so no release number
+or tag; it is handed off as signed off by its recorded full sign-off run.
+
 Release 1.3 is commit dbf395a, tagged `v1.3`, with the signed-off database of runs/signoff-6.rst
-(final stage folder `final-ee461eda1313`). Its release run (`signoff run signoff/src_translator.toml
---release`) on a clean clone gave SIGNOFF PASS (runs/release-3.rst). Release 1.1 is commit ac2d8f1,
-tagged `v1.1`, with the database of runs/signoff-5.rst (runs/release-2.rst). Release 1.0, from the
-database of commit d64b525, was not signed off (runs/release-1.rst), and release 1.2 was not
-released.
+(final stage folder `final-ee461eda1313`). It is laid out from the RTL before the time-out mend.
+Its release run (`signoff run signoff/src_translator.toml --release`) on a clean clone gave SIGNOFF
+PASS (runs/release-3.rst). Release 1.1 is commit ac2d8f1, tagged `v1.1`, with the database of
+runs/signoff-5.rst (runs/release-2.rst). Release 1.0, from the database of commit d64b525, was not
+signed off (runs/release-1.rst), and release 1.2 was not released.
